@@ -1,0 +1,23 @@
+{
+  "top": "mlsd_partition",
+  "files": ["rtl/common/mlsd_multiplier.sv", "rtl/common/mlsd_sram_2p.sv", "rtl/common/mlsd_clock_gate.sv", "rtl/partition/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 7.142, "target_ns": 7.142}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "mlsd_tb",
+    "files": ["rtl/common/mlsd_synchronizer.sv", "rtl/common/mlsd_reset_synchronizer.sv", "rtl/common/mlsd_sram_1p.sv", "rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_partition_0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mlsd_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/mlsd_partition_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

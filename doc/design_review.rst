@@ -1,0 +1,137 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reading and hand
+arithmetic, and a second reading of the plan later added cases S1 to S5. No
+flow or simulation was part of either review. Each finding is fixed in the
+specification and is covered by the test or run named in its row. The state
+column says what has been run so far, and the commit of the run is in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - R1
+     - Channels 0 to 63 in ascending order sent 16 observations in a row to
+       the partition that owned channel[5:4], so the other three idled and
+       64 symbols took about 930 cycles instead of 512.
+     - high
+     - Partition p owns the channels with channel[1:0] = p, the merge
+       rebuilds the channel number, and each dispatch queue holds 8.
+     - Bench run ``workload`` (ascending order) reaches ``msym_per_s``
+       17.5 with every word matching the model. Open.
+   * - R2
+     - Metal1 and Metal5 both run horizontally, so Metal5 straps reached only
+       the rails under them and most rows had no supply.
+     - high
+     - Vertical TopMetal1 straps in each partition are its supply pins, and
+       the top's straps run the die height on the same pitch and offset.
+     - ``check_power_grid`` on VDD and VSS after the grid stage of both
+       levels; sign-off items grid and ir. Open.
+   * - R3
+     - A channelizer in frame order asks for an observation every 4 cycles
+       in the second pass, and an 8-cycle filter gave at most 15.6 Msym/s.
+     - medium
+     - The filter takes one observation in at most 5 cycles, the sample
+       queue holds 16, and a sample write waits for earlier reads.
+     - Bench run in frame order reaches 17.5 Msym/s and reports the longest
+       stretch of ``sample_ready`` low. Open.
+   * - R4
+     - One Newton step is two dependent products, so 1/S of the fourth lane
+       arrives 10 cycles after the first operand and the loop needs 27
+       cycles at two multipliers and 26 at three.
+     - medium
+     - The reciprocal takes 10 cycles, and ``SYMBOL_CYCLES`` is 28 at three
+       multipliers.
+     - One channel alone at full rate, taps read back against the model, and
+       a lane assertion that bypassed taps are written before they are
+       read. Open.
+   * - R5
+     - A readback or a load could read a state SRAM word in the cycle that
+       port A writes it, which the kit's model hides.
+     - medium
+     - Loads take a pending channel's state from the lanes or the store
+       buffer, readback uses only the window after the stores, and the SRAM
+       wrapper asserts that the ports never meet on one address.
+     - One channel alone and two channels alternating at full rate with
+       back-to-back readbacks, wrapper assertion on. Open.
+   * - R6
+     - ``reg_rst_n`` reset the pin registers while the synchronized request
+       was still high, so the register file wrote 0 or mixed bits.
+     - medium
+     - Address, direction and data are captured when a request is taken and
+       held without reset until it is released.
+     - ``reg_rst_n`` at its minimum length in each ``clk`` cycle of a write,
+       then every register read back. Open.
+   * - R7
+     - For a channel alone the next symbol's exchange copied a covariance
+       whose update had not ended.
+     - low
+     - The covariance is exchanged at the P·v input and its update ends
+       before the next exchange.
+     - Lane assertion that no covariance register is written after the
+       exchange has read it, in the channel-alone run. Open.
+   * - R8
+     - An SRAM clocked 0.7 ns after its DOUT registers misses the read path
+       by about 0.2 ns at the slow corner.
+     - low
+     - Each SRAM clock pin shares its branch with its DOUT registers and
+       never arrives after them.
+     - Slow-corner setup from every SRAM clock pin after the tree at both
+       levels, and the skew script reporting each SRAM against its
+       registers. Open.
+   * - R9
+     - A literal reading of the weakest-drive rule removed the kit's only
+       clock gates from clock nets.
+     - low
+     - The rule applies to functions with more than one drive.
+     - Check of the generated cell lists, with ``slgcp_1`` allowed and
+       ``buf_1`` and ``inv_1`` barred, seen to fail once on a bad list. Open.
+   * - S1
+     - A restart flag on a first sample was lost before the observation
+       formed at the second, and ``rst_n`` alone left mixed state words that
+       the next symbol loaded.
+     - high
+     - A restart-pending bit per channel, set by ``rst_n`` and by a flagged
+       first sample, travels with the next complete symbol. An unpaired
+       second sample after a reset is dropped.
+     - Bench runs with restarts in frame order and ``rst_n`` in mid-traffic,
+       checked against the model. Open.
+   * - S2
+     - Modulo path metrics with unbounded branch metrics can select the
+       larger error once candidates differ by more than 2^15.
+     - high
+     - Branch metrics saturate at 8191 and all path metrics start equal, so
+       candidates stay within 24,573; the model asserts the bound.
+     - Model assertion on every compare, and the bench's noisy runs. Open.
+   * - S3
+     - After a restart the filter mixed history from before it for seven
+       symbols.
+     - medium
+     - A fill count per channel, saturating at 8, zeroes the older positions
+       in the filter and the model.
+     - Bench runs with a channel restarted in flight, checked against the
+       model. Open.
+   * - S4
+     - After ``reg_rst_n`` alone the acknowledge of an old access could
+       complete a new write that was never done.
+     - medium
+     - The acknowledge synchronizer resets to 1, a new request is taken only
+       once the acknowledge has fallen, and the ``clk`` side acts only on a
+       rising request.
+     - ``reg_rst_n`` in each cycle of an access, then a write and a read-back.
+       Open.
+   * - S5
+     - Three register reads of a channel estimate could return taps of
+       different symbols and survivors.
+     - medium
+     - A readback copies the three taps of one survivor of one stored symbol
+       into holding registers.
+     - Back-to-back readbacks of a running channel, each checked to equal one
+       symbol's best-survivor taps in the model. Open.

@@ -1,0 +1,514 @@
+Mossbunker-MLSD specification
+=============================
+
+Mossbunker-MLSD is the multipath sequence detector of a 64-channel SOQPSK-TG
+telemetry receiver. It takes two complex samples per symbol from a
+channelizer, filters each channel with a matched filter for the SOQPSK-TG
+pulse approximation, and decides every symbol with a four-state
+reduced-state Viterbi search in which each survivor carries its own Kalman
+estimate of three complex channel taps. It runs on one clock of 140 MHz in
+IHP SG13G2 and contains about 85,000 placed instances and 15 SRAMs.
+
+The block has two levels. The top level ``mlsd`` holds the sample input, the
+sample history, the matched-filter bank, the dispatch, the merge with its
+output buffer and the register port. Four copies of the hardened partition
+``mlsd_partition`` (``u_partition_0`` to ``u_partition_3``) each decide the
+symbols of 16 channels. What is seen at the ports and registers is given in
+:doc:`interface`. This document gives the algorithm with every numeric
+format, the timing of the partition, the floorplan, the clocks and the power
+grid.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Use
+   * - ``clk``
+     - main clock, 140 MHz (7.142 ns), every datapath register and all 15 SRAMs
+   * - ``reg_clk``
+     - register clock, 35 MHz (28.571 ns), asynchronous to ``clk``, register port front end only
+   * - ``func``
+     - functional mode, ``scan_en`` = 0 and ``test_mode`` = 0
+   * - ``shift``
+     - scan shift mode, both clocks at 50 MHz (20 ns), ``scan_en`` = 1 and ``test_mode`` = 1
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Each is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. Each partition registers the synchronized
+``clk`` reset once more before its own reset tree, so the partition's
+recovery paths start inside the partition. In ``test_mode`` both
+synchronizers are bypassed so that scan controls every register.
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer arithmetic. ``x >>> k`` is an
+arithmetic right shift, which rounds toward minus infinity. ``sat16(x)``
+limits ``x`` to [-32768, 32767]. Nothing is rounded to nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Value of one LSB
+   * - sample I and Q
+     - 12 bits signed
+     - 2^-11
+   * - matched-filter coefficient
+     - 12 bits signed
+     - 2^-11
+   * - observation y (I and Q)
+     - 16 bits signed
+     - 2^-11
+   * - channel tap h (I and Q)
+     - 16 bits signed
+     - 2^-11
+   * - innovation e (I and Q)
+     - 16 bits signed
+     - 2^-11
+   * - covariance P entry, NOISE_VARIANCE R, PROCESS_NOISE q, INITIAL_VARIANCE
+     - 16 bits signed, diagonal kept in [0, 32767]
+     - 2^-15 (of a tap squared)
+   * - branch metric
+     - 13 bits unsigned, [0, 8191]
+     - 2^-12
+   * - path metric
+     - 16 bits, modulo 2^16
+     - 2^-12
+   * - reciprocal r
+     - 15 bits unsigned, [0, 32767]
+     - see the reciprocal unit
+
+Sample history and matched filter
+---------------------------------
+
+Each channel keeps a ring of eight 48-bit history words, one for each of its
+last eight symbols. A word holds the first sample of its symbol in bits
+[23:0] and the second in bits [47:24], each as {Q[11:0], I[11:0]}. Ring
+position ``w`` (0 to 7) of channel ``c`` is in history SRAM ``w[0]`` at
+address {c[5:0], w[2:1]}, so neighbouring positions lie in different SRAMs.
+
+The top keeps, for each channel, the ring position ``w`` of the symbol being
+filled, a flag ``have_first``, a fill count ``f`` (symbols since restart,
+saturating at 8) and a flag ``restart_pending``. All four are reset by
+``rst_n`` to ``w`` = 0, ``have_first`` = 0, ``f`` = 0 and
+``restart_pending`` = 1, so every channel restarts after ``rst_n``.
+
+A sample of a disabled channel (CHANNEL_ENABLE bit clear) is dropped.
+Otherwise:
+
+* A first sample (second-sample flag clear) is written into bits [23:0] of
+  position ``w`` by bit mask, and ``have_first`` is set. If its restart flag
+  is set, ``f`` is cleared and ``restart_pending`` is set. A first sample
+  that follows another first sample replaces it.
+* A second sample with ``have_first`` clear is dropped. This removes the
+  unpaired second sample that can follow a reset or a first sample that was
+  dropped while the channel was disabled.
+* A second sample with ``have_first`` set is written into bits [47:24] of
+  position ``w``. Then ``f`` becomes min(f + 1, 8), ``have_first`` is
+  cleared, the observation below is formed, ``restart_pending`` travels with
+  it and is cleared, and ``w`` advances by one.
+
+The restart flag of a second sample has no effect.
+
+The observation of symbol ``n`` uses the 16 samples of positions ``n-7`` to
+``n`` (modulo 8), oldest first: ``s[2j]`` and ``s[2j+1]`` are the first and
+second samples of position ``n-7+j`` for j = 0 to 7. Positions written
+before the channel's last restart are read as zero, that is ``s[2j]`` and
+``s[2j+1]`` are zero for j < 8 - f. The filter is real and symmetric, with
+coefficients ``c[0]`` (outermost) to ``c[7]`` (centre)::
+
+    acc = sum over t = 0..7 of c[t] * (s[t] + s[15-t])      (I and Q apart)
+    y   = sat16(acc >>> 13)
+
+Each pre-added pair is 13 bits, each product 25 bits, and ``acc`` is held
+exactly. The filter reads positions ``j`` and ``7-j`` in one cycle, one from
+each SRAM, so four cycles read the whole span and four multipliers form the
+16 products.
+
+The coefficients are programmable and reset to a sampled Gaussian pulse,
+``c[t] = round(2047 * exp(-((7.5 - t) / 2.6)^2))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - c[t]
+     - 0
+     - 4
+     - 23
+     - 102
+     - 334
+     - 812
+     - 1468
+     - 1973
+
+A symbol costs two writes and eight reads of the single-port history SRAMs.
+The write of a first sample shares its cycle with a read of the other SRAM,
+so the filter accepts one observation every 5 cycles at best. A sample is
+written only after the reads of every earlier observation have been issued.
+
+Dispatch and merge
+------------------
+
+Partition ``p`` serves the 16 channels with channel[1:0] = p, as local
+channel channel[5:2]. The dispatch sends each observation {local channel,
+restart, y} to its partition through an 8-entry queue for each partition,
+so one busy partition does not hold up the others until its queue is full.
+The merge takes the decided words of the four partitions round robin,
+rebuilds the channel number as {local channel, p}, and writes
+{10'b0, channel[5:0], bits[15:0]} into the output buffer, a 256-entry FIFO
+in one two-port SRAM (port A writes, port B reads).
+
+Trellis and branch metrics
+--------------------------
+
+The detector sees each channel's observations as::
+
+    y[k] = h0 * x[k] + h1 * x[k-1] + h2 * x[k-2] + noise
+
+where ``k`` is the symbol index since the channel's last restart and
+``x[k] = b[k] * j^(k mod 2)`` with ``b[k]`` = +1 or -1, so symbols alternate
+between the I and Q rails as in offset QPSK. A symbol's decided bit is 0 for
+``b`` = +1 and 1 for ``b`` = -1. Multiplying a tap by ``x`` only changes
+signs and swaps I and Q::
+
+    h * (+1) = ( hI,  hQ)      h * (-1) = (-hI, -hQ)
+    h * (+j) = (-hQ,  hI)      h * (-j) = ( hQ, -hI)
+
+State ``s`` (0 to 3) is 2*bit[k-1] + bit[k-2]. Survivor ``s`` predicts, for
+branch bit ``b0`` (0 or 1)::
+
+    z = h0 * x0 + h1 * x1 + h2 * x2          x0 from b0 at parity k,
+                                             x1 from s[1] at parity k-1,
+                                             x2 from s[0] at parity k
+    e(s, b0)  = sat16(y - z)                  (I and Q apart; z exact, 18 bits)
+    bm(s, b0) = min((eI^2 + eQ^2) >> 10, 8191)
+    cand(s, b0) = (pm(s) + bm(s, b0)) mod 2^16
+
+The 13-bit limit on the branch metric keeps every compared pair of
+candidates less than 2^15 apart, because every state can be reached from the
+best one in two symbols, so the stored metrics differ by at most 2 * 8191
+and the candidates by at most 3 * 8191 = 24573.
+
+Compare-select
+--------------
+
+New state ``s'`` has the branch bit ``b0 = s'[1]`` and the predecessors
+``p0 = 2*s'[0]`` and ``p1 = 2*s'[0] + 1``::
+
+    c0 = cand(p0, b0)      c1 = cand(p1, b0)
+    d(s')  = 1 if (c1 - c0) mod 2^16 >= 2^15 else 0      (ties keep p0)
+    pm(s') = c1 if d(s') else c0
+
+The four decisions form the decision nibble of symbol ``k``, bit ``s'``
+holding ``d(s')``. Path metrics are never normalized. At a restart all four
+path metrics are 0.
+
+The best state is found by a fixed tournament, using ``less(a, b)`` = 1 when
+(a - b) mod 2^16 >= 2^15::
+
+    w01  = 1 if less(pm1, pm0) else 0
+    w23  = 3 if less(pm3, pm2) else 2
+    best = w23 if less(pm[w23], pm[w01]) else w01
+
+Kalman update
+-------------
+
+After compare-select, survivor ``s'`` takes over the taps and covariance of
+its predecessor ``p = p0 + d(s')``, with the innovation ``e = e(p, b0)`` and
+the regressor ``x0`` from ``b0``, ``x1`` from ``s'[0]``, ``x2`` from
+``d(s')``, at the parities above. With ``v_i = conj(x_i)``, so that
+``y = v^H h``, and the Hermitian covariance ``P`` (``P_ji = conj(P_ij)``)::
+
+    w_i   = sat16(sum over j of P_ij * v_j)           (sign and swap, I and Q apart)
+    S_raw = Re(sum over i of x_i * w_i)
+    S     = max(S_raw, 0) + max(R, 1)                 (1 <= S < 2^20)
+
+``S`` goes to the reciprocal unit, which returns ``n`` and ``r`` with
+``r * 2^-n`` close to ``2^15 / S``::
+
+    n    = floor(log2(S))                             (0 to 19)
+    m    = S << (15 - n) if n <= 15 else S >> (n - 15)     (2^15 <= m < 2^16)
+    r0   = SEED[m[14:9]],  SEED[i] = floor(2^30 / (2^15 + 512*i + 256))
+    t    = m * r0
+    u    = max(2^31 - t, 0) >> 15
+    r    = min((r0 * u) >> 15, 32767)
+
+The tap and covariance updates are then::
+
+    we_i  = w_i * e                                   (complex, 33 bits exact)
+    we16_i = sat16(we_i >>> n)                        (I and Q apart)
+    h_i'  = sat16(h_i + sat16((we16_i * r) >>> 15))
+
+    ww_ij  = w_i * conj(w_j)       for ij in 00, 11, 22 (real) and 01, 02, 12 (complex)
+    ww16_ij = sat16(ww_ij >>> n)
+    Pd_ij  = sat16((ww16_ij * r) >>> 15)
+    P_ii'  = min(max(P_ii - Pd_ii + q, 0), 32767)
+    P_ij'  = sat16(P_ij - Pd_ij)                      (I and Q apart)
+
+The process noise ``q`` is added after the update, so the covariance that a
+symbol reads already carries the previous symbol's prediction step. A
+survivor's product count is 4 (squared errors), 12 (``we``), 18 (``ww``),
+6 (taps) and 9 (covariance), 49 in all.
+
+At a restart every survivor starts with ``h0`` = 0, ``h1`` = INITIAL_TAP,
+``h2`` = 0, the diagonal of ``P`` at INITIAL_VARIANCE, the off-diagonal
+terms at 0 and the path metric at 0. The middle tap carries the main path,
+so a precursor of the pulse lands on ``h0``.
+
+Survivor state
+--------------
+
+A survivor's state is 256 bits, four 32-bit words in each state SRAM at
+address {local channel[3:0], state[1:0], word[1:0]}. Each word is {upper
+16 bits, lower 16 bits}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Tap memory
+     - Covariance memory
+   * - 0
+     - {h0 Q, h0 I}
+     - {P22, P11}
+   * - 1
+     - {h1 Q, h1 I}
+     - {P01 Q, P01 I}
+   * - 2
+     - {h2 Q, h2 I}
+     - {P02 Q, P02 I}
+   * - 3
+     - {P00, path metric}
+     - {P12 Q, P12 I}
+
+Traceback and decided words
+---------------------------
+
+The decision nibble of symbol ``k`` is written into the decision memory at
+address {local channel[3:0], k[6:3]}, bits [4*k[2:0] +: 4], by bit mask, so
+each channel keeps its last 128 symbols. After symbol ``k`` with
+``k[3:0]`` = 15 and ``k`` >= 31, the traceback starts at the best state of
+symbol ``k`` and walks back 32 symbols::
+
+    for j = k down to k-31:
+        bit[j] = s[1]
+        s = 2*s[0] + nibble[j] bit s
+
+It releases one decided word with bits[i] = bit[k-31+i] for i = 0 to 15,
+that is symbols k-31 to k-16 in time order. The first word of a channel
+after a restart therefore holds symbols 0 to 15 and leaves after symbol 31.
+
+Partition timing
+----------------
+
+The sequencer runs a free-running slot counter of ``SYMBOL_CYCLES``. A slot
+carries one symbol when the observation queue held an entry at the slot's
+decision point, and is idle otherwise. ``SYMBOL_CYCLES`` follows from
+``LANE_MULTIPLIERS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANE_MULTIPLIERS
+     - 1
+     - 2 (planned)
+     - 3
+   * - SYMBOL_CYCLES
+     - 64
+     - 32
+     - 28
+   * - partition rate at 140 MHz (Msym/s)
+     - 2.19
+     - 4.375
+     - 5.0
+
+Each lane has three 256-bit register sets: the working set, a load buffer
+filled for the next slot, and a store buffer that writes the last finished
+symbol back. At the decision point (cycle 7 of a slot) the sequencer takes
+the next observation and chooses where its state comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Source of the next symbol's state
+   * - restart flag set
+     - initial values
+   * - same channel as the last symbol processed
+     - the working set, unchanged (the survivor loop)
+   * - same channel as the store buffer
+     - the store buffer, copied in one cycle
+   * - any other channel
+     - 16 reads from each state SRAM in cycles 8 to 23
+
+Taps and path metric move from the load buffer into the working set at the
+end of cycle 31, and the covariance at the end of cycle 5 of the next slot,
+after the previous symbol's covariance update. The store buffer captures the
+finished symbol at the same two edges and writes 16 words into each state
+SRAM in cycles 6 to 21 of the next slot. So no load ever reads an address
+whose store is pending, and the two ports of a state SRAM never meet on one
+address. Readback of a channel estimate uses port B of the tap memory in
+cycles 24 to 31 and 0 to 5, when every store is complete, and reads the
+state of the channel's last stored symbol.
+
+Survivor loop
+~~~~~~~~~~~~~
+
+Cycle 0 is the first cycle with the observation and the working set in the
+lanes. A multiplier takes its operands at cycle ``t`` and has the product
+ready at ``t+3``. The schedule at ``LANE_MULTIPLIERS`` = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Multiplier issue cycles
+   * - predicted observation and innovation for both branches
+     - 0
+     -
+   * - four squared errors, branch and candidate metrics
+     - 1 to 5
+     - 1, 2
+   * - add-compare-select across the four lanes
+     - 6
+     -
+   * - survivor exchange (taps, covariance, innovation)
+     - 7
+     -
+   * - P·v and S
+     - 8, 9
+     -
+   * - 1/S for four lanes, one a cycle (lane i at 10+i, r at 17+i)
+     - 10 to 19
+     -
+   * - ``we`` products, then four ``ww`` entries
+     - 10 to 19
+     - 10 to 19
+   * - taps: six products after 1/S, add
+     - 20 to 25
+     - 20 to 22
+   * - write taps (ready for the next symbol at cycle 27)
+     - 26
+     -
+   * - remaining five ``ww`` entries
+     - 23 to 27
+     - 23 to 27
+   * - covariance: nine products after 1/S, update
+     - 28 to 35
+     - 28 to 32
+   * - total to updated taps (limit 32)
+     - 27
+     -
+
+The covariance is final from cycle 36, ahead of the next symbol's exchange
+at cycle 39 (cycle 7 of the next slot). The lane's two multipliers are used
+in 49 of the 64 slots of a symbol, and the previous symbol's last covariance
+product (cycle 32) never meets the next symbol's squared errors (cycles 33
+and 34). The other sizes keep the same steps, with these totals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANE_MULTIPLIERS
+     - 1
+     - 2
+     - 3
+   * - squared errors done (E)
+     - 7
+     - 5
+     - 5
+   * - taps ready for the next symbol
+     - 37
+     - 27
+     - 26
+   * - covariance final
+     - 60 or earlier
+     - 36
+     - 32 or earlier
+   * - next exchange (SYMBOL_CYCLES + E + 2)
+     - 73
+     - 39
+     - 35
+
+Register port
+-------------
+
+The register file lives in the ``clk`` domain. The ``reg_clk`` front end
+captures address, direction and write data when it takes a request and holds
+them, without reset, until the request is released. The request crosses to
+``clk`` and the acknowledge back through two-flop synchronizers. The
+acknowledge synchronizer in the ``reg_clk`` domain resets to 1, so after
+``reg_rst_n`` the front end waits until the ``clk`` side has dropped any old
+acknowledge before it takes a new request. The ``clk`` side acts on a
+rising request only, and after an access it waits for the request to fall
+before it takes another.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1. The four partitions stand in a row
+along the north side with channels of at most 30 um between them, and a
+strip along the south side holds the top-level logic, so all traffic
+between levels crosses each partition's south edge. Each partition and the
+top's strip are sized from the synthesized cell area at 52% utilization
+(standard-cell area over core area less SRAM area).
+
+Inside a partition, from north to south: the tap memory (R0, pins facing
+south), the lane band, the covariance memory (MX, pins facing north), the
+decision memory (R0, pins facing south) and the south band. The lane band
+holds the four lane columns with the sequencer, compare-select and
+reciprocal unit in a centre column. The south band holds the observation
+queue, traceback, decided output and every partition pin. The two-port SRAM
+is 702.83 um wide and 136.97 um high, so the three of them take 411 um of
+the partition's height.
+
+In the strip, the two history SRAMs (596.48 um by 118.78 um) lie along the
+south edge at the west end (MX, pins north) under the matched filter, and
+the output buffer SRAM lies along the south edge at the east end under the
+merge. Samples enter on the west edge, bits leave on the east edge, and the
+register port, clocks, resets and test pins are on the south edge.
+
+Clocks and test
+---------------
+
+Insertion delay at the slow corner is at most 5.1 ns from ``clk`` to every
+register and SRAM clock pin and at most 2.7 ns from a partition's clock pin,
+and the skew over all of them is at most 0.7 ns. The top's budget to the
+partition clock pins is 2.4 ns, and the top's own sinks are delayed to match
+the partitions' registers. Each SRAM clock pin is driven from the same
+branch as its DOUT registers and never arrives after them. The tree uses
+only the kit's clock buffers and inverters above the weakest drive, with at
+most 8 loads a driver.
+
+Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
+``scan_en``) gate each lane, the reciprocal unit, the traceback and the
+matched filter when idle. Full scan has 20 chains, 4 in each partition and
+4 at the top, with no chain mixing the clock domains or ending on a
+synchronizer's first stage.
+
+Power
+-----
+
+Signals route on Metal1 to Metal5, grids use Metal5 and TopMetal1, and
+TopMetal2 is the chip's. Metal1 and Metal5 both run horizontally, so each
+grid has vertical TopMetal1 straps joined to its Metal5 straps and rails. A
+partition's supply pins are its TopMetal1 straps, and the top's TopMetal1
+straps run the full die height on the same pitch and offset, so they lie on
+the partitions' pins. Metal5 straps also cross the SRAMs' vertical Metal4
+supply pins. Static IR drop is at most 3% a rail in all, shared as 2.0%
+inside a partition and 1.0% at the top.

@@ -1,0 +1,19 @@
+include = "signoff/mlsd_partition.limits.toml"
+design = "designs/mlsd_partition.json"
+patience = 3
+
+[files]
+synth = "build/mlsd_partition/synth/mlsd_partition.v"
+odb = "build/mlsd_partition/final.odb"
+gds = "build/mlsd_partition/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlsd_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlsd_partition_shift.sdc"]
