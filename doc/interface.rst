@@ -176,8 +176,8 @@ as 0. Every register except READBACK_TAP_0 to 2 is reset by ``rst_n``.
    * - 0x03
      - NOISE_VARIANCE
      - RW
-     - 328
-     - [15:0] R, 2^-15 a unit; 0 acts as 1
+     - 2048
+     - [15:0] R, signed, 2^-15 a unit; values below 1 act as 1
    * - 0x04
      - PROCESS_NOISE
      - RW
@@ -186,7 +186,7 @@ as 0. Every register except READBACK_TAP_0 to 2 is reset by ``rst_n``.
    * - 0x05
      - INITIAL_VARIANCE
      - RW
-     - 2048
+     - 64
      - [14:0] diagonal of P at a restart
    * - 0x06
      - INITIAL_TAP

@@ -63,16 +63,16 @@ limits ``x`` to [-32768, 32767]. Nothing is rounded to nearest.
      - 2^-11
    * - observation y (I and Q)
      - 16 bits signed
-     - 2^-11
+     - 2^-9 (a sample times a coefficient, shifted by 13)
    * - channel tap h (I and Q)
      - 16 bits signed
-     - 2^-11
+     - as y
    * - innovation e (I and Q)
      - 16 bits signed
-     - 2^-11
+     - as y
    * - covariance P entry, NOISE_VARIANCE R, PROCESS_NOISE q, INITIAL_VARIANCE
      - 16 bits signed, diagonal kept in [0, 32767]
-     - 2^-15 (of a tap squared)
+     - 2^-15 of (2^11 tap LSBs) squared
    * - branch metric
      - 13 bits unsigned, [0, 8191]
      - 2^-12
@@ -263,6 +263,13 @@ The process noise ``q`` is added after the update, so the covariance that a
 symbol reads already carries the previous symbol's prediction step. A
 survivor's product count is 4 (squared errors), 12 (``we``), 18 (``ww``),
 6 (taps) and 9 (covariance), 49 in all.
+
+The reset values of NOISE_VARIANCE (2048) and INITIAL_VARIANCE (64) keep
+the first updates after a restart small. The filter history reads as zero
+after a restart, so the first observations are close to zero, and a larger
+initial variance lets them pull the middle tap down far enough that the
+search locks one symbol late or a quarter turn off. The model's
+high-SNR tests showed this with 2048 and 328.
 
 At a restart every survivor starts with ``h0`` = 0, ``h1`` = INITIAL_TAP,
 ``h2`` = 0, the diagonal of ``P`` at INITIAL_VARIANCE, the off-diagonal

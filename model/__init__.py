@@ -1,0 +1,1 @@
+"""Mossbunker-MLSD reference model"""
