@@ -1,0 +1,75 @@
+// Shared reciprocal unit
+
+module mlsd_partition_reciprocal
+  import mlsd_partition_pkg::*;
+(
+  input  logic                   clk,
+  input  logic [LANES-1:0]       select,
+  input  logic [LANES-1:0][16:0] divisors,
+  output logic [14:0]            reciprocal
+);
+
+  localparam logic [63:0][14:0] SEED_TABLE = seed_table();
+
+  logic [15:0] mantissa;
+  logic [14:0] seed;
+  logic [2:0][14:0] seed_stage;
+  logic signed [32:0] estimate;
+  logic [16:0] correction;
+  logic signed [33:0] refined;
+
+  // Normalize S into [2^15, 2^16)
+  always_ff @(posedge clk) begin
+    logic [16:0] divisor;
+    logic [4:0] leading;
+    divisor = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (select[lane]) divisor = divisor | divisors[lane];
+    leading = '0;
+    for (int position = 0; position < 17; position++)
+      if (divisor[position]) leading = 5'(position);
+    if (leading[4])
+      mantissa <= divisor[16:1];
+    else
+      mantissa <= divisor[15:0] << (4'd15 - leading[3:0]);
+  end
+
+  // Look up the seed
+  assign seed = SEED_TABLE[mantissa[14:9]];
+
+  always_ff @(posedge clk) begin
+    seed_stage <= {seed_stage[1:0], seed};
+  end
+
+  // t = m r0
+  mlsd_multiplier #(
+    .A_WIDTH(17),
+    .B_WIDTH(16)
+  ) u_estimate (
+    .clk    (clk),
+    .a      ({1'b0, mantissa}),
+    .b      ({1'b0, seed}),
+    .product(estimate)
+  );
+
+  // u = max(2^31 - t, 0) >> 15
+  always_comb begin
+    logic signed [33:0] remainder;
+    remainder = 34'sh080000000 - 34'(estimate);
+    correction = remainder[33] ? 17'd0 : remainder[31:15];
+  end
+
+  // r = min((r0 u) >> 15, 32767)
+  mlsd_multiplier #(
+    .A_WIDTH(16),
+    .B_WIDTH(18)
+  ) u_refine (
+    .clk    (clk),
+    .a      ({1'b0, seed_stage[2]}),
+    .b      ({1'b0, correction}),
+    .product(refined)
+  );
+
+  assign reciprocal = (|refined[33:30]) ? 15'h7fff : refined[29:15];
+
+endmodule

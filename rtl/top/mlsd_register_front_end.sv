@@ -1,0 +1,79 @@
+// Register port front end
+
+module mlsd_register_front_end (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        csr_req,
+  output logic        csr_ack,
+  input  logic        csr_write,
+  input  logic [7:0]  csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic [31:0] csr_rdata,
+  output logic        request,
+  output logic        held_write,
+  output logic [7:0]  held_address,
+  output logic [31:0] held_write_data,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  logic request_pin;
+  logic acknowledge_synced;
+  logic take;
+
+  // pin register
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      request_pin <= 1'b0;
+    end else begin
+      request_pin <= csr_req;
+    end
+  end
+
+  // The synchronizer resets to 1, so after a reset no request is taken until the
+  // clk side has dropped the acknowledge of an old access.
+  mlsd_synchronizer #(
+    .RESET_VALUE(1'b1)
+  ) u_acknowledge_sync (
+    .clk  (reg_clk),
+    .rst_n(reg_rst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_synced)
+  );
+
+  // take a request
+  assign take = request_pin && !request && !csr_ack && !acknowledge_synced;
+
+  // Hold the access without reset, so that a reset in mid-write cannot change the
+  // address or data that the clk side may still be using.
+  always_ff @(posedge reg_clk) begin
+    if (take) begin
+      held_write <= csr_write;
+      held_address <= csr_addr;
+      held_write_data <= csr_wdata;
+    end
+  end
+
+  // handshake
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      request <= 1'b0;
+      csr_ack <= 1'b0;
+    end else if (take) begin
+      request <= 1'b1;
+    end else if (request && !csr_ack && acknowledge_synced) begin
+      csr_ack <= 1'b1;
+    end else if (csr_ack && !request_pin) begin
+      request <= 1'b0;
+      csr_ack <= 1'b0;
+    end
+  end
+
+  // capture read data while the clk side holds it
+  always_ff @(posedge reg_clk) begin
+    if (request && !csr_ack && acknowledge_synced) begin
+      csr_rdata <= read_data;
+    end
+  end
+
+endmodule

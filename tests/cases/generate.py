@@ -1,0 +1,718 @@
+#!/usr/bin/env python3
+"""Mossbunker-MLSD testbench vectors"""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1]))
+
+from model import mlsd_model  # noqa: E402
+from model import signal as test_signal  # noqa: E402
+
+CHANNELS = 64
+
+# Command codes, as in the testbench
+OP_SAMPLES = 0x01
+OP_IDLE = 0x02
+OP_BITS = 0x03
+OP_NOTE = 0x04
+OP_TEST_MODE = 0x05
+OP_WRITE = 0x10
+OP_READ = 0x11
+OP_READ_EITHER = 0x12
+OP_TAPS_KEPT = 0x13
+OP_READBACK = 0x14
+OP_WAIT = 0x15
+OP_RESET = 0x20
+OP_REGRST_WRITE = 0x21
+OP_DRAIN = 0x30
+OP_MEASURE = 0x31
+OP_READY_WATCH = 0x32
+OP_END = 0x3F
+
+NO_WAIT = 1 << 48
+
+# Register map
+IDENTIFICATION = 0x00
+CHANNEL_ENABLE_0 = 0x01
+CHANNEL_ENABLE_1 = 0x02
+NOISE_VARIANCE = 0x03
+PROCESS_NOISE = 0x04
+INITIAL_VARIANCE = 0x05
+INITIAL_TAP = 0x06
+FILTER_COEFFICIENT_0 = 0x08
+READBACK_CONTROL = 0x10
+READBACK_TAP_0 = 0x11
+
+LISTED = [IDENTIFICATION, CHANNEL_ENABLE_0, CHANNEL_ENABLE_1, NOISE_VARIANCE, PROCESS_NOISE,
+          INITIAL_VARIANCE, INITIAL_TAP] + list(range(FILTER_COEFFICIENT_0, FILTER_COEFFICIENT_0 + 8)) \
+    + [READBACK_CONTROL]
+WRITABLE_BITS = {CHANNEL_ENABLE_0: 0xFFFFFFFF, CHANNEL_ENABLE_1: 0xFFFFFFFF, NOISE_VARIANCE: 0xFFFF,
+                 PROCESS_NOISE: 0xFFFF, INITIAL_VARIANCE: 0x7FFF, INITIAL_TAP: 0xFFFFFFFF}
+WRITABLE_BITS.update({FILTER_COEFFICIENT_0 + t: 0xFFF for t in range(8)})
+DATAPATH_REGISTERS = {NOISE_VARIANCE, PROCESS_NOISE, INITIAL_VARIANCE, INITIAL_TAP} \
+    | set(range(FILTER_COEFFICIENT_0, FILTER_COEFFICIENT_0 + 8))
+
+# Cycles without samples after which every symbol has been processed
+SETTLE_CYCLES = 600
+
+# Samples of other channels between a channel's last sample and a change of its enable bit
+ENABLE_GAP = 64
+CHANNEL_SHAPES = list(test_signal.CHANNEL_MODELS.values())
+
+
+class Traffic:
+    """Per-channel sample streams, handed out symbol by symbol."""
+
+    def __init__(self, channels, symbols, seed, snr_db=24.0):
+        shapes = {c: test_signal.Channel(echoes=CHANNEL_SHAPES[c % len(CHANNEL_SHAPES)],
+                                         drift=0.002 * (c % 3)) for c in channels}
+        stimulus = test_signal.generate(list(channels), symbols, snr_db=snr_db, seed=seed,
+                                        channel=shapes)
+        self.samples = stimulus.samples
+        self.cursor = {c: 0 for c in channels}
+        self.restart_next = set()
+
+    def symbol(self, channel, part=None):
+        """Sample words of the next symbol of a channel; part 0 or 1 gives one half."""
+        slot = self.cursor[channel]
+        if 2 * slot + 1 >= len(self.samples[channel]):
+            raise ValueError(f"channel {channel} has no symbol {slot} left")
+        result = []
+        for second in (0, 1) if part is None else (part,):
+            i, q = self.samples[channel][2 * slot + second]
+            restart = 0
+            if second == 0 and (slot == 0 or channel in self.restart_next):
+                restart = 1
+                self.restart_next.discard(channel)
+            result.append(test_signal.sample_word(restart, second, channel, i, q))
+        if part is None or part == 1:
+            self.cursor[channel] += 1
+        return result
+
+    def round_robin(self, channels, symbols):
+        words = []
+        for _ in range(symbols):
+            for c in channels:
+                words += self.symbol(c)
+        return words
+
+    def frame(self, channels, symbols):
+        words = []
+        for _ in range(symbols):
+            firsts = [self.symbol(c, 0)[0] for c in channels]
+            seconds = [self.symbol(c, 1)[0] for c in channels]
+            words += firsts + seconds
+        return words
+
+
+class Case:
+    """Command stream of one run with the model's expectations."""
+
+    def __init__(self, name, watchdog):
+        self.name = name
+        self.watchdog = watchdog
+        self.model = mlsd_model.Mlsd()
+        self.commands = []
+        self.samples = []
+        self.segments = [[[] for _ in range(CHANNELS)]]
+        self.history = [[] for _ in range(CHANNELS)]
+        self.consumed = [0] * CHANNELS
+        self.floor = [0] * CHANNELS
+        self.read_back = set()
+        self.pending_bounds = []
+        self.guarded = set()
+        self.quiet = True
+        self.control_known = True
+        self.last_sent = [-1] * CHANNELS
+        self.settled = 0
+
+    # Stimulus
+
+    def send(self, words, gap_percent=0, max_gap=0):
+        for word in words:
+            channel = (word >> 24) & 0x3F
+            assert channel not in self.guarded, f"channel {channel} sent while its enable is changing"
+            self.last_sent[channel] = len(self.samples)
+            self.samples.append(word)
+            for released_channel, bits in self.model.sample(word):
+                self.segments[-1][released_channel].append(bits)
+            produced = self.model.best_taps_history[channel]
+            while self.consumed[channel] < len(produced):
+                self.history[channel].append(produced[self.consumed[channel]])
+                self.consumed[channel] += 1
+        if not words:
+            return
+        self.quiet = False
+        settings = (gap_percent << 32) | (max_gap << 40)
+        last = self.commands[-1] if self.commands else None
+        if last is not None and last >> 56 == OP_SAMPLES and last & ~0xFFFFFFFF == (OP_SAMPLES << 56) | settings:
+            self.commands[-1] = last + len(words)
+        else:
+            self.commands.append((OP_SAMPLES << 56) | settings | len(words))
+
+    def idle(self, cycles):
+        self.commands.append((OP_IDLE << 56) | cycles)
+        if cycles >= SETTLE_CYCLES:
+            self.quiet = True
+            self.settled = len(self.samples)
+
+    def bits(self, first_low=0, max_low=0, max_high=1):
+        self.commands.append((OP_BITS << 56) | first_low)
+        self.commands.append((max_high << 32) | max_low)
+
+    def note(self, text):
+        data = text.encode("ascii")[:7].ljust(7, b"\0")
+        self.commands.append((OP_NOTE << 56) | int.from_bytes(data, "big"))
+
+    def test_mode(self, on):
+        self.commands.append((OP_TEST_MODE << 56) | int(on))
+
+    # Register port
+
+    def write(self, address, value, wait=True):
+        if address in DATAPATH_REGISTERS:
+            assert self.quiet, f"{self.name}: write of {address:#x} while symbols may be in flight"
+        if address in (CHANNEL_ENABLE_0, CHANNEL_ENABLE_1):
+            changed = self.model.read_register(address) ^ value
+            base = 32 * (address - CHANNEL_ENABLE_0)
+            changed = {base + bit for bit in range(32) if (changed >> bit) & 1}
+            limit = max(self.settled, len(self.samples) - ENABLE_GAP)
+            late = [c for c in changed if self.last_sent[c] >= limit]
+            assert not late, f"{self.name}: enable of channels {late} changes too soon after their samples"
+            if not wait:
+                self.guarded |= changed
+        if address == READBACK_CONTROL:
+            self.control_known = True
+        self.model.write_register(address, value)
+        self.commands.append((OP_WRITE << 56) | (0 if wait else NO_WAIT) | (address << 32) | value)
+
+    def read(self, address, wait=True, mask=0xFFFFFFFF):
+        if READBACK_TAP_0 <= address < READBACK_TAP_0 + 3:
+            raise ValueError("tap registers are read with taps_kept")
+        if address == READBACK_CONTROL:
+            mask &= 0x7FFFFFFF if self.control_known else 0x7FFFFFC0
+        expected = self.model.read_register(address) & mask
+        self.commands.append((OP_READ << 56) | (0 if wait else NO_WAIT) | (address << 32) | expected)
+        self.commands.append(mask)
+
+    def read_either(self, address, first, second, mask=0xFFFFFFFF, wait=True):
+        self.commands.append((OP_READ_EITHER << 56) | (0 if wait else NO_WAIT) | (address << 32) | first)
+        self.commands.append((mask << 32) | second)
+
+    def taps_kept(self, wait=True):
+        self.commands.append((OP_TAPS_KEPT << 56) | (0 if wait else NO_WAIT))
+
+    def read_all(self, wait=True):
+        for address in LISTED:
+            self.read(address, wait=False)
+        self.taps_kept(wait=False)
+        if wait:
+            self.wait()
+
+    def readback(self, channel, second=None, wait=False, exact=False):
+        """Readback of a channel; with second, another write follows while busy.
+
+        exact is for a channel that has been idle: the taps must then come from
+        its last symbol or the one before, which the stored state may lag by.
+        """
+        self.read_back.add(channel)
+        word = (OP_READBACK << 56) | (0 if wait else NO_WAIT) | channel
+        if second is not None:
+            self.read_back.add(second)
+            word |= (1 << 16) | (second << 8)
+        self.commands.append(word)
+        for target in [channel] + ([] if second is None else [second]):
+            count = len(self.history[target])
+            floor = max(self.floor[target], count - 2 if exact else 0)
+            assert count > self.floor[target], f"channel {target} has no symbol since its reset"
+            self.commands.append((floor << 32) | count)
+            if not wait:
+                self.pending_bounds.append((len(self.commands) - 1, target))
+        self.model.write_register(READBACK_CONTROL, channel)
+        self.control_known = second is None
+        if second is not None:
+            self.model.write_register(READBACK_CONTROL, second)
+            self.control_known = False
+        if wait:
+            self.wait()
+
+    def wait(self):
+        self.commands.append(OP_WAIT << 56)
+        for index, target in self.pending_bounds:
+            self.commands[index] = (self.commands[index] & ~0xFFFFFFFF) | len(self.history[target])
+        self.pending_bounds = []
+        self.guarded = set()
+
+    # Resets
+
+    def reset(self, clk_reset=True, reg_reset=False, clk_cycles=4, reg_cycles=2, access=None,
+              during=False, concurrent=False):
+        """Reset pulse; access is ("write", address, value) or ("read", address)."""
+        assert not self.pending_bounds and not self.guarded
+        if clk_reset and self.quiet:
+            self.drain()
+        word = (OP_RESET << 56) | (clk_reset << 0) | (reg_reset << 1) | (clk_cycles << 8) \
+            | (reg_cycles << 16) | (concurrent << 26)
+        if access is not None:
+            word |= 1 << (24 if during else 25)
+        self.commands.append(word)
+        if clk_reset:
+            self.model.reset()
+            self.consumed = [len(h) for h in self.model.best_taps_history]
+            self.segments.append([[] for _ in range(CHANNELS)])
+            self.floor = [len(h) for h in self.history]
+            self.control_known = True
+            self.quiet = True
+        if access is not None:
+            if access[0] == "write":
+                _, address, value = access
+                self.model.write_register(address, value)
+                self.commands.append((OP_WRITE << 56) | (address << 32) | value)
+            else:
+                address = access[1]
+                mask = 0xFFFFFFFF
+                if address == READBACK_CONTROL:
+                    mask = 0x7FFFFFFF
+                self.commands.append((OP_READ << 56) | (address << 32) | (self.model.read_register(address) & mask))
+                self.commands.append(mask)
+
+    def regrst_write(self, address, value, delay, wait=True):
+        """Write cut by reg_rst_n delay clk cycles after its request, read back, then restored."""
+        assert address in WRITABLE_BITS
+        mask = WRITABLE_BITS[address]
+        old = self.model.read_register(address)
+        self.commands.append((OP_REGRST_WRITE << 56) | (0 if wait else NO_WAIT) | (delay << 40)
+                             | (address << 32) | value)
+        self.commands.append((mask << 32) | old)
+        self.commands.append((OP_WRITE << 56) | (0 if wait else NO_WAIT) | (address << 32) | old)
+
+    # Checks and figures
+
+    def drain(self, timeout=20000):
+        self.commands.append((OP_DRAIN << 56) | timeout)
+
+    def measure(self, start_words, end_words, figure):
+        self.commands.append((OP_MEASURE << 56) | (figure << 32) | (end_words << 16) | start_words)
+
+    def ready_watch(self, on, at_least=0):
+        self.commands.append((OP_READY_WATCH << 56) | (at_least << 8) | int(on))
+
+    def end(self, timeout=20000):
+        assert not self.pending_bounds, "readback bounds left open"
+        self.commands.append((OP_END << 56) | timeout)
+
+    # Files
+
+    def write_files(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        commands = [(0x434D4453 << 32) | len(self.commands), self.watchdog] + self.commands
+        samples = [0x534D504C, len(self.samples)] + self.samples
+
+        table, entries = [], []
+        base = 2 + 2 * CHANNELS * len(self.segments)
+        for segment in self.segments:
+            for channel, bits in enumerate(segment):
+                table += [base + len(entries), len(bits)]
+                entries += [(channel << 16) | word for word in bits]
+        words = [0x57524453, len(self.segments)] + table + entries
+
+        tap_table, tap_entries = [], []
+        base = 2 + 2 * CHANNELS
+        for channel in range(CHANNELS):
+            kept = self.history[channel] if channel in self.read_back else []
+            tap_table += [base + len(tap_entries), len(kept)]
+            for entry in kept:
+                tap_entries += list(entry)
+        taps = [0x54415053, 0] + tap_table + tap_entries
+
+        total = 0
+        for name, values, digits in (("commands", commands, 16), ("samples", samples, 8),
+                                     ("words", words, 8), ("taps", taps, 8)):
+            path = folder / f"{name}.hex"
+            path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+            total += path.stat().st_size
+            print(f"  {path.relative_to(HERE.parents[1])}: {len(values)} entries")
+        expected = sum(len(bits) for segment in self.segments for bits in segment)
+        print(f"  {len(self.samples)} samples, {expected} expected words in "
+              f"{len(self.segments)} segments, {total} bytes")
+        return total
+
+
+# Runs
+
+def workload():
+    case = Case("workload", watchdog=110000)
+    traffic = Traffic(range(CHANNELS), 84, seed=101)
+    case.note("warm-up")
+    case.measure(64, 256, 0)
+    case.send(traffic.round_robin(range(CHANNELS), 84))
+    case.end()
+    return case
+
+
+def frame():
+    case = Case("frame", watchdog=90000)
+    traffic = Traffic(range(CHANNELS), 68, seed=202)
+    case.note("frames")
+    case.measure(64, 192, 1)
+    case.ready_watch(True)
+    case.send(traffic.frame(range(CHANNELS), 68))
+    case.ready_watch(False)
+    case.end()
+    return case
+
+
+def readback():
+    case = Case("readback", watchdog=45000)
+    channels = [5, 2, 6, 9, 10]
+    traffic = Traffic(channels, 140, seed=303)
+
+    # one channel alone
+    case.note("single")
+    case.send(traffic.round_robin([5], 40))
+    for _ in range(4):
+        for _ in range(3):
+            case.readback(5)
+        case.send(traffic.round_robin([5], 24))
+        case.wait()
+    case.idle(SETTLE_CYCLES)
+    case.readback(5, wait=True, exact=True)
+
+    # two channels of one partition in turn
+    case.note("pair")
+    case.send(traffic.round_robin([2, 6], 40))
+    for _ in range(3):
+        case.readback(2)
+        case.readback(6)
+        case.readback(2, second=6)
+        case.send(traffic.round_robin([2, 6], 24))
+        case.wait()
+    case.idle(SETTLE_CYCLES)
+    case.readback(6, wait=True, exact=True)
+    case.readback(2, wait=True, exact=True)
+    case.read(READBACK_CONTROL)
+
+    # two channels of different partitions in turn
+    case.note("split")
+    case.send(traffic.round_robin([9, 10], 40))
+    for _ in range(3):
+        case.readback(10)
+        case.readback(9)
+        case.send(traffic.round_robin([9, 10], 24))
+        case.wait()
+    case.idle(SETTLE_CYCLES)
+    case.readback(9, wait=True, exact=True)
+    case.taps_kept()
+    case.end()
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", watchdog=120000)
+    channels = list(range(16))
+    traffic = Traffic(channels, 330, seed=404)
+    case.note("stall")
+    case.bits(first_low=42000, max_low=3000, max_high=400)
+    case.ready_watch(True)
+    case.send(traffic.round_robin(channels, 320), gap_percent=2, max_gap=3)
+    case.ready_watch(False, at_least=1000)
+    case.note("release")
+    case.bits(max_low=40, max_high=40)
+    case.send(traffic.round_robin(channels, 10))
+    case.drain(40000)
+    case.bits()
+    case.end()
+    return case
+
+
+def channels():
+    case = Case("channels", watchdog=70000)
+    active = list(range(16)) + [33]
+    traffic = Traffic(active, 280, seed=505)
+    rng = random.Random(505)
+
+    # datapath settings written while idle
+    case.note("config")
+    case.write(NOISE_VARIANCE, 500)
+    case.write(PROCESS_NOISE, 5)
+    case.write(INITIAL_VARIANCE, 4000)
+    case.write(INITIAL_TAP, (0x0100 << 16) | 0x0380)
+    for t in range(8):
+        case.write(FILTER_COEFFICIENT_0 + t, round(2047 * 2.718281828 ** (-((7.5 - t) / 2.2) ** 2)) & 0xFFF)
+    case.read_all()
+    case.send(traffic.round_robin(range(16), 40), gap_percent=10, max_gap=4)
+    case.idle(SETTLE_CYCLES)
+    case.readback(7, wait=True, exact=True)
+
+    # channels disabled while idle
+    case.note("disable")
+    case.write(CHANNEL_ENABLE_0, 0xFFFFFFFF & ~((1 << 1) | (1 << 6) | (1 << 12)))
+    case.write(CHANNEL_ENABLE_1, 0xFFFFFFFF & ~(1 << 1))
+    case.send(traffic.round_robin(active, 20))
+
+    # enables changed while running
+    case.note("running")
+    others = [c for c in active if c not in (1, 3)]
+    case.send(traffic.round_robin(others, 3))
+    case.write(CHANNEL_ENABLE_0, 0xFFFFFFFF & ~((1 << 3) | (1 << 6) | (1 << 12)), wait=False)
+    case.send(traffic.round_robin(others, 2))
+    case.wait()
+    case.send(traffic.round_robin(active, 12))
+    others = [c for c in active if c != 33]
+    case.send(traffic.round_robin(others, 3))
+    case.write(CHANNEL_ENABLE_1, 0xFFFFFFFF, wait=False)
+    case.send(traffic.round_robin(others, 2))
+    case.wait()
+    case.send(traffic.round_robin(active, 12))
+
+    # enable changes between the two samples of a symbol
+    case.note("halves")
+    case.send(traffic.symbol(6, 0) + traffic.symbol(7, 0))
+    others = [c for c in active if c not in (6, 7)]
+    case.send(traffic.round_robin(others, 3))
+    case.write(CHANNEL_ENABLE_0, 0xFFFFFFFF & ~((1 << 3) | (1 << 7) | (1 << 12)), wait=False)
+    case.send(traffic.round_robin(others, 2))
+    case.wait()
+    case.send(traffic.symbol(6, 1) + traffic.symbol(7, 1))
+    case.send(traffic.round_robin([c for c in active if c != 7], 8))
+    others = [c for c in active if c not in (3, 7, 12)]
+    case.send(traffic.round_robin(others, 3))
+    case.write(CHANNEL_ENABLE_0, 0xFFFFFFFF)
+    case.send(traffic.round_robin(active, 24))
+
+    # restart while earlier symbols of the channel are queued
+    case.note("restart")
+    case.send(traffic.round_robin([4], 10))
+    traffic.restart_next.add(4)
+    case.send(traffic.round_robin([4], 3))
+    traffic.restart_next.add(11)
+    order = list(active)
+    for _ in range(36):
+        rng.shuffle(order)
+        case.send(traffic.round_robin(order, 1))
+    case.idle(SETTLE_CYCLES)
+    case.readback(4, wait=True, exact=True)
+
+    # extreme settings, each taking effect through restarts
+    settings = [
+        {NOISE_VARIANCE: 0x7FFF, PROCESS_NOISE: 0x7FFF, INITIAL_VARIANCE: 0x7FFF, INITIAL_TAP: 0x7FFF8000,
+         **{FILTER_COEFFICIENT_0 + t: (0x800 if t % 2 else 0x7FF) for t in range(8)}},
+        {NOISE_VARIANCE: 0x8000, PROCESS_NOISE: 0x8000, INITIAL_VARIANCE: 0, INITIAL_TAP: 0x80000C00,
+         **{FILTER_COEFFICIENT_0 + t: 0x7FF for t in range(8)}},
+    ]
+    restarted = [0, 5, 10, 15, 33]
+    for index, values in enumerate(settings):
+        case.note(f"corner{index}")
+        for address, value in values.items():
+            case.write(address, value)
+        traffic.restart_next.update(restarted)
+        case.send(traffic.round_robin(restarted, 34))
+        case.idle(SETTLE_CYCLES)
+        case.readback(restarted[index], wait=True, exact=True)
+    case.end()
+    return case
+
+
+def reset():
+    case = Case("reset", watchdog=75000)
+    active = list(range(16))
+    traffic = Traffic(active, 240, seed=606)
+
+    case.note("traffic")
+    case.send(traffic.round_robin(active, 36))
+    case.idle(SETTLE_CYCLES)
+    case.readback(3, wait=True, exact=True)
+    case.write(NOISE_VARIANCE, 900)
+    case.write(INITIAL_TAP, 0x00200300)
+    case.write(FILTER_COEFFICIENT_0 + 6, 1400)
+    case.write(CHANNEL_ENABLE_0, 0xFFFF7FFF)
+    case.send(traffic.round_robin(active, 20))
+
+    # rst_n between the two samples of channel 9
+    case.note("rst mid")
+    case.send(traffic.round_robin(range(9), 1) + traffic.symbol(9, 0))
+    case.reset(clk_cycles=5)
+    case.send(traffic.symbol(9, 1) + traffic.round_robin(range(10, 16), 1))
+    case.read_all(wait=False)
+    case.send(traffic.round_robin(active, 8))
+    case.wait()
+    case.send(traffic.round_robin(active, 30))
+
+    # request raised while rst_n is low
+    case.note("rst req")
+    case.idle(SETTLE_CYCLES)
+    case.reset(clk_cycles=12, access=("write", INITIAL_TAP, 0x00100280), during=True)
+    case.wait()
+    case.read(INITIAL_TAP)
+    case.send(traffic.round_robin(active, 34))
+    case.idle(SETTLE_CYCLES)
+    case.readback(3, wait=True, exact=True)
+
+    # access in the first reg_clk cycle after rst_n, minimum length
+    case.note("rst min")
+    case.write(NOISE_VARIANCE, 1200)
+    case.send(traffic.round_robin(active, 6))
+    case.reset(clk_cycles=2, access=("read", NOISE_VARIANCE))
+    case.send(traffic.round_robin(active, 4))
+    case.wait()
+    case.read_all(wait=False)
+    case.send(traffic.round_robin(active, 34))
+    case.wait()
+
+    # both resets together, minimum length
+    case.note("both")
+    case.reset(clk_cycles=8, reg_reset=True, reg_cycles=2, access=("read", INITIAL_TAP))
+    case.send(traffic.round_robin(active, 34))
+    case.wait()
+    case.idle(SETTLE_CYCLES)
+    case.readback(12, wait=True, exact=True)
+    case.read_all()
+    case.end()
+    return case
+
+
+def reg_reset():
+    case = Case("reg_reset", watchdog=160000)
+    active = list(range(48))
+    traffic = Traffic(active, 120, seed=707)
+    rng = random.Random(707)
+
+    # reg_rst_n alone while symbols flow
+    case.note("traffic")
+    case.send(traffic.round_robin(active, 20))
+    case.reset(clk_reset=False, reg_reset=True, reg_cycles=3, concurrent=True)
+    case.send(traffic.round_robin(active, 4))
+    case.read_all(wait=False)
+    case.send(traffic.round_robin(active, 8))
+    case.wait()
+
+    # reg_rst_n inside writes of the enables of idle channels
+    case.note("in write")
+    for delay in (3, 9, 15):
+        value = 0x0000FFFF | (rng.getrandbits(16) << 16)
+        case.regrst_write(CHANNEL_ENABLE_1, value, delay, wait=False)
+        case.read_all(wait=False)
+        case.send(traffic.round_robin(active, 2))
+        case.wait()
+
+    # minimum length with an access straight after
+    case.note("minimum")
+    case.reset(clk_reset=False, reg_reset=True, reg_cycles=2, access=("read", IDENTIFICATION))
+    case.send(traffic.round_robin(active, 4))
+    case.wait()
+
+    # sweep the reset over every clk cycle of a write
+    case.note("sweep")
+    case.idle(SETTLE_CYCLES)
+    targets = [NOISE_VARIANCE, PROCESS_NOISE, INITIAL_VARIANCE, INITIAL_TAP, CHANNEL_ENABLE_0,
+               FILTER_COEFFICIENT_0 + 7]
+    for delay in range(32):
+        address = targets[delay % len(targets)]
+        old = case.model.read_register(address)
+        value = (~old & WRITABLE_BITS[address]) | (rng.getrandbits(32) & ~WRITABLE_BITS[address])
+        case.regrst_write(address, value, delay)
+        case.read_all()
+
+    # traffic keeps its words
+    case.note("after")
+    case.send(traffic.round_robin(active, 36))
+    case.end()
+    return case
+
+
+def registers():
+    case = Case("registers", watchdog=110000)
+    rng = random.Random(808)
+    traffic = Traffic(range(8), 100, seed=808)
+
+    # values after reset
+    case.note("reset")
+    case.read_all()
+
+    # write and read every writable register
+    case.note("rw")
+    writable = [a for a in LISTED if a in WRITABLE_BITS]
+    for _ in range(3):
+        for address in writable:
+            case.write(address, rng.getrandbits(32))
+            case.read(address)
+    for address in writable:
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+        case.write(address, 0)
+        case.read(address)
+    defaults = mlsd_model.Registers()
+    for address in writable:
+        case.write(address, defaults.read(address))
+    case.read_all()
+
+    # read-only and unlisted addresses
+    case.note("unlist")
+    case.write(IDENTIFICATION, 0x12345678)
+    case.read(IDENTIFICATION)
+    for address in [0x07] + list(range(0x14, 0x100)):
+        case.write(address, rng.getrandbits(32), wait=False)
+        case.read(address, wait=False)
+    case.wait()
+    case.read_all()
+
+    # readback control and its taps
+    case.note("readbk")
+    case.send(traffic.round_robin(range(8), 40))
+    case.idle(SETTLE_CYCLES)
+    case.readback(6, wait=True, exact=True)
+    for t in range(3):
+        case.write(READBACK_TAP_0 + t, rng.getrandbits(32))
+    case.taps_kept()
+    case.read(READBACK_CONTROL)
+    case.readback(1, second=5, wait=True, exact=True)
+    case.send(traffic.round_robin(range(8), 20))
+    case.idle(SETTLE_CYCLES)
+    case.readback(2, wait=True, exact=True)
+    case.read_all()
+
+    # synchronizers bypassed in test mode
+    case.note("test")
+    case.idle(SETTLE_CYCLES)
+    case.test_mode(True)
+    case.reset(reg_reset=True, clk_cycles=8, reg_cycles=2)
+    case.read_all()
+    case.send(traffic.round_robin(range(8), 36))
+    case.drain()
+    case.test_mode(False)
+    case.reset(reg_reset=True, clk_cycles=8, reg_cycles=2, access=("read", NOISE_VARIANCE))
+    case.end()
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "frame": frame,
+    "readback": readback,
+    "backpressure": backpressure,
+    "channels": channels,
+    "reset": reset,
+    "reg_reset": reg_reset,
+    "registers": registers,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench vectors under tests/cases.")
+    parser.add_argument("runs", nargs="*", help=f"runs to write (default all: {', '.join(RUNS)})")
+    args = parser.parse_args(argv)
+    total = 0
+    for name in args.runs or RUNS:
+        print(f"{name}:")
+        case = RUNS[name]()
+        total += case.write_files(HERE / name)
+    print(f"{total} bytes written")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
