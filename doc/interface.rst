@@ -222,8 +222,10 @@ from one finished symbol, and keep them until the next readback is done, so
 the host can read them in any order and at any speed. A write to
 READBACK_CONTROL while bit 31 is high is acknowledged and ignored.
 
-The state read is that of the last symbol whose store has completed, so it
-can lag the latest decided symbol by one. Before a channel has finished a
+The state read is that of the last symbol whose store has completed. While
+the channel's symbols arrive it can lag the latest symbol by one. Once the
+partition has been idle for two symbol intervals (64 ``clk`` cycles), it is
+the channel's latest symbol. Before a channel has finished a
 symbol since its last restart, the taps returned are undefined.
 
 Where requests meet

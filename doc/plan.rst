@@ -156,9 +156,14 @@ The coefficients are programmable and reset to a sampled Gaussian pulse,
      - 1973
 
 A symbol costs two writes and eight reads of the single-port history SRAMs.
-The write of a first sample shares its cycle with a read of the other SRAM,
-so the filter accepts one observation every 5 cycles at best. A sample is
+The write of a second sample is a write-through, so it returns the whole
+48-bit word of its position in the same cycle and stands in for that
+position's read. A first-sample write takes a cycle of its own. The filter
+therefore accepts one observation every 5 cycles at best. A sample is
 written only after the reads of every earlier observation have been issued.
+The kit's model returns the merged word on a masked write-through, but its
+datasheet does not describe that case, so the history writes are a risk to
+confirm with the SRAM's supplier.
 
 Dispatch and merge
 ------------------
@@ -368,9 +373,16 @@ after the previous symbol's covariance update. The store buffer captures the
 finished symbol at the same two edges and writes 16 words into each state
 SRAM in cycles 6 to 21 of the next slot. So no load ever reads an address
 whose store is pending, and the two ports of a state SRAM never meet on one
-address. Readback of a channel estimate uses port B of the tap memory in
-cycles 24 to 31 and 0 to 5, when every store is complete, and reads the
+address. The store buffer captures and stores every finished symbol, also when the
+next slot is idle, so after an idle slot the SRAMs hold the last symbol of
+every channel. Readback of a channel estimate uses port B of the tap memory
+in cycles 24 to 31 and 0 to 5, when every store is complete, and reads the
 state of the channel's last stored symbol.
+
+The links between the top and a partition are valid/ready links with a
+register on every port at both ends. A sender that sees ready only a cycle
+late offers a word in at most every other cycle, and the receiver keeps its
+grant on a sender that has offered in this or the previous cycle.
 
 Survivor loop
 ~~~~~~~~~~~~~
