@@ -102,8 +102,11 @@ Ports
      - ``clk``, ``reg_clk``
      - scan chain outputs
 
-Every input is captured by a register at the pin, every output comes from a
-register, and ``sample_ready`` and ``bits_valid`` are register outputs.
+Every input goes into a register at the pin, through at most one gate or
+multiplexer (``bits_ready`` selects the next contents of the output
+registers), every output comes from a register, and ``sample_ready`` and
+``bits_valid`` are register outputs. Inputs may take any value while their
+domain's reset is low.
 
 Links
 -----
