@@ -246,14 +246,35 @@ module partition_tb
     end
   end
 
-  // Request a readback and wait for its taps
+  // Count how each symbol got its state, and idle slots
+  int source_count [4] = '{0, 0, 0, 0};
+  int idle_slots = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_sequencer.decision_point) begin
+      if (dut.u_sequencer.take) source_count[dut.u_sequencer.head_source]++;
+      else idle_slots++;
+    end
+  end
+
+  // Request a readback and wait for its taps, sampling the handshake between edges
   task automatic readback(input int channel, output logic [95:0] taps);
-    @(posedge clk);
-    readback_valid <= 1'b1;
-    readback_channel <= 4'(channel);
-    do @(posedge clk); while (!readback_ready);
-    readback_valid <= 1'b0;
-    do @(posedge clk); while (!readback_done);
+    int waited;
+    @(negedge clk);
+    readback_valid = 1'b1;
+    readback_channel = 4'(channel);
+    while (!readback_ready) @(negedge clk);
+    @(negedge clk);
+    readback_valid = 1'b0;
+    waited = 0;
+    while (!readback_done && waited < 40 * SYMBOL_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!readback_done) begin
+      $display("FAIL readback of channel %0d never finished", channel);
+      errors++;
+    end
     taps = readback_taps;
   endtask
 
@@ -320,8 +341,9 @@ module partition_tb
       errors++;
     end
 
-    // Let the last stores finish, then read every channel back
-    repeat (4 * SYMBOL_CYCLES) @(posedge clk);
+    // Let the last symbols and their stores finish, then read every channel back
+    while (symbols < observation_count && cycle < longint'(limit)) @(posedge clk);
+    repeat (3 * SYMBOL_CYCLES) @(posedge clk);
     for (int index = 0; index < channel_count; index++) begin
       readback(int'(final_taps[index][99:96]), taps);
       if (taps != final_taps[index][95:0]) begin
@@ -337,8 +359,10 @@ module partition_tb
       errors++;
     end
     $display("symbols processed: %0d in %0d cycles, observation queue full for %0d cycles", symbols, cycle, queue_full_cycles);
-    $display("survivor loop: observation in the lanes to updated taps %0d cycles (table %0d)%s",
-             loop_cycles, taps_ready_cycle(LANE_MULTIPLIERS), loop_mismatch != 0 ? ", VARIES" : "");
+    $display("state sources: %0d loaded, %0d initial, %0d from the working set, %0d copied; %0d idle slots",
+             source_count[SOURCE_LOAD], source_count[SOURCE_INITIAL], source_count[SOURCE_LOOP], source_count[SOURCE_COPY], idle_slots);
+    $display("survivor loop: observation in the lanes to updated taps %0d cycles (table %0d), %0d symbols differ",
+             loop_cycles, taps_ready_cycle(LANE_MULTIPLIERS), loop_mismatch);
     $display("covariance final at cycle %0d of the symbol", covariance_cycles);
     if (loop_cycles != taps_ready_cycle(LANE_MULTIPLIERS) || loop_mismatch != 0) errors++;
     if (errors == 0) $display("PASS %s LANE_MULTIPLIERS=%0d: %0d words bit-exact", prefix, LANE_MULTIPLIERS, received);
