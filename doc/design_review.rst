@@ -2,7 +2,10 @@ Design review
 =============
 
 The architecture was reviewed before design work by reading and hand
-arithmetic, and a second reading of the plan later added cases S1 to S5. No
+arithmetic, and a second reading of the plan later added cases S1 to S5.
+The change from three register sets a lane to two was reviewed the same
+way, from the requirements and the changed specification only, and gave
+R10 to R14. No
 flow or simulation was part of either review. Each finding is fixed in the
 specification and is covered by the test or run named in its row. The state
 column says what has been run so far, and the commit of the run is in
@@ -56,7 +59,7 @@ column says what has been run so far, and the commit of the run is in
      - A readback or a load could read a state SRAM word in the cycle that
        port A writes it, which the kit's model hides.
      - medium
-     - Loads take a pending channel's state from the lanes or the store
+     - Loads take a pending channel's state from the lanes or the transfer
        buffer, readback uses only the window after the stores, and the SRAM
        wrapper asserts that the ports never meet on one address.
      - One channel alone and two channels alternating at full rate with
@@ -135,3 +138,43 @@ column says what has been run so far, and the commit of the run is in
        into holding registers.
      - Back-to-back readbacks of a running channel, each checked to equal one
        symbol's best-survivor taps in the model. Open.
+   * - R10
+     - With two register sets, an unconditional swap at the end of the slot
+       would start a channel running alone from the state of two symbols
+       back, and a channel returning after an idle slot from another
+       channel's state.
+     - high
+     - The sets swap only when the next state is in the transfer buffer;
+       otherwise the working set stays and is copied into the buffer.
+     - Bench runs ``readback`` (one channel alone, two alternating, idle
+       stretches) and the partition bench's cases, against the model. Passed
+       on the committed RTL.
+   * - R11
+     - An initial fill written into the transfer buffer at once would
+       overwrite words of the symbol still being stored.
+     - medium
+     - The fill writes word i no earlier than the load would, behind the
+       store.
+     - Bench run ``channels`` and the partition bench's restart case.
+       Passed on the committed RTL.
+   * - R12
+     - Slot cycles written as 31 do not exist at 28 cycles a slot and come
+       before the taps at 64.
+     - medium
+     - Slot cycles count to ``SYMBOL_CYCLES`` - 1, and the store and load
+       window needs at least 26 cycles.
+     - Partition bench at ``LANE_MULTIPLIERS`` 1, 2 and 3. Passed.
+   * - R13
+     - A readback starting in cycle 24 would meet the last load read on
+       port B if loads read word i in cycle 9 + i.
+     - medium
+     - Loads read word i in cycle 8 + i, so the last read is in cycle 23.
+     - Wrapper assertion on port B use in the bench's readback runs. Open:
+       the wrapper checks the two ports against each other, not two users
+       of port B.
+   * - R14
+     - Rows of the state-source table could match together, and a restart
+       of the channel in the transfer buffer would take the old state.
+     - low
+     - The first row that matches applies, restart first.
+     - Partition bench's restart case. Passed.

@@ -227,8 +227,11 @@ READBACK_CONTROL while bit 31 is high is acknowledged and ignored.
 
 The state read is that of the last symbol whose store has completed. While
 the channel's symbols arrive it can lag the latest symbol by one. Once the
-partition has been idle for two symbol intervals (64 ``clk`` cycles), it is
-the channel's latest symbol. Before a channel has finished a
+block has accepted no sample for 1,000 ``clk`` cycles with ``bits_ready``
+high, it is the channel's latest symbol. The bound covers a full sample
+queue (8 symbols) and a partition's full dispatch and observation queues
+(12 symbols) at 32 cycles a symbol, plus two symbol intervals for the last
+store. Before a channel has finished a
 symbol since its last restart, the taps returned are undefined.
 
 Where requests meet

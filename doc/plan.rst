@@ -348,10 +348,13 @@ decision point, and is idle otherwise. ``SYMBOL_CYCLES`` follows from
      - 4.375
      - 5.0
 
-Each lane has three 256-bit register sets: the working set, a load buffer
-filled for the next slot, and a store buffer that writes the last finished
-symbol back. At the decision point (cycle 7 of a slot) the sequencer takes
-the next observation and chooses where its state comes from:
+Each lane has two 256-bit register sets: the working set and a transfer
+buffer. The transfer buffer holds the last finished symbol while it is
+stored and is refilled with the next symbol's state behind the store. Slot
+cycles below count from 0 to ``SYMBOL_CYCLES`` - 1, so the last cycle of a
+slot is 31 at ``LANE_MULTIPLIERS`` = 2. At the decision point (cycle 7 of a
+slot) the sequencer takes the next observation and chooses where its state
+comes from. The first row that matches applies:
 
 .. list-table::
    :header-rows: 1
@@ -359,24 +362,33 @@ the next observation and chooses where its state comes from:
    * - Case
      - Source of the next symbol's state
    * - restart flag set
-     - initial values
+     - initial values, written into the transfer buffer
    * - same channel as the last symbol processed
      - the working set, unchanged (the survivor loop)
-   * - same channel as the store buffer
-     - the store buffer, copied in one cycle
+   * - same channel as the symbol in the transfer buffer
+     - the transfer buffer, unchanged
    * - any other channel
-     - 16 reads from each state SRAM in cycles 8 to 23
+     - 16 reads from each state SRAM into the transfer buffer
 
-Taps and path metric move from the load buffer into the working set at the
-end of cycle 31, and the covariance at the end of cycle 5 of the next slot,
-after the previous symbol's covariance update. The store buffer captures the
-finished symbol at the same two edges and writes 16 words into each state
-SRAM in cycles 6 to 21 of the next slot. So no load ever reads an address
-whose store is pending, and the two ports of a state SRAM never meet on one
-address. The store buffer captures and stores every finished symbol, also when the
+When the next symbol's state is in the transfer buffer, the two sets swap
+their taps and path metric at the end of the slot's last cycle, and their
+covariance, P00 included, at the end of cycle 5 of the next slot, after the
+previous symbol's covariance update. When the next slot continues the same
+channel or is idle, the working set keeps its contents and is copied into
+the transfer buffer at the same two edges. The transfer buffer writes word
+i of the finished symbol into each state SRAM through port A in cycle
+6 + i. A load for the slot after reads word i through port B in cycle 8 + i
+and writes it into the same buffer position two cycles later, and an
+initial fill writes word i no earlier, so both stay behind the store. No
+load ever reads an address whose store is pending, and the two ports of a
+state SRAM never meet on one address. The sequencer marks the buffer's
+symbol as gone once a load or initial fill has overwritten it. The store
+and load window (cycles 6 to 25) needs ``SYMBOL_CYCLES`` of at least 26.
+
+The transfer buffer takes and stores every finished symbol, also when the
 next slot is idle, so after an idle slot the SRAMs hold the last symbol of
 every channel. Readback of a channel estimate uses port B of the tap memory
-in cycles 24 to 31 and 0 to 5, when every store is complete, and reads the
+from cycle 24 to cycle 5 of the next slot, when every store is complete, and reads the
 state of the channel's last stored symbol.
 
 The links between the top and a partition are valid/ready links with a
@@ -397,8 +409,8 @@ ready at ``t+3``. The schedule at ``LANE_MULTIPLIERS`` = 2:
    * - Step
      - Cycles
      - Multiplier issue cycles
-   * - predicted observation and innovation for both branches
-     - 0
+   * - predicted observation and innovation, branch 0 then branch 1
+     - 0, 1
      -
    * - four squared errors, branch and candidate metrics
      - 1 to 5
@@ -409,7 +421,7 @@ ready at ``t+3``. The schedule at ``LANE_MULTIPLIERS`` = 2:
    * - survivor exchange (taps, covariance, innovation)
      - 7
      -
-   * - P·v and S
+   * - P·v (the three terms that S reads first) and S
      - 8, 9
      -
    * - 1/S for four lanes, one a cycle (lane i at 10+i, r at 17+i)

@@ -17,3 +17,7 @@ sdc = ["constraints/mlsd_partition_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlsd_partition_shift.sdc"]
+
+# The history memory stands in the top level, which the partition's bench runs around it.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

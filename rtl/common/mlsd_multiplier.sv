@@ -11,7 +11,10 @@ module mlsd_multiplier #(
 );
 
   localparam int WIDTH = A_WIDTH + B_WIDTH;
-  localparam int ROWS = B_WIDTH + 1;
+  localparam int B_EVEN = B_WIDTH + B_WIDTH % 2;
+  localparam int GROUPS = B_EVEN / 2;
+  localparam int PARTIAL = A_WIDTH + 1;
+  localparam int ROWS = GROUPS + 2;
 
   function automatic int rows_after(input int levels);
     int count;
@@ -29,10 +32,17 @@ module mlsd_multiplier #(
     return levels;
   endfunction
 
-  localparam int LEVELS = tree_levels();
+  // Minus the sign weight of every Booth row, whose sign bit is stored inverted
+  function automatic logic [WIDTH-1:0] correction();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int group = 0; group < GROUPS; group++)
+      total = total - (WIDTH'(1) << (PARTIAL - 1 + 2 * group));
+    return total;
+  endfunction
 
-  // Baugh-Wooley sign correction
-  localparam logic [WIDTH-1:0] CORRECTION = (WIDTH'(1) << (A_WIDTH - 1)) + (WIDTH'(1) << (B_WIDTH - 1)) + (WIDTH'(1) << (WIDTH - 1));
+  localparam int LEVELS = tree_levels();
+  localparam logic [WIDTH-1:0] CORRECTION = correction();
 
   logic signed [A_WIDTH-1:0] a_stage;
   logic signed [B_WIDTH-1:0] b_stage;
@@ -50,26 +60,37 @@ module mlsd_multiplier #(
     wire [WIDTH-1:0] rows [ROWS];
 
     if (level == 0) begin : g_partial
-      for (genvar row = 0; row < B_WIDTH; row++) begin : g_row
-        wire [A_WIDTH-1:0] bits;
+      logic [B_EVEN:0] digits;
+      logic [WIDTH-1:0] negate_row;
 
-        for (genvar column = 0; column < A_WIDTH; column++) begin : g_bit
-          if ((column == A_WIDTH - 1) != (row == B_WIDTH - 1)) begin : g_inverted
-            assign bits[column] = ~(a_stage[column] & b_stage[row]);
-          end else begin : g_plain
-            assign bits[column] = a_stage[column] & b_stage[row];
-          end
-        end
+      assign digits = {{(B_EVEN - B_WIDTH){b_stage[B_WIDTH-1]}}, b_stage, 1'b0};
 
-        assign rows[row] = WIDTH'(bits) << row;
+      // Radix-4 Booth rows with the sign bit inverted, and the +1 of every negated row
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        wire negate = digits[2*group+2];
+        wire single = digits[2*group+1] ^ digits[2*group];
+        wire double = (digits[2*group+2] & ~digits[2*group+1] & ~digits[2*group])
+                      | (~digits[2*group+2] & digits[2*group+1] & digits[2*group]);
+        wire [PARTIAL-1:0] selected = ({PARTIAL{single}} & {a_stage[A_WIDTH-1], a_stage})
+                                      | ({PARTIAL{double}} & {a_stage, 1'b0});
+        wire [PARTIAL-1:0] flipped = selected ^ {PARTIAL{negate}};
+
+        assign rows[group] = WIDTH'({~flipped[PARTIAL-1], flipped[PARTIAL-2:0]}) << (2 * group);
+        assign negate_row[2*group] = negate;
+        assign negate_row[2*group+1] = 1'b0;
       end
 
-      assign rows[B_WIDTH] = CORRECTION;
+      if (WIDTH > 2 * GROUPS) begin : g_negate_top
+        assign negate_row[WIDTH-1:2*GROUPS] = '0;
+      end
+
+      assign rows[GROUPS] = negate_row;
+      assign rows[GROUPS+1] = CORRECTION;
     end else begin : g_reduce
       localparam int COUNT = rows_after(level - 1);
-      localparam int GROUPS = COUNT / 3;
+      localparam int TRIPLES = COUNT / 3;
 
-      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      for (genvar group = 0; group < TRIPLES; group++) begin : g_group
         wire [WIDTH-1:0] first = g_level[level-1].rows[3*group];
         wire [WIDTH-1:0] second = g_level[level-1].rows[3*group+1];
         wire [WIDTH-1:0] third = g_level[level-1].rows[3*group+2];
@@ -79,10 +100,10 @@ module mlsd_multiplier #(
       end
 
       for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_rest
-        assign rows[2*GROUPS+rest] = g_level[level-1].rows[3*GROUPS+rest];
+        assign rows[2*TRIPLES+rest] = g_level[level-1].rows[3*TRIPLES+rest];
       end
 
-      for (genvar unused = 2 * GROUPS + COUNT % 3; unused < ROWS; unused++) begin : g_unused
+      for (genvar unused = 2 * TRIPLES + COUNT % 3; unused < ROWS; unused++) begin : g_unused
         assign rows[unused] = '0;
       end
     end
@@ -93,9 +114,21 @@ module mlsd_multiplier #(
     carry_stage <= g_level[LEVELS].rows[1];
   end
 
-  // Add the two rows
+  // Add the two rows with a ripple carry, which fits this stage of its own at about half the
+  // area of the prefix adder that synthesis would build.
+  function automatic logic [WIDTH-1:0] ripple_add(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second);
+    logic carry;
+    logic [WIDTH-1:0] total;
+    carry = 1'b0;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      total[bit_index] = first[bit_index] ^ second[bit_index] ^ carry;
+      carry = (first[bit_index] & second[bit_index]) | (carry & (first[bit_index] ^ second[bit_index]));
+    end
+    return total;
+  endfunction
+
   always_ff @(posedge clk) begin
-    product <= $signed(sum_stage + carry_stage);
+    product <= signed'(ripple_add(sum_stage, carry_stage));
   end
 
 endmodule

@@ -2,6 +2,7 @@
 
 module mlsd_sram_2p (
   input  logic        clk,
+  input  logic        reset_n = 1'b1,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -49,9 +50,10 @@ module mlsd_sram_2p (
     .B_BIST_BM  (32'd0)
   );
 
-  // Check that the ports never meet on one address
+  // Check that the ports never meet on one address once the enables have left reset. An
+  // instance that leaves reset_n open is checked in every cycle.
   always_ff @(posedge clk) begin
-    if (write_enable && read_enable) begin
+    if (reset_n && write_enable && read_enable) begin
       port_collision: assert (write_address != read_address);
     end
   end

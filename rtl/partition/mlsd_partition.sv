@@ -86,7 +86,9 @@ module mlsd_partition
   // R acts as at least 1
   logic [15:0] noise_floor;
 
-  assign noise_floor = ($signed(noise_variance) < 16'sd1) ? 16'd1 : noise_variance;
+  always_ff @(posedge clk) begin
+    noise_floor <= (noise_variance[15] || noise_variance == 16'd0) ? 16'd1 : noise_variance;
+  end
 
   // Observation queue
   logic head_valid;
@@ -122,14 +124,16 @@ module mlsd_partition
   logic [6:0] symbol_index;
   logic release_word;
   logic load_initial;
-  logic load_copy;
-  logic [LANES-1:0][3:0] load_write;
-  logic move_taps;
-  logic move_covariance;
-  logic capture_taps;
-  logic capture_covariance;
+  logic [1:0] load_word;
+  logic symbol_start;
+  logic next_parity;
+  logic [LANES-1:0][3:0] load_write_early;
+  logic move_taps_early;
+  logic move_covariance_early;
+  logic capture_taps_early;
+  logic capture_covariance_early;
   logic [1:0] store_lane;
-  logic [1:0] store_word;
+  logic [1:0] store_word_early;
   logic state_write_enable;
   logic [7:0] state_write_address;
   logic load_read_enable;
@@ -161,14 +165,16 @@ module mlsd_partition
     .symbol_index          (symbol_index),
     .release_word          (release_word),
     .load_initial          (load_initial),
-    .load_copy             (load_copy),
-    .load_write            (load_write),
-    .move_taps             (move_taps),
-    .move_covariance       (move_covariance),
-    .capture_taps          (capture_taps),
-    .capture_covariance    (capture_covariance),
+    .load_word             (load_word),
+    .symbol_start          (symbol_start),
+    .next_parity           (next_parity),
+    .load_write_early      (load_write_early),
+    .move_taps_early       (move_taps_early),
+    .move_covariance_early (move_covariance_early),
+    .capture_taps_early    (capture_taps_early),
+    .capture_covariance_early(capture_covariance_early),
     .store_lane            (store_lane),
-    .store_word            (store_word),
+    .store_word_early      (store_word_early),
     .state_write_enable    (state_write_enable),
     .state_write_address   (state_write_address),
     .state_read_enable     (load_read_enable),
@@ -176,11 +182,11 @@ module mlsd_partition
   );
 
   // Lane schedule
-  logic innovation_enable;
   logic [1:0] square_enable;
   logic compare_enable;
   logic exchange_enable;
-  logic gain_enable;
+  logic exchange_early;
+  logic gain_early;
   logic divisor_enable;
   logic normalize_enable;
   logic traceback_start;
@@ -188,10 +194,10 @@ module mlsd_partition
   logic [LANES-1:0] reciprocal_capture;
   logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_a;
   logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_b;
-  logic [MAX_COMBINERS-1:0] combine_enable;
-  logic [MAX_COMBINERS-1:0] combine_negate;
+  logic [MAX_COMBINERS-1:0] combine_negate_early;
   logic [ENTRIES-1:0] entry_write;
   logic [TAP_TERMS-1:0] tap_write;
+  logic [COVARIANCE_TERMS-1:0] covariance_prepare;
   logic [COVARIANCE_TERMS-1:0] covariance_update;
 
   mlsd_partition_schedule #(
@@ -202,11 +208,11 @@ module mlsd_partition
     .upcoming_cycle        (upcoming_cycle),
     .upcoming_busy         (upcoming_busy),
     .upcoming_busy_previous(upcoming_busy_previous),
-    .innovation_enable     (innovation_enable),
     .square_enable         (square_enable),
     .compare_enable        (compare_enable),
     .exchange_enable       (exchange_enable),
-    .gain_enable           (gain_enable),
+    .exchange_early        (exchange_early),
+    .gain_early            (gain_early),
     .divisor_enable        (divisor_enable),
     .normalize_enable      (normalize_enable),
     .traceback_start       (traceback_start),
@@ -214,10 +220,10 @@ module mlsd_partition
     .reciprocal_capture    (reciprocal_capture),
     .select_a              (select_a),
     .select_b              (select_b),
-    .combine_enable        (combine_enable),
-    .combine_negate        (combine_negate),
+    .combine_negate_early  (combine_negate_early),
     .entry_write           (entry_write),
     .tap_write             (tap_write),
+    .covariance_prepare    (covariance_prepare),
     .covariance_update     (covariance_update)
   );
 
@@ -263,6 +269,23 @@ module mlsd_partition
     covariance_read_word <= covariance_read_data;
   end
 
+  // Initial values enter the transfer buffers in place of the read words
+  logic [31:0] load_tap_word;
+  logic [31:0] load_covariance_word;
+
+  always_comb begin
+    load_tap_word = tap_read_word;
+    load_covariance_word = covariance_read_word;
+    if (load_initial) begin
+      case (load_word)
+        2'd1: load_tap_word = {initial_tap_q, initial_tap_i};
+        2'd3: load_tap_word = {1'b0, initial_variance, 16'd0};
+        default: load_tap_word = '0;
+      endcase
+      load_covariance_word = (load_word == 2'd0) ? {1'b0, initial_variance, 1'b0, initial_variance} : 32'd0;
+    end
+  end
+
   // Lanes
   logic [LANES-1:0][1:0][15:0] candidates;
   logic [LANES-1:0][15:0] metrics;
@@ -290,26 +313,23 @@ module mlsd_partition
       .reset_n                 (reset_n),
       .observation_i           (observation_i),
       .observation_q           (observation_q),
-      .parity                  (symbol_index[0]),
+      .symbol_start            (symbol_start),
+      .next_parity             (next_parity),
       .noise_floor             (noise_floor),
       .process_noise           (process_noise),
-      .initial_variance        (initial_variance),
-      .initial_tap_i           (initial_tap_i),
-      .initial_tap_q           (initial_tap_q),
-      .innovation_enable       (innovation_enable),
       .square_enable           (square_enable),
       .compare_enable          (compare_enable),
-      .exchange_enable         (exchange_enable),
-      .gain_enable             (gain_enable),
+      .exchange_early          (exchange_early),
+      .gain_early              (gain_early),
       .divisor_enable          (divisor_enable),
       .normalize_enable        (normalize_enable),
       .reciprocal_capture      (reciprocal_capture[lane]),
       .select_a                (select_a),
       .select_b                (select_b),
-      .combine_enable          (combine_enable),
-      .combine_negate          (combine_negate),
+      .combine_negate_early    (combine_negate_early),
       .entry_write             (entry_write),
       .tap_write               (tap_write),
+      .covariance_prepare      (covariance_prepare),
       .covariance_update       (covariance_update),
       .candidates              (candidates[lane]),
       .metric                  (metrics[lane]),
@@ -326,16 +346,14 @@ module mlsd_partition
       .predecessor_innovation_q({lane_branch_q[FIRST+1][BRANCH], lane_branch_q[FIRST][BRANCH]}),
       .divisor                 (divisors[lane]),
       .reciprocal              (reciprocal),
-      .load_initial            (load_initial),
-      .load_copy               (load_copy),
-      .load_write              (load_write[lane]),
-      .load_tap_word           (tap_read_word),
-      .load_covariance_word    (covariance_read_word),
-      .move_taps               (move_taps),
-      .move_covariance         (move_covariance),
-      .capture_taps            (capture_taps),
-      .capture_covariance      (capture_covariance),
-      .store_word              (store_word),
+      .load_write_early        (load_write_early[lane]),
+      .load_tap_word           (load_tap_word),
+      .load_covariance_word    (load_covariance_word),
+      .move_taps_early         (move_taps_early),
+      .move_covariance_early   (move_covariance_early),
+      .capture_taps_early      (capture_taps_early),
+      .capture_covariance_early(capture_covariance_early),
+      .store_word_early        (store_word_early),
       .store_tap_word          (store_tap_words[lane]),
       .store_covariance_word   (store_covariance_words[lane])
     );
@@ -354,12 +372,13 @@ module mlsd_partition
     .reciprocal(reciprocal)
   );
 
-  // Tap memory: stores on port A, loads and readback on port B
+  // Tap memory with stores on port A, loads and readback on port B
   logic readback_read_enable;
   logic [7:0] readback_read_address;
 
   mlsd_sram_2p u_tap_memory (
     .clk          (clk),
+    .reset_n      (rst_n),
     .write_enable (state_write_enable),
     .write_address(state_write_address),
     .write_data   (store_tap_words[store_lane]),
@@ -371,6 +390,7 @@ module mlsd_partition
 
   mlsd_sram_2p u_covariance_memory (
     .clk          (clk),
+    .reset_n      (rst_n),
     .write_enable (state_write_enable),
     .write_address(state_write_address),
     .write_data   (store_covariance_words[store_lane]),
@@ -380,16 +400,18 @@ module mlsd_partition
     .read_data    (covariance_read_data)
   );
 
-  // Decision memory: nibble of symbol k at {channel, k[6:3]}, bits 4 k[2:0]
+  // Decision memory with the nibble of symbol k at {channel, k[6:3]}, bits 4 k[2:0]
   logic decision_read_enable;
   logic [7:0] decision_read_address;
   logic [31:0] decision_read_data;
+  logic [31:0] decision_read_word;
   logic [31:0] decision_mask;
 
   assign decision_mask = 32'hf << {symbol_index[2:0], 2'b00};
 
   mlsd_sram_2p u_decision_memory (
     .clk          (clk),
+    .reset_n      (rst_n),
     .write_enable (exchange_enable),
     .write_address({channel, symbol_index[6:3]}),
     .write_data   ({8{decisions}}),
@@ -398,6 +420,11 @@ module mlsd_partition
     .read_address (decision_read_address),
     .read_data    (decision_read_data)
   );
+
+  // Keep every read word register on the clock branch of its macro
+  always_ff @(posedge clk) begin
+    decision_read_word <= decision_read_data;
+  end
 
   // Traceback and decided words
   logic traceback_done;
@@ -413,7 +440,7 @@ module mlsd_partition
     .metrics     (metrics),
     .read_enable (decision_read_enable),
     .read_address(decision_read_address),
-    .read_data   (decision_read_data),
+    .read_word   (decision_read_word),
     .done        (traceback_done),
     .done_channel(traceback_channel),
     .bits        (traceback_bits)

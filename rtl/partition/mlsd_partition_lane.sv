@@ -10,26 +10,23 @@ module mlsd_partition_lane
   input  logic                                          reset_n,
   input  logic signed [15:0]                            observation_i,
   input  logic signed [15:0]                            observation_q,
-  input  logic                                          parity,
+  input  logic                                          symbol_start,
+  input  logic                                          next_parity,
   input  logic [15:0]                                   noise_floor,
   input  logic signed [15:0]                            process_noise,
-  input  logic [14:0]                                   initial_variance,
-  input  logic [15:0]                                   initial_tap_i,
-  input  logic [15:0]                                   initial_tap_q,
-  input  logic                                          innovation_enable,
   input  logic [1:0]                                    square_enable,
   input  logic                                          compare_enable,
-  input  logic                                          exchange_enable,
-  input  logic                                          gain_enable,
+  input  logic                                          exchange_early,
+  input  logic                                          gain_early,
   input  logic                                          divisor_enable,
   input  logic                                          normalize_enable,
   input  logic                                          reciprocal_capture,
   input  logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0]      select_a,
   input  logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0]      select_b,
-  input  logic [MAX_COMBINERS-1:0]                      combine_enable,
-  input  logic [MAX_COMBINERS-1:0]                      combine_negate,
+  input  logic [MAX_COMBINERS-1:0]                      combine_negate_early,
   input  logic [ENTRIES-1:0]                            entry_write,
   input  logic [TAP_TERMS-1:0]                          tap_write,
+  input  logic [COVARIANCE_TERMS-1:0]                   covariance_prepare,
   input  logic [COVARIANCE_TERMS-1:0]                   covariance_update,
   output logic [1:0][15:0]                              candidates,
   output logic [15:0]                                   metric,
@@ -46,16 +43,14 @@ module mlsd_partition_lane
   input  logic [1:0][15:0]                              predecessor_innovation_q,
   output logic [16:0]                                   divisor,
   input  logic [14:0]                                   reciprocal,
-  input  logic                                          load_initial,
-  input  logic                                          load_copy,
-  input  logic [3:0]                                    load_write,
+  input  logic [3:0]                                    load_write_early,
   input  logic [31:0]                                   load_tap_word,
   input  logic [31:0]                                   load_covariance_word,
-  input  logic                                          move_taps,
-  input  logic                                          move_covariance,
-  input  logic                                          capture_taps,
-  input  logic                                          capture_covariance,
-  input  logic [1:0]                                    store_word,
+  input  logic                                          move_taps_early,
+  input  logic                                          move_covariance_early,
+  input  logic                                          capture_taps_early,
+  input  logic                                          capture_covariance_early,
+  input  logic [1:0]                                    store_word_early,
   output logic [31:0]                                   store_tap_word,
   output logic [31:0]                                   store_covariance_word
 );
@@ -71,29 +66,42 @@ module mlsd_partition_lane
   localparam int SQUARE_FIRST = combiner_first(LANE_MULTIPLIERS, 0);
   localparam int SQUARE_SECOND = combiner_second(LANE_MULTIPLIERS, 0);
 
-  function automatic logic [15:0] saturate(input logic signed [33:0] value);
-    if (value > 34'sd32767) return 16'h7fff;
-    if (value < -34'sd32768) return 16'h8000;
+  // Limit to 16 bits by testing the bits above bit 15
+  function automatic logic [15:0] saturate(input logic [33:0] value);
+    if (!value[33] && |value[32:15]) return 16'h7fff;
+    if (value[33] && !(&value[32:15])) return 16'h8000;
     return value[15:0];
   endfunction
 
-  // Multiply by j^power, real and imaginary parts
-  function automatic logic signed [17:0] rotate_real(input logic signed [16:0] real_part, input logic signed [16:0] imag_part, input logic [1:0] power);
-    case (power)
-      2'd0: return 18'(real_part);
-      2'd1: return -18'(imag_part);
-      2'd2: return -18'(real_part);
-      default: return 18'(imag_part);
-    endcase
+  // Sign-extend a term and invert it when it is subtracted, the caller adding the invert bit
+  function automatic logic [18:0] flip(input logic [15:0] value, input logic negate);
+    return {{3{value[15]}}, value} ^ {19{negate}};
   endfunction
 
-  function automatic logic signed [17:0] rotate_imag(input logic signed [16:0] real_part, input logic signed [16:0] imag_part, input logic [1:0] power);
-    case (power)
-      2'd0: return 18'(imag_part);
-      2'd1: return 18'(real_part);
-      2'd2: return -18'(imag_part);
-      default: return -18'(real_part);
-    endcase
+  // Pick one of two values a byte at a time, each byte under its own copy of the select
+  function automatic logic [15:0] pick(input logic [1:0] select, input logic [15:0] chosen, input logic [15:0] other);
+    return {select[1] ? chosen[15:8] : other[15:8], select[0] ? chosen[7:0] : other[7:0]};
+  endfunction
+
+  // Sign-extend and invert in three slices, each under its own copy of the sign
+  function automatic logic [18:0] flip_sliced(input logic [15:0] value, input logic [2:0] negate);
+    return {{3{value[15]}}, value} ^ {{5{negate[2]}}, {7{negate[1]}}, {7{negate[0]}}};
+  endfunction
+
+  // Add three rows without carry propagation, with one more bit in the free low bit of the carry row
+  function automatic logic [1:0][18:0] compress(input logic [18:0] first, input logic [18:0] second, input logic [18:0] third,
+                                                input logic carry_in);
+    logic [1:0][18:0] rows;
+    rows[0] = first ^ second ^ third;
+    rows[1] = {((first[17:0] & second[17:0]) | (first[17:0] & third[17:0]) | (second[17:0] & third[17:0])), carry_in};
+    return rows;
+  endfunction
+
+  // Add two rows and one carry bit in a single adder
+  function automatic logic [18:0] resolve(input logic [1:0][18:0] rows, input logic carry_in);
+    logic [19:0] total;
+    total = {rows[0], 1'b1} + {rows[1], carry_in};
+    return total[19:1];
   endfunction
 
   // Working set
@@ -101,11 +109,9 @@ module mlsd_partition_lane
   logic [15:0] path_metric;
   logic [COVARIANCE_TERMS-1:0][15:0] covariance;
 
-  // Load and store buffers
-  logic [3:0][31:0] load_tap;
-  logic [3:0][31:0] load_covariance;
-  logic [3:0][31:0] store_tap;
-  logic [3:0][31:0] store_covariance;
+  // Transfer buffer, stored from and then refilled behind the store, word by word
+  logic [3:0][31:0] transfer_tap;
+  logic [3:0][31:0] transfer_covariance;
 
   // Symbol datapath
   logic [1:0][15:0] branch_i;
@@ -131,6 +137,57 @@ module mlsd_partition_lane
   logic [1:0] unit_branch;
   logic [1:0] unit_older;
   logic [1:0] unit_decision;
+  logic innovation_enable;
+  logic exchange_enable;
+  logic gain_enable;
+  logic [3:0] load_write;
+  logic move_taps;
+  logic move_covariance;
+  logic capture_taps;
+  logic capture_covariance;
+  logic [1:0] store_word;
+
+  // Register the wide controls in every lane, from strobes that arrive a cycle early, so that
+  // no control net with hundreds of loads crosses the partition
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      innovation_enable <= 1'b0;
+      exchange_enable <= 1'b0;
+      gain_enable <= 1'b0;
+      load_write <= '0;
+      move_taps <= 1'b0;
+      move_covariance <= 1'b0;
+      capture_taps <= 1'b0;
+      capture_covariance <= 1'b0;
+    end else begin
+      innovation_enable <= symbol_start;
+      exchange_enable <= exchange_early;
+      gain_enable <= gain_early;
+      load_write <= load_write_early;
+      move_taps <= move_taps_early;
+      move_covariance <= move_covariance_early;
+      capture_taps <= capture_taps_early;
+      capture_covariance <= capture_covariance_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_word <= store_word_early;
+  end
+
+  logic parity;
+  logic innovation_second;
+
+  // Keep the symbol parity for the registered selects of the later steps
+  always_ff @(posedge clk) begin
+    if (symbol_start) parity <= next_parity;
+  end
+
+  // Mark the second innovation cycle, which forms branch 1
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) innovation_second <= 1'b0;
+    else innovation_second <= innovation_enable;
+  end
 
   assign unit_branch = {BRANCH_BIT, parity};
   assign unit_older = {OLDER_BIT, ~parity};
@@ -144,28 +201,72 @@ module mlsd_partition_lane
   assign branch_i_out = branch_i;
   assign branch_q_out = branch_q;
   assign divisor = divisor_q;
-  assign store_tap_word = store_tap[store_word];
-  assign store_covariance_word = store_covariance[store_word];
+  assign store_tap_word = transfer_tap[store_word];
+  assign store_covariance_word = transfer_covariance[store_word];
 
-  // Predict the observation for both branch bits
-  logic [1:0][15:0] innovation_i;
-  logic [1:0][15:0] innovation_q;
+  // Predict the observation, for branch bit 0 in cycle 0 and for branch bit 1 in cycle 1
+  logic [15:0] innovation_i;
+  logic [15:0] innovation_q;
+
+  // Multiplying by j^p takes the real part from I (p even) or Q (p odd), negated for p = 1, 2,
+  // and the imaginary part from Q (p even) or I (p odd), negated for p = 2, 3. The rotations
+  // and signs are registered at the symbol start, in copies that drive at most eight bits each,
+  // and the sign of the head turns over for the second branch.
+  logic [1:0][1:0] rotate_near;
+  logic [1:0][1:0] rotate_far;
+  logic [1:0][1:0] rotate_head;
+  logic [1:0][2:0] negate_head;
+  logic [2:0] negate_near;
+  logic [2:0] negate_far;
+
+  for (genvar half = 0; half < 2; half++) begin : g_innovation_half
+    for (genvar copy = 0; copy < 2; copy++) begin : g_rotate
+      (* keep *) always_ff @(posedge clk) begin
+        if (symbol_start) rotate_near[half][copy] <= ~next_parity;
+      end
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (symbol_start) rotate_far[half][copy] <= next_parity;
+      end
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (symbol_start) rotate_head[half][copy] <= next_parity;
+      end
+    end
+
+    for (genvar copy = 0; copy < 3; copy++) begin : g_negate
+      (* keep *) always_ff @(posedge clk) begin
+        if (symbol_start) negate_head[half][copy] <= (half == 0) ? ~next_parity : 1'b1;
+        else if (innovation_enable) negate_head[half][copy] <= ~negate_head[half][copy];
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_negate
+    (* keep *) always_ff @(posedge clk) begin
+      if (symbol_start) negate_near[copy] <= ~(BRANCH_BIT ^ ~next_parity);
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (symbol_start) negate_far[copy] <= ~(OLDER_BIT ^ next_parity);
+    end
+  end
 
   always_comb begin
-    logic signed [19:0] tail_i;
-    logic signed [19:0] tail_q;
-    logic signed [19:0] head_i;
-    logic signed [19:0] head_q;
-    tail_i = 20'(rotate_real(17'(signed'(taps[2])), 17'(signed'(taps[3])), {BRANCH_BIT, ~parity}))
-           + 20'(rotate_real(17'(signed'(taps[4])), 17'(signed'(taps[5])), {OLDER_BIT, parity}));
-    tail_q = 20'(rotate_imag(17'(signed'(taps[2])), 17'(signed'(taps[3])), {BRANCH_BIT, ~parity}))
-           + 20'(rotate_imag(17'(signed'(taps[4])), 17'(signed'(taps[5])), {OLDER_BIT, parity}));
-    head_i = 20'(rotate_real(17'(signed'(taps[0])), 17'(signed'(taps[1])), {1'b0, parity}));
-    head_q = 20'(rotate_imag(17'(signed'(taps[0])), 17'(signed'(taps[1])), {1'b0, parity}));
-    innovation_i[0] = saturate(34'(observation_i) - 34'(tail_i) - 34'(head_i));
-    innovation_q[0] = saturate(34'(observation_q) - 34'(tail_q) - 34'(head_q));
-    innovation_i[1] = saturate(34'(observation_i) - 34'(tail_i) + 34'(head_i));
-    innovation_q[1] = saturate(34'(observation_q) - 34'(tail_q) + 34'(head_q));
+    logic [1:0][18:0] base_i;
+    logic [1:0][18:0] base_q;
+    logic [15:0] head_i;
+    logic [15:0] head_q;
+    head_i = pick(rotate_head[0], taps[1], taps[0]);
+    head_q = pick(rotate_head[1], taps[0], taps[1]);
+    base_i = compress(19'(signed'(observation_i)), flip_sliced(pick(rotate_near[0], taps[3], taps[2]), negate_near),
+                      flip_sliced(pick(rotate_far[0], taps[5], taps[4]), negate_far), negate_near[0]);
+    base_q = compress(19'(signed'(observation_q)), flip(pick(rotate_near[1], taps[2], taps[3]), !BRANCH_BIT),
+                      flip(pick(rotate_far[1], taps[4], taps[5]), !OLDER_BIT), !BRANCH_BIT);
+    innovation_i = saturate(34'(signed'(resolve(compress(base_i[0], base_i[1], flip_sliced(head_i, negate_head[0]), negate_far[0]),
+                                                negate_head[0][0]))));
+    innovation_q = saturate(34'(signed'(resolve(compress(base_q[0], base_q[1], flip_sliced(head_q, negate_head[1]), !OLDER_BIT),
+                                                negate_head[1][0]))));
   end
 
   // Form branch metric and candidate from the two squares
@@ -178,55 +279,141 @@ module mlsd_partition_lane
 
   always_comb begin
     logic [23:0] low_sum;
-    logic [25:0] unsaturated;
     logic overflow;
     low_sum = {1'b0, square_first[22:0]} + {1'b0, square_second[22:0]};
     overflow = (|square_first[31:23]) | (|square_second[31:23]) | low_sum[23];
-    unsaturated = square_first[25:0] + square_second[25:0] + {path_metric, 10'd0};
-    candidate_next = overflow ? path_metric + 16'd8191 : unsaturated[25:10];
+    candidate_next = path_metric + 16'(overflow ? 13'h1fff : low_sum[22:10]);
   end
 
-  // Form P v for the regressor of this state
-  logic [5:0][15:0] gain_next;
+  // Form the three components that S reads in the gain cycle and the other three in the next
+  // cycle, when the first products of the schedule still wait for them. A schedule whose first
+  // product follows at once forms all six in the gain cycle.
+  localparam bit GAIN_SPLIT = issue_cycle(LANE_MULTIPLIERS, 2 * FIRST_ENTRY_PAIR) > gain_cycle(LANE_MULTIPLIERS) + 1;
+  localparam int GAIN_UNITS = GAIN_SPLIT ? TAPS : 2 * TAPS;
 
-  always_comb begin
-    logic [2:0][1:0] conjugate;
-    logic signed [16:0] entry_real;
-    logic signed [16:0] entry_imag;
-    logic signed [19:0] sum_i;
-    logic signed [19:0] sum_q;
-    conjugate[0] = -unit_branch;
-    conjugate[1] = -unit_older;
-    conjugate[2] = -unit_decision;
-    for (int row = 0; row < TAPS; row++) begin
-      sum_i = '0;
-      sum_q = '0;
-      for (int column = 0; column < TAPS; column++) begin
-        if (row == column) begin
-          entry_real = 17'(signed'(covariance[row]));
-          entry_imag = '0;
-        end else begin
-          entry_real = 17'(signed'(covariance[2 * (row + column) + 1]));
-          entry_imag = 17'(signed'(covariance[2 * (row + column) + 2]));
-          if (row > column) entry_imag = -entry_imag;
+  function automatic int unit_row(input int unit);
+    return GAIN_SPLIT ? unit : unit / 2;
+  endfunction
+
+  logic [2:0][1:0] conjugate;
+
+  assign conjugate[0] = -unit_branch;
+  assign conjugate[1] = -unit_older;
+  assign conjugate[2] = -unit_decision;
+
+  // Register the part, sign and quadrature of every term a cycle ahead, in copies that drive
+  // at most eight bits each, so that placement needs no buffer tree on these paths. Keep stops
+  // synthesis from merging the equal copies back into one net.
+  logic [GAIN_UNITS-1:0] gain_quadrature;
+  logic [GAIN_UNITS-1:0][TAPS-1:0][1:0] gain_imaginary;
+  logic [GAIN_UNITS-1:0][TAPS-1:0][2:0] gain_negate;
+  logic gain_select;
+
+  assign gain_select = gain_early || (GAIN_SPLIT && gain_enable);
+
+  for (genvar unit = 0; unit < GAIN_UNITS; unit++) begin : g_gain_unit
+    localparam int ROW = unit_row(unit);
+
+    logic quadrature;
+
+    if (GAIN_SPLIT) begin : g_split
+      assign quadrature = ((unit == 1) ? ~parity : parity) ^ gain_enable;
+    end else begin : g_whole
+      assign quadrature = 1'(unit % 2);
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (gain_select) gain_quadrature[unit] <= quadrature;
+    end
+
+    for (genvar column = 0; column < TAPS; column++) begin : g_column
+      logic negate;
+
+      assign negate = quadrature ? conjugate[column][1] ^ (!conjugate[column][0] && ROW > column)
+                                 : conjugate[column][1] ^ conjugate[column][0] ^ (conjugate[column][0] && ROW > column);
+
+      for (genvar copy = 0; copy < 2; copy++) begin : g_imaginary
+        (* keep *) always_ff @(posedge clk) begin
+          if (gain_select) gain_imaginary[unit][column][copy] <= conjugate[column][0] ^ quadrature;
         end
-        sum_i = sum_i + 20'(rotate_real(entry_real, entry_imag, conjugate[column]));
-        sum_q = sum_q + 20'(rotate_imag(entry_real, entry_imag, conjugate[column]));
       end
-      gain_next[2*row] = saturate(34'(sum_i));
-      gain_next[2*row+1] = saturate(34'(sum_q));
+
+      for (genvar copy = 0; copy < 3; copy++) begin : g_negate
+        (* keep *) always_ff @(posedge clk) begin
+          if (gain_select) gain_negate[unit][column][copy] <= negate;
+        end
+      end
     end
   end
 
-  // Form S from the gains
-  logic [16:0] divisor_next;
+  // Form one component of P v from the registered selects
+  logic [GAIN_UNITS-1:0][15:0] gain_result;
 
   always_comb begin
-    logic signed [19:0] raw;
-    raw = 20'(rotate_real(17'(signed'(gain[0])), 17'(signed'(gain[1])), unit_branch))
-        + 20'(rotate_real(17'(signed'(gain[2])), 17'(signed'(gain[3])), unit_older))
-        + 20'(rotate_real(17'(signed'(gain[4])), 17'(signed'(gain[5])), unit_decision));
-    divisor_next = (raw[19] ? 17'd0 : raw[16:0]) + 17'(noise_floor);
+    logic [15:0] real_part;
+    logic [15:0] imag_part;
+    logic [2:0][18:0] terms;
+    logic [1:0][18:0] rows;
+    int row;
+    for (int unit = 0; unit < GAIN_UNITS; unit++) begin
+      row = unit_row(unit);
+      for (int column = 0; column < TAPS; column++) begin
+        real_part = (row == column) ? covariance[row] : covariance[2 * (row + column) + 1];
+        imag_part = (row == column) ? 16'd0 : covariance[2 * (row + column) + 2];
+        terms[column] = flip_sliced(pick(gain_imaginary[unit][column], imag_part, real_part), gain_negate[unit][column]);
+      end
+      rows = compress(terms[0], terms[1], terms[2], gain_negate[unit][0][0]);
+      rows = compress(rows[0], rows[1], 19'(gain_negate[unit][2][0]), 1'b0);
+      gain_result[unit] = saturate(34'(signed'(resolve(rows, gain_negate[unit][1][0]))));
+    end
+  end
+
+  logic gain_second;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) gain_second <= 1'b0;
+    else gain_second <= GAIN_SPLIT && gain_enable;
+  end
+
+  // Form S from the gains, with the part and sign of every term registered in copies as above
+  logic [16:0] divisor_next;
+  logic [2:0][1:0] divisor_quadrature;
+  logic [2:0][2:0] divisor_negate;
+
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_divisor_term
+    logic [1:0] power;
+
+    assign power = (tap == 0) ? {BRANCH_BIT, parity} : (tap == 1) ? {OLDER_BIT, ~parity} : {decision_q, parity};
+
+    for (genvar copy = 0; copy < 2; copy++) begin : g_quadrature
+      (* keep *) always_ff @(posedge clk) begin
+        if (gain_enable) divisor_quadrature[tap][copy] <= power[0];
+      end
+    end
+
+    for (genvar copy = 0; copy < 3; copy++) begin : g_negate
+      (* keep *) always_ff @(posedge clk) begin
+        if (gain_enable) divisor_negate[tap][copy] <= power[1] ^ power[0];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [2:0][18:0] terms;
+    logic [1:0][18:0] rows;
+    logic [1:0][18:0] with_noise;
+    logic [18:0] raw;
+    logic [18:0] total;
+    for (int tap = 0; tap < TAPS; tap++)
+      terms[tap] = flip_sliced(pick(divisor_quadrature[tap], gain[2*tap+1], gain[2*tap]), divisor_negate[tap]);
+    rows = compress(terms[0], terms[1], terms[2], divisor_negate[0][0]);
+    rows = compress(rows[0], rows[1], 19'(divisor_negate[2][0]), 1'b0);
+    with_noise = compress(rows[0], rows[1], 19'(noise_floor), 1'b0);
+
+    // Add R to the sum and pick R alone when the sum is negative
+    raw = resolve(rows, divisor_negate[1][0]);
+    total = resolve(with_noise, divisor_negate[1][0]);
+    divisor_next = raw[18] ? 17'(noise_floor) : total[16:0];
   end
 
   // Find the leading one of S
@@ -237,6 +424,19 @@ module mlsd_partition_lane
     for (int position = 0; position < 17; position++)
       if (divisor_q[position]) shift_next = 5'(position);
   end
+
+  // The last five ww entries reuse the registers of the we entries that the tap products have
+  // read by then, when the schedule writes them late enough
+  localparam int REUSED_FIRST = COVARIANCE_TERMS - GAIN_ENTRIES + 1;
+
+  function automatic bit entries_reused();
+    for (int term = REUSED_FIRST; term < COVARIANCE_TERMS; term++)
+      if (entry_write_cycle(LANE_MULTIPLIERS, GAIN_ENTRIES + term)
+          <= issue_cycle(LANE_MULTIPLIERS, FIRST_TAP_OPERATION + term - REUSED_FIRST)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  localparam bit REUSE_ENTRIES = entries_reused();
 
   // Gather operand sources
   logic [15:0] reciprocal_operand;
@@ -253,7 +453,8 @@ module mlsd_partition_lane
     for (int term = 0; term < GAIN_ENTRIES; term++)
       source_value[SOURCE_GAIN_INNOVATION + term] = gain_innovation[term];
     for (int term = 0; term < COVARIANCE_TERMS; term++)
-      source_value[SOURCE_GAIN_GAIN + term] = gain_gain[term];
+      source_value[SOURCE_GAIN_GAIN + term] = (REUSE_ENTRIES && term >= REUSED_FIRST)
+                                              ? gain_innovation[term - REUSED_FIRST] : gain_gain[term];
     source_value[SOURCE_RECIPROCAL] = reciprocal_operand;
   end
 
@@ -322,21 +523,30 @@ module mlsd_partition_lane
       tap_result[multiplier] = saturate(34'(signed'(current)) + 34'(signed'(tap_delta[multiplier])));
     end
 
-    // Update one covariance entry from this multiplier
-    always_comb begin
+    // Select the entry and add q a cycle before its product arrives
+    logic signed [17:0] covariance_base;
+    logic covariance_diagonal;
+
+    always_ff @(posedge clk) begin
       logic [15:0] current;
       logic diagonal;
-      logic signed [17:0] total;
       current = '0;
       diagonal = 1'b0;
       for (int term = 0; term < COVARIANCE_TERMS; term++)
-        if (COVARIANCE_MULTIPLIER[term] == 2'(multiplier) && covariance_update[term]) begin
+        if (COVARIANCE_MULTIPLIER[term] == 2'(multiplier) && covariance_prepare[term]) begin
           current = current | covariance[term];
           diagonal = diagonal | (term < TAPS);
         end
-      total = 18'(signed'(current)) - 18'(signed'(product[multiplier][30:15])) + (diagonal ? 18'(process_noise) : 18'sd0);
-      if (diagonal)
-        covariance_result[multiplier] = total[17] ? 16'd0 : (total > 18'sd32767 ? 16'h7fff : total[15:0]);
+      covariance_base <= 18'(signed'(current)) + (diagonal ? 18'(signed'(process_noise)) : 18'sd0);
+      covariance_diagonal <= diagonal;
+    end
+
+    // Update the entry from this multiplier
+    always_comb begin
+      logic signed [17:0] total;
+      total = covariance_base - 18'(signed'(product[multiplier][30:15]));
+      if (covariance_diagonal)
+        covariance_result[multiplier] = total[17] ? 16'd0 : (total[16] || total[15] ? 16'h7fff : total[15:0]);
       else
         covariance_result[multiplier] = saturate(34'(total));
     end
@@ -347,18 +557,32 @@ module mlsd_partition_lane
     logic signed [32:0] first;
     logic signed [32:0] second;
     logic signed [32:0] shifted;
+    logic [33:0] sum_with_carry;
 
     localparam bit HOLDS = combiner_holds(LANE_MULTIPLIERS, combiner);
     localparam int FIRST = combiner_first(LANE_MULTIPLIERS, combiner);
     localparam int SECOND = combiner_second(LANE_MULTIPLIERS, combiner);
 
+    // Register the sign in five copies, one for each seven-bit slice
+    logic [4:0] negate;
+    logic [32:0] negate_bits;
+
+    for (genvar copy = 0; copy < 5; copy++) begin : g_copy
+      (* keep *) always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) negate[copy] <= 1'b0;
+        else negate[copy] <= combine_negate_early[combiner];
+      end
+    end
+
+    assign negate_bits = {{5{negate[4]}}, {7{negate[3]}}, {7{negate[2]}}, {7{negate[1]}}, {7{negate[0]}}};
     assign first = 33'(signed'(HOLDS ? held[FIRST] : product[FIRST]));
     assign second = 33'(signed'(product[SECOND]));
+    assign sum_with_carry = {first, 1'b1} + {second ^ negate_bits, negate[0]};
 
+    // Add in every cycle without an enable, since each entry is written from the sum of the
+    // cycle before it and nothing reads the sum later
     always_ff @(posedge clk) begin
-      if (combine_enable[combiner]) begin
-        accumulator[combiner] <= combine_negate[combiner] ? first - second : first + second;
-      end
+      accumulator[combiner] <= sum_with_carry[33:1];
     end
 
     assign shifted = signed'(accumulator[combiner]) >>> shift;
@@ -367,9 +591,13 @@ module mlsd_partition_lane
 
   // Symbol registers
   always_ff @(posedge clk) begin
+    if (innovation_second) begin
+      branch_i[1] <= innovation_i;
+      branch_q[1] <= innovation_q;
+    end
     if (innovation_enable) begin
-      branch_i <= innovation_i;
-      branch_q <= innovation_q;
+      branch_i[0] <= innovation_i;
+      branch_q[0] <= innovation_q;
     end else if (exchange_enable) begin
       branch_i[0] <= decision_q ? predecessor_innovation_i[1] : predecessor_innovation_i[0];
       branch_q[0] <= decision_q ? predecessor_innovation_q[1] : predecessor_innovation_q[0];
@@ -377,7 +605,8 @@ module mlsd_partition_lane
     for (int branch = 0; branch < 2; branch++)
       if (square_enable[branch]) candidate[branch] <= candidate_next;
     if (compare_enable) decision_q <= decision_in;
-    if (gain_enable) gain <= gain_next;
+    for (int unit = 0; unit < GAIN_UNITS; unit++)
+      if (gain_enable || gain_second) gain[2*unit_row(unit)+int'(gain_quadrature[unit])] <= gain_result[unit];
     if (divisor_enable) divisor_q <= divisor_next;
     if (normalize_enable) shift <= shift_next;
     if (reciprocal_capture) reciprocal_q <= reciprocal;
@@ -385,71 +614,51 @@ module mlsd_partition_lane
       if (entry_write[entry]) begin
         if (entry < GAIN_ENTRIES)
           gain_innovation[entry] <= scaled[ENTRY_COMBINER[entry]];
+        else if (REUSE_ENTRIES && entry - GAIN_ENTRIES >= REUSED_FIRST)
+          gain_innovation[entry - GAIN_ENTRIES - REUSED_FIRST] <= scaled[ENTRY_COMBINER[entry]];
         else
           gain_gain[entry - GAIN_ENTRIES] <= scaled[ENTRY_COMBINER[entry]];
       end
     end
   end
 
-  // Working set
+  // Working set, each register written from one of its sources at a time
   always_ff @(posedge clk) begin
-    if (compare_enable)
-      path_metric <= metric_in;
-    else if (move_taps)
-      path_metric <= load_tap[3][15:0];
+    if (compare_enable || move_taps)
+      path_metric <= ({16{compare_enable}} & metric_in) | ({16{move_taps}} & transfer_tap[3][15:0]);
     for (int term = 0; term < TAP_TERMS; term++) begin
-      if (exchange_enable)
-        taps[term] <= decision_q ? predecessor_taps[1][term] : predecessor_taps[0][term];
-      else if (tap_write[term])
-        taps[term] <= tap_result[TAP_MULTIPLIER[term]];
-      else if (move_taps)
-        taps[term] <= load_tap[term / 2][16 * (term % 2) +: 16];
+      if (exchange_enable || tap_write[term] || move_taps)
+        taps[term] <= ({16{exchange_enable & decision_q}} & predecessor_taps[1][term])
+                    | ({16{exchange_enable & ~decision_q}} & predecessor_taps[0][term])
+                    | ({16{tap_write[term]}} & tap_result[TAP_MULTIPLIER[term]])
+                    | ({16{move_taps}} & transfer_tap[term / 2][16 * (term % 2) +: 16]);
     end
     for (int term = 0; term < COVARIANCE_TERMS; term++) begin
-      if (exchange_enable)
-        covariance[term] <= decision_q ? predecessor_covariance[1][term] : predecessor_covariance[0][term];
-      else if (covariance_update[term])
-        covariance[term] <= covariance_result[COVARIANCE_MULTIPLIER[term]];
-      else if (move_covariance)
-        covariance[term] <= (term == 0) ? load_tap[3][31:16] : load_covariance[(term - 1) / 2][16 * ((term - 1) % 2) +: 16];
+      if (exchange_enable || covariance_update[term] || move_covariance)
+        covariance[term] <= ({16{exchange_enable & decision_q}} & predecessor_covariance[1][term])
+                          | ({16{exchange_enable & ~decision_q}} & predecessor_covariance[0][term])
+                          | ({16{covariance_update[term]}} & covariance_result[COVARIANCE_MULTIPLIER[term]])
+                          | ({16{move_covariance}} & ((term == 0) ? transfer_tap[3][31:16] : transfer_covariance[(term - 1) / 2][16 * ((term - 1) % 2) +: 16]));
     end
   end
 
-  // Load buffer
+  // Swap with the working set at the move edges; a load writes word i four cycles after the store has read it
   always_ff @(posedge clk) begin
-    if (load_initial) begin
-      load_tap[0] <= '0;
-      load_tap[1] <= {initial_tap_q, initial_tap_i};
-      load_tap[2] <= '0;
-      load_tap[3] <= {1'b0, initial_variance, 16'd0};
-      load_covariance[0] <= {1'b0, initial_variance, 1'b0, initial_variance};
-      load_covariance[1] <= '0;
-      load_covariance[2] <= '0;
-      load_covariance[3] <= '0;
-    end else if (load_copy) begin
-      load_tap <= store_tap;
-      load_covariance <= store_covariance;
-    end else begin
-      for (int word = 0; word < 4; word++) begin
-        if (load_write[word]) begin
-          load_tap[word] <= load_tap_word;
-          load_covariance[word] <= load_covariance_word;
-        end
+    for (int word = 0; word < 4; word++) begin
+      if (load_write[word]) begin
+        transfer_tap[word] <= load_tap_word;
+        transfer_covariance[word] <= load_covariance_word;
       end
     end
-  end
-
-  // Store buffer
-  always_ff @(posedge clk) begin
     if (capture_taps) begin
       for (int word = 0; word < 3; word++)
-        store_tap[word] <= {taps[2*word+1], taps[2*word]};
-      store_tap[3][15:0] <= path_metric;
+        transfer_tap[word] <= {taps[2*word+1], taps[2*word]};
+      transfer_tap[3][15:0] <= path_metric;
     end
     if (capture_covariance) begin
-      store_tap[3][31:16] <= covariance[0];
+      transfer_tap[3][31:16] <= covariance[0];
       for (int word = 0; word < 4; word++)
-        store_covariance[word] <= {covariance[2*word+2], covariance[2*word+1]};
+        transfer_covariance[word] <= {covariance[2*word+2], covariance[2*word+1]};
     end
   end
 
@@ -472,16 +681,16 @@ module mlsd_partition_lane
     end
   end
 
-  // R4: bypassed taps are written before the next symbol reads them
+  // Check that bypassed taps are written before the next symbol reads them
   always_ff @(posedge clk) begin
-    if (reset_n && (innovation_enable || move_taps)) begin
+    if (innovation_enable || move_taps) begin
       taps_written: assert (taps_pending == '0);
     end
   end
 
-  // R7: every covariance update lands before the next exchange reads it
+  // Check that every covariance update lands before the next exchange reads it
   always_ff @(posedge clk) begin
-    if (reset_n && (exchange_enable || move_covariance)) begin
+    if (exchange_enable || move_covariance) begin
       covariance_written: assert (covariance_pending == '0);
     end
   end

@@ -53,10 +53,8 @@ module mlsd_partition_observation_queue #(
 
   // Never pop an empty queue or push a full one
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      queue_pop: assert (!pop || head_valid);
-      queue_push: assert (!push || count != (POINTER_WIDTH + 1)'(DEPTH) || pop);
-    end
+    queue_pop: assert (!pop || head_valid);
+    queue_push: assert (!push || count != (POINTER_WIDTH + 1)'(DEPTH) || pop);
   end
 
 endmodule

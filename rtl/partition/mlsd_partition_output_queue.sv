@@ -54,7 +54,7 @@ module mlsd_partition_output_queue #(
 
   // Never push into a full queue
   always_ff @(posedge clk) begin
-    if (reset_n && push) begin
+    if (push) begin
       queue_space: assert (count != (POINTER_WIDTH + 1)'(DEPTH) || taken);
     end
   end

@@ -38,7 +38,6 @@ package mlsd_partition_pkg;
   localparam int DECISION_CYCLE = 7;
   localparam int STORE_FIRST_CYCLE = 6;
   localparam int LOAD_FIRST_CYCLE = 8;
-  localparam int COPY_CYCLE = 9;
   localparam int COVARIANCE_MOVE_CYCLE = 5;
   localparam int READBACK_FIRST_CYCLE = 24;
   localparam int READBACK_PORT_CYCLES = 10;
@@ -198,7 +197,7 @@ package mlsd_partition_pkg;
     return entry >= 3 && entry % 2 == 0;
   endfunction
 
-  // Pair combiners: the first product comes from a multiplier or its held copy
+  // Pair combiners take the first product from a multiplier or its held copy
   function automatic int combiners(input int multipliers);
     return (multipliers == 3) ? 2 : 1;
   endfunction
@@ -305,19 +304,22 @@ package mlsd_partition_pkg;
     return difference[15];
   endfunction
 
+  // All six orders are formed in parallel and combined with plain gates, so that synthesis
+  // does not share one subtractor behind a multiplexer.
   function automatic logic [1:0] tournament(input logic [3:0][15:0] metrics);
     logic low_winner;
     logic high_winner;
     logic high_beats_low;
+    logic [3:0] high_less;
     low_winner = metric_less(metrics[1], metrics[0]);
     high_winner = metric_less(metrics[3], metrics[2]);
-    case ({high_winner, low_winner})
-      2'b00: high_beats_low = metric_less(metrics[2], metrics[0]);
-      2'b01: high_beats_low = metric_less(metrics[2], metrics[1]);
-      2'b10: high_beats_low = metric_less(metrics[3], metrics[0]);
-      default: high_beats_low = metric_less(metrics[3], metrics[1]);
-    endcase
-    return high_beats_low ? {1'b1, high_winner} : {1'b0, low_winner};
+    high_less[0] = metric_less(metrics[2], metrics[0]);
+    high_less[1] = metric_less(metrics[2], metrics[1]);
+    high_less[2] = metric_less(metrics[3], metrics[0]);
+    high_less[3] = metric_less(metrics[3], metrics[1]);
+    high_beats_low = (!high_winner && !low_winner && high_less[0]) | (!high_winner && low_winner && high_less[1])
+                   | (high_winner && !low_winner && high_less[2]) | (high_winner && low_winner && high_less[3]);
+    return {high_beats_low, (high_beats_low && high_winner) || (!high_beats_low && low_winner)};
   endfunction
 
 endpackage

@@ -73,7 +73,8 @@ module mlsd_partition_readback
     if (request) channel <= request_channel;
     if (active && step >= 4'd2 && step <= 4'd5) metrics[step[1:0] - 2'd2] <= read_word[15:0];
     if (active && step == 4'd6) best <= tournament(metrics);
-    if (active && step >= 4'd9 && step <= 4'd11) taps[32 * (int'(step) - 9) +: 32] <= read_word;
+    for (int word = 0; word < 3; word++)
+      if (active && step == 4'(9 + word)) taps[32*word +: 32] <= read_word;
   end
 
 endmodule

@@ -10,11 +10,11 @@ module mlsd_partition_schedule
   input  logic [5:0]                               upcoming_cycle,
   input  logic                                     upcoming_busy,
   input  logic                                     upcoming_busy_previous,
-  output logic                                     innovation_enable,
   output logic [1:0]                               square_enable,
   output logic                                     compare_enable,
   output logic                                     exchange_enable,
-  output logic                                     gain_enable,
+  output logic                                     exchange_early,
+  output logic                                     gain_early,
   output logic                                     divisor_enable,
   output logic                                     normalize_enable,
   output logic                                     traceback_start,
@@ -22,10 +22,10 @@ module mlsd_partition_schedule
   output logic [LANES-1:0]                         reciprocal_capture,
   output logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_a,
   output logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_b,
-  output logic [MAX_COMBINERS-1:0]                 combine_enable,
-  output logic [MAX_COMBINERS-1:0]                 combine_negate,
+  output logic [MAX_COMBINERS-1:0]                 combine_negate_early,
   output logic [ENTRIES-1:0]                       entry_write,
   output logic [TAP_TERMS-1:0]                     tap_write,
+  output logic [COVARIANCE_TERMS-1:0]              covariance_prepare,
   output logic [COVARIANCE_TERMS-1:0]              covariance_update
 );
 
@@ -72,12 +72,13 @@ module mlsd_partition_schedule
   logic [PAIRS-1:0] complete_next;
   logic [ENTRIES-1:0] entry_write_next;
   logic [TAP_TERMS-1:0] tap_write_next;
+  logic [COVARIANCE_TERMS-1:0] covariance_prepare_next;
   logic [COVARIANCE_TERMS-1:0] covariance_update_next;
   logic [LANES-1:0] reciprocal_select_next;
   logic [LANES-1:0] reciprocal_capture_next;
   logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_a_next;
   logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_b_next;
-  logic [MAX_COMBINERS-1:0] combine_enable_next;
+  logic [PAIRS-1:0] complete_early_next;
   logic [MAX_COMBINERS-1:0] combine_negate_next;
 
   for (genvar operation = 0; operation < OPERATIONS; operation++) begin : g_operation
@@ -88,6 +89,7 @@ module mlsd_partition_schedule
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     localparam int CYCLE = pair_complete_cycle(LANE_MULTIPLIERS, pair);
     assign complete_next[pair] = phase[CYCLE];
+    assign complete_early_next[pair] = phase[CYCLE-1];
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -102,6 +104,7 @@ module mlsd_partition_schedule
 
   for (genvar term = 0; term < COVARIANCE_TERMS; term++) begin : g_covariance
     localparam int CYCLE = covariance_update_cycle(LANE_MULTIPLIERS, term);
+    assign covariance_prepare_next[term] = phase[CYCLE-1];
     assign covariance_update_next[term] = phase[CYCLE];
   end
 
@@ -122,20 +125,18 @@ module mlsd_partition_schedule
   end
 
   for (genvar combiner = 0; combiner < MAX_COMBINERS; combiner++) begin : g_combiner
-    localparam logic [PAIRS-1:0] MASK = pair_mask(combiner, 1'b0);
     localparam logic [PAIRS-1:0] NEGATIVE_MASK = pair_mask(combiner, 1'b1);
-    assign combine_enable_next[combiner] = |(complete_next & MASK);
-    assign combine_negate_next[combiner] = |(complete_next & NEGATIVE_MASK);
+    assign combine_negate_next[combiner] = |(complete_early_next & NEGATIVE_MASK);
   end
 
   // Register the strobes
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      innovation_enable <= 1'b0;
       square_enable <= '0;
       compare_enable <= 1'b0;
       exchange_enable <= 1'b0;
-      gain_enable <= 1'b0;
+      exchange_early <= 1'b0;
+      gain_early <= 1'b0;
       divisor_enable <= 1'b0;
       normalize_enable <= 1'b0;
       traceback_start <= 1'b0;
@@ -143,17 +144,17 @@ module mlsd_partition_schedule
       reciprocal_capture <= '0;
       select_a <= '0;
       select_b <= '0;
-      combine_enable <= '0;
-      combine_negate <= '0;
+      combine_negate_early <= '0;
       entry_write <= '0;
       tap_write <= '0;
+      covariance_prepare <= '0;
       covariance_update <= '0;
     end else begin
-      innovation_enable <= phase[0];
       square_enable <= complete_next[1:0];
       compare_enable <= phase[COMPARE];
       exchange_enable <= phase[EXCHANGE];
-      gain_enable <= phase[GAIN];
+      exchange_early <= phase[EXCHANGE-1];
+      gain_early <= phase[GAIN-1];
       divisor_enable <= phase[DIVISOR];
       normalize_enable <= phase[NORMALIZE];
       traceback_start <= phase[TRACEBACK];
@@ -161,10 +162,10 @@ module mlsd_partition_schedule
       reciprocal_capture <= reciprocal_capture_next;
       select_a <= select_a_next;
       select_b <= select_b_next;
-      combine_enable <= combine_enable_next;
-      combine_negate <= combine_negate_next;
+      combine_negate_early <= combine_negate_next;
       entry_write <= entry_write_next;
       tap_write <= tap_write_next;
+      covariance_prepare <= covariance_prepare_next;
       covariance_update <= covariance_update_next;
     end
   end

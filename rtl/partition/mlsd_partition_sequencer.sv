@@ -28,14 +28,16 @@ module mlsd_partition_sequencer
   output logic [6:0]            symbol_index,
   output logic                  release_word,
   output logic                  load_initial,
-  output logic                  load_copy,
-  output logic [LANES-1:0][3:0] load_write,
-  output logic                  move_taps,
-  output logic                  move_covariance,
-  output logic                  capture_taps,
-  output logic                  capture_covariance,
+  output logic [1:0]            load_word,
+  output logic                  symbol_start,
+  output logic                  next_parity,
+  output logic [LANES-1:0][3:0] load_write_early,
+  output logic                  move_taps_early,
+  output logic                  move_covariance_early,
+  output logic                  capture_taps_early,
+  output logic                  capture_covariance_early,
   output logic [1:0]            store_lane,
-  output logic [1:0]            store_word,
+  output logic [1:0]            store_word_early,
   output logic                  state_write_enable,
   output logic [7:0]            state_write_address,
   output logic                  state_read_enable,
@@ -139,9 +141,12 @@ module mlsd_partition_sequencer
         next_busy <= 1'b0;
         busy <= next_busy;
         busy_previous <= busy;
+        // The transfer buffer keeps the stored symbol only until a load overwrites it
         if (busy) begin
           store_channel <= channel;
           store_valid <= 1'b1;
+        end else if (next_busy && (next_source == SOURCE_LOAD || next_source == SOURCE_INITIAL)) begin
+          store_valid <= 1'b0;
         end
         if (next_busy) begin
           channel <= next_channel;
@@ -164,21 +169,28 @@ module mlsd_partition_sequencer
     end
   end
 
-  // Loads of the next symbol in cycles 8 to 23
+  // Loads of the next symbol in cycles 8 to 23, with initial values in the same write slots
   logic [3:0] load_index;
+  logic load_active;
   logic [1:0] load_pending;
+  logic [1:0] initial_pending;
   logic [1:0][3:0] load_pending_index;
 
   assign load_index = 4'(slot_cycle - 6'(LOAD_FIRST_CYCLE));
-  assign state_read_enable = next_busy && next_source == SOURCE_LOAD
-                             && slot_cycle >= 6'(LOAD_FIRST_CYCLE) && slot_cycle < 6'(LOAD_FIRST_CYCLE + 16);
+  assign load_active = next_busy && slot_cycle >= 6'(LOAD_FIRST_CYCLE) && slot_cycle < 6'(LOAD_FIRST_CYCLE + 16);
+  assign state_read_enable = load_active && next_source == SOURCE_LOAD;
   assign state_read_address = {next_channel, load_index};
+  assign load_initial = initial_pending[1];
+  assign load_word = load_pending_index[1][1:0];
+  assign next_parity = next_index[0];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       load_pending <= '0;
+      initial_pending <= '0;
     end else begin
-      load_pending <= {load_pending[0], state_read_enable};
+      load_pending <= {load_pending[0], state_read_enable || (load_active && next_source == SOURCE_INITIAL)};
+      initial_pending <= {initial_pending[0], load_active && next_source == SOURCE_INITIAL};
     end
   end
 
@@ -186,39 +198,38 @@ module mlsd_partition_sequencer
     load_pending_index <= {load_pending_index[0], load_index};
   end
 
+  // Lane controls leave here a cycle early, and every lane registers its own copy
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
       for (int word = 0; word < 4; word++)
-        load_write[lane][word] = load_pending[1] && load_pending_index[1] == 4'(4 * lane + word);
+        load_write_early[lane][word] = load_pending[0] && load_pending_index[0] == 4'(4 * lane + word);
   end
 
   // Stores of the finished symbol in cycles 6 to 21
   logic [3:0] store_index;
 
   assign store_lane = store_index[3:2];
-  assign store_word = store_index[1:0];
+  assign store_word_early = 2'(upcoming_cycle - 6'(STORE_FIRST_CYCLE));
   assign state_write_address = {store_channel, store_index};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state_write_enable <= 1'b0;
       store_index <= '0;
-      load_initial <= 1'b0;
-      load_copy <= 1'b0;
-      move_taps <= 1'b0;
-      move_covariance <= 1'b0;
-      capture_taps <= 1'b0;
-      capture_covariance <= 1'b0;
+      symbol_start <= 1'b0;
+      move_taps_early <= 1'b0;
+      move_covariance_early <= 1'b0;
+      capture_taps_early <= 1'b0;
+      capture_covariance_early <= 1'b0;
     end else begin
       state_write_enable <= upcoming_busy_previous && upcoming_cycle >= 6'(STORE_FIRST_CYCLE)
                             && upcoming_cycle < 6'(STORE_FIRST_CYCLE + 16);
       store_index <= 4'(upcoming_cycle - 6'(STORE_FIRST_CYCLE));
-      load_initial <= upcoming_cycle == 6'(COPY_CYCLE) && next_busy && next_source == SOURCE_INITIAL;
-      load_copy <= upcoming_cycle == 6'(COPY_CYCLE) && next_busy && next_source == SOURCE_COPY;
-      move_taps <= upcoming_cycle == 6'(SYMBOL_CYCLES - 1) && next_busy && next_source != SOURCE_LOOP;
-      capture_taps <= upcoming_cycle == 6'(SYMBOL_CYCLES - 1) && busy;
-      move_covariance <= upcoming_cycle == 6'(COVARIANCE_MOVE_CYCLE) && busy && source != SOURCE_LOOP;
-      capture_covariance <= upcoming_cycle == 6'(COVARIANCE_MOVE_CYCLE) && busy_previous;
+      symbol_start <= upcoming_cycle == 6'(SYMBOL_CYCLES - 1) && next_busy;
+      move_taps_early <= upcoming_cycle == 6'(SYMBOL_CYCLES - 2) && next_busy && next_source != SOURCE_LOOP;
+      capture_taps_early <= upcoming_cycle == 6'(SYMBOL_CYCLES - 2) && busy;
+      move_covariance_early <= upcoming_cycle == 6'(COVARIANCE_MOVE_CYCLE - 1) && busy && source != SOURCE_LOOP;
+      capture_covariance_early <= upcoming_cycle == 6'(COVARIANCE_MOVE_CYCLE - 1) && busy_previous;
     end
   end
 

@@ -11,7 +11,7 @@ module mlsd_partition_traceback
   input  logic [LANES-1:0][15:0] metrics,
   output logic                   read_enable,
   output logic [7:0]             read_address,
-  input  logic [31:0]            read_data,
+  input  logic [31:0]            read_word,
   output logic                   done,
   output logic [3:0]             done_channel,
   output logic [15:0]            bits
@@ -33,17 +33,12 @@ module mlsd_partition_traceback
   logic [3:0] step;
   logic [1:0] state;
   logic [3:0] word;
-  logic [31:0] read_word;
   logic [15:0] lower_half;
   logic [5:0] walked;
 
   // Read the newest word at the start, then one word every two steps
   assign read_enable = start || (active && (step == 4'd2 || step == 4'd4 || step == 4'd6));
-  assign read_address = start ? {channel, newest_word} : {done_channel, word - 4'(step / 2)};
-
-  always_ff @(posedge clk) begin
-    read_word <= read_data;
-  end
+  assign read_address = start ? {channel, newest_word} : {done_channel, word - {1'b0, step[3:1]}};
 
   assign walked = walk(state, step[0] ? lower_half : read_word[31:16]);
 

@@ -56,8 +56,9 @@ WRITABLE_BITS.update({FILTER_COEFFICIENT_0 + t: 0xFFF for t in range(8)})
 DATAPATH_REGISTERS = {NOISE_VARIANCE, PROCESS_NOISE, INITIAL_VARIANCE, INITIAL_TAP} \
     | set(range(FILTER_COEFFICIENT_0, FILTER_COEFFICIENT_0 + 8))
 
-# Cycles without samples after which every symbol has been processed
-SETTLE_CYCLES = 600
+# Cycles without samples after which every symbol has been processed, as the
+# interface bounds it (section Readback of a channel estimate)
+SETTLE_CYCLES = 1000
 
 # Samples of other channels between a channel's last sample and a change of its enable bit
 ENABLE_GAP = 64

@@ -96,8 +96,10 @@ module partition_tb
     int first;
     int second;
     int combiner;
+    bit gain_split;
     failures = 0;
     exchange = exchange_cycle(LANE_MULTIPLIERS);
+    gain_split = issue_cycle(LANE_MULTIPLIERS, 2 * FIRST_ENTRY_PAIR) > gain_cycle(LANE_MULTIPLIERS) + 1;
     for (int operation = 0; operation < OPERATIONS; operation++) begin
       for (int other = operation + 1; other < OPERATIONS; other++)
         if (issue_multiplier(LANE_MULTIPLIERS, operation) == issue_multiplier(LANE_MULTIPLIERS, other)
@@ -107,8 +109,9 @@ module partition_tb
         end
       for (int side = 0; side < 2; side++) begin
         source = side == 0 ? operand_a(operation) : operand_b(operation);
-        if (source < SOURCE_GAIN) available = (operation < 4) ? 1 : exchange + 1;
-        else if (source < SOURCE_GAIN_INNOVATION) available = gain_cycle(LANE_MULTIPLIERS) + 1;
+        // Branch 1 is formed a cycle after branch 0, and half of the gains a cycle late when the schedule allows it
+        if (source < SOURCE_GAIN) available = (operation < 4) ? ((source >= SOURCE_BRANCH_I) ? 2 : 1) : exchange + 1;
+        else if (source < SOURCE_GAIN_INNOVATION) available = gain_cycle(LANE_MULTIPLIERS) + (gain_split ? 2 : 1);
         else if (source < SOURCE_RECIPROCAL) available = entry_write_cycle(LANE_MULTIPLIERS, source - SOURCE_GAIN_INNOVATION) + 1;
         else available = reciprocal_ready_cycle(LANE_MULTIPLIERS, LANES - 1);
         if (issue_cycle(LANE_MULTIPLIERS, operation) < available) begin
@@ -229,7 +232,7 @@ module partition_tb
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (dut.innovation_enable) begin
+      if (dut.g_lane[0].u_lane.innovation_enable) begin
         if (symbol_start >= 0 && last_tap_write > symbol_start) begin
           if (loop_cycles >= 0 && loop_cycles != int'(last_tap_write + 1 - symbol_start)) loop_mismatch++;
           loop_cycles = int'(last_tap_write + 1 - symbol_start);

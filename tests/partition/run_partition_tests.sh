@@ -69,8 +69,9 @@ for lanes in "${multipliers[@]}"; do
   for scenario in "${scenarios[@]}"; do
     log=$build/lm${lanes}_$scenario.log
     echo "running $scenario with LANE_MULTIPLIERS=$lanes"
+    # Stop a run that hangs after 15 minutes, which then fails on its exit status
     # shellcheck disable=SC2046
-    "$objects/partition_tb" +vectors=$build/vectors/$scenario $(cat $build/vectors/${scenario}_config.txt) > "$log" 2>&1
+    timeout 900 "$objects/partition_tb" +vectors=$build/vectors/$scenario $(cat $build/vectors/${scenario}_config.txt) > "$log" 2>&1
     status=$?
     grep -E "^(schedule|survivor loop|covariance final|symbols processed|state sources|midway|FAIL|PASS)" "$log" | head -20
     if [ $status -ne 0 ] || ! grep -q "^PASS" "$log"; then

@@ -1,0 +1,64 @@
+Integration notes
+=================
+
+This page is for the chip team that places Mossbunker-MLSD. It gives what
+the block expects of its surroundings. The ports and registers are in
+:doc:`interface`, and the floorplan, clocks and grid in :doc:`plan`.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 2:1. Samples enter on the west edge,
+decided bits leave on the east edge, and the register port, both clocks,
+both resets and the scan pins are on the south edge. Signal pins are on
+Metal3 (west and east edges) and Metal4 (south edge). Nothing of the block
+uses TopMetal2, which is left to the chip's grid.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside the block
+   * - ``sample_*``
+     - ``clk``
+     - 2.9 ns each way
+   * - ``bits_*``
+     - ``clk``
+     - 3.2 ns each way
+   * - ``csr_*``
+     - ``reg_clk``
+     - 14 ns each way
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 19: ``reg_clk``), shift mode
+     - half the shift period
+
+Budgets count from the mean arrival of the clock at the block's port
+registers. The input driver is taken as ``sg13g2_buf_2`` and the output load
+as 20 fF. The insertion delay from the ``clk`` pin to every register and SRAM
+is at most 5.1 ns at the slow corner, and the channelizer and framer are
+balanced to it.
+
+Each partition's ports are registered at both ends. Of the 7.142 ns period,
+60% (4.285 ns) is the top's, for its register, its wiring to the partition's
+south edge and its share of skew, and 40% is the partition's, for the port
+buffer, the wire to the register and setup.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``reg_clk`` are asynchronous. ``rst_n`` and ``reg_rst_n`` may be
+asserted at any time, without a clock, and must stay low for at least two
+cycles of their own clock. ``test_mode`` is 0 in use and 1 only in scan
+test, where it bypasses both reset synchronizers.
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps, VDD and VSS. The
+chip's TopMetal2 grid feeds them where the two cross. The block's share of
+the static drop is 3% a rail, split as 1.0% at the top level and 2.0%
+inside a partition.

@@ -1,0 +1,148 @@
+# Shared set-up for the OpenROAD stages
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $::env(TECH_DIR)/cells.tcl
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+proc stage_error {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# Read the kit, the level's macros and, at the top, the partition's views.
+proc read_kit {design} {
+  global tech_lef stdcell_lef stdcell_lib sram_lef sram_lib level_macros partition
+  read_lef $tech_lef
+  read_lef $stdcell_lef
+  read_liberty $stdcell_lib(slow)
+  foreach macro $level_macros($design) {
+    if {$macro eq $partition} {
+      read_lef $::env(PARTITION_LEF)
+      read_liberty $::env(PARTITION_LIB)
+    } else {
+      read_lef $sram_lef($macro)
+      read_liberty $sram_lib($macro,slow)
+    }
+  }
+}
+
+# Read the Liberty views that go with a stored database.
+proc read_libraries {design {corner slow}} {
+  global stdcell_lib sram_lib level_macros partition
+  read_liberty $stdcell_lib($corner)
+  foreach macro $level_macros($design) {
+    if {$macro eq $partition} {
+      read_liberty $::env(PARTITION_LIB)
+    } else {
+      read_liberty $sram_lib($macro,$corner)
+    }
+  }
+}
+
+# Read an SDC and stop on any name that matches nothing or any other complaint.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    stage_error "$sdc: $message"
+  }
+  if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $text complaint]} {
+    stage_error "$sdc: $complaint"
+  }
+  puts "read $sdc"
+}
+
+# Stop on unconstrained endpoints, unclocked registers, loops and clock conflicts.
+proc check_constraints {label} {
+  global report_dir
+  utl::teeFileBegin $report_dir/${label}_check_setup.rpt
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+  utl::teeFileEnd
+  if {!$clean} {
+    stage_error "check_setup found problems, see $report_dir/${label}_check_setup.rpt"
+  }
+  puts "check_setup clean"
+}
+
+# Set wire parasitics and the cells that repair may use.
+proc set_repair_rules {} {
+  global dont_use_cells min_routing_layer max_routing_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+  foreach cell $dont_use_cells {
+    set lib_cells [get_lib_cells -quiet */$cell]
+    if {[llength $lib_cells]} {
+      set_dont_use $lib_cells
+    }
+  }
+}
+
+# Write timing reports at the slow corner.
+proc report_timing_summary {label} {
+  global report_dir
+  set file $report_dir/${label}_timing.rpt
+  utl::teeFileBegin $file
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 20 -format end
+  report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 3
+  report_checks -path_delay min -fields {slew cap input_pins fanout} -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::teeFileEnd
+}
+
+# Count the cells that are placed logic, leaving out the macros.
+proc cell_area {} {
+  set area 0.0
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr count
+  }
+  return [list $count $area]
+}
+
+# Every macro is fixed inside the core, on the manufacturing grid, and clear of the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      stage_error "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
+    if {$lx < [$core xMin] || $ly < [$core yMin] || $ux > [$core xMax] || $uy > [$core yMax]} {
+      stage_error "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      stage_error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name olx oly oux ouy
+      if {$lx < $oux && $olx < $ux && $ly < $ouy && $oly < $uy} {
+        stage_error "macro $name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $lx $ly $ux $uy]
+  }
+  puts "macros: [llength $boxes] placed legally"
+}

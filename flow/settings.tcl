@@ -1,0 +1,38 @@
+# Physical flow settings
+
+source [file join [file dirname [info script]] kit.tcl]
+
+# floorplan
+set utilization 0.52
+set macro_halo 10.0
+set partition_channel 28.8
+set partition_margin 1.92
+set partition_south_band 150.0
+set top_margin 10.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set dout_reach 50.0
+
+# power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 20.0
+set metal5_offset 5.0
+set topmetal1_width 4.0
+set topmetal1_pitch 48.0
+set topmetal1_offset 8.0
+
+# scan chains by clock, and the registers that may not end one
+array set scan_chains {
+  mlsd_partition {clk {0 1 2 3}}
+  mlsd {clk {16 17 18} reg_clk {19}}
+}
+set scan_band 40.0
+set synchronizer_first_stage *first_stage*
+
+# placement
+set density_margin 0.08
+set port_buffer sg13g2_buf_4
+set max_fanout 8
