@@ -130,10 +130,10 @@ clean-flow:
 	rm -rf $(TECH_DIR) $(P) $(T)
 
 # project checks, as CI runs them
-.PHONY: test check-layout-global
+.PHONY: test check-layout-partition
 
-check-layout-global: $(P)/global.odb
-	$(call check_layout,$(PARTITION),$(P)/global.odb)
+check-layout-partition: $(P)/placed.odb
+	$(call check_layout,$(PARTITION),$(P)/placed.odb)
 
 test:
 	scripts/run_checks.sh

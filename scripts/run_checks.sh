@@ -44,7 +44,9 @@ check tech-lists-bad make check-tech-bad
 check bench-top signoff_check build/checks/signoff_top signoff/mlsd.toml --only lock,design,bench
 check bench-partition signoff_check build/checks/signoff_partition signoff/mlsd_partition.toml --only lock,design,bench
 check partition-global make ci-partition
-check partition-floorplan-targets make check-layout-global
+check partition-placed make partition-place
+check partition-floorplan-targets make check-layout-partition
+check partition-floorplan-targets-bad make check-layout-bad
 check partition-early signoff_check build/checks/early_partition signoff/mlsd_partition.toml --early build/mlsd_partition/global.odb
 check top-synth make top-synth
 check top-early signoff_check build/checks/early_top signoff/mlsd.toml --early build/mlsd/synth/mlsd.v

@@ -20,3 +20,57 @@ sdc = ["constraints/mlsd_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlsd_shift.sdc"]
+
+[[macro]]
+name = "mlsd_partition"
+lef = "build/mlsd_partition/views/mlsd_partition.lef"
+gds = "build/mlsd_partition/final.gds"
+lib = { slow = "build/mlsd_partition/views/mlsd_partition_slow.lib", typical = "build/mlsd_partition/views/mlsd_partition_typ.lib", fast = "build/mlsd_partition/views/mlsd_partition_fast.lib" }
+
+# Port budgets that the specification leaves to the project: scan ports, and
+# every interface in shift mode, where both clocks run at 50 MHz.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.571]
+output_ns = [0.0, 3.571]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "bits_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+output_ns = [0.0, 14.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# clocks, resets and test controls
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20

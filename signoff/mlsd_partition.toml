@@ -21,3 +21,22 @@ sdc = ["constraints/mlsd_partition_shift.sdc"]
 # The history memory stands in the top level, which the partition's bench runs around it.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Partition port budgets, derived in the specification (Clocks and test) and the
+# integration notes: every port is registered at both ends and the top takes 60%
+# of the period in functional mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.285]
+output_ns = [0.0, 4.285]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
