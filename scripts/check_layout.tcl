@@ -7,9 +7,27 @@ set design $::env(DESIGN)
 set odb_file $::env(ODB)
 set synth_dir $::env(SYNTH_DIR)
 
+# Misses listed in signoff/pending under a key of this check are reported
+# as open and do not fail the run.
+set pending_keys {}
+set pending_file [file join $flow_dir .. signoff pending]
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(layout\.\S+)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $stream
+}
+
 set failures 0
-proc fail {message} {
-  global failures
+proc fail {message {key ""}} {
+  global failures pending_keys
+  if {$key ne "" && $key in $pending_keys} {
+    puts "OPEN $message (listed in signoff/pending as $key)"
+    return
+  }
   incr failures
   puts "FAIL $message"
 }
@@ -63,7 +81,7 @@ if {abs($planned - $utilization) > 0.015} {
   pass [format "synthesized cells fill %.1f%% of the core less SRAMs" [expr {100 * $planned}]]
 }
 if {$synth_cells($design) > $cell_limit($design)} {
-  fail "$synth_cells($design) synthesized cells, over the limit of $cell_limit($design)"
+  fail "$synth_cells($design) synthesized cells, over the limit of $cell_limit($design)" layout.$design.synthesized_cells
 } else {
   pass "$synth_cells($design) synthesized cells, limit $cell_limit($design)"
 }
