@@ -28,7 +28,7 @@ column says what has been run so far, and the commit of the run is in
      - Partition p owns the channels with channel[1:0] = p, the merge
        rebuilds the channel number, and each dispatch queue holds 8.
      - Bench run ``workload`` (ascending order) reaches ``msym_per_s``
-       17.5 with every word matching the model. Open.
+       17.5 with every word matching the model. Passed, 17.502 (853c2eb).
    * - R2
      - Metal1 and Metal5 both run horizontally, so Metal5 straps reached only
        the rails under them and most rows had no supply.
@@ -36,7 +36,8 @@ column says what has been run so far, and the commit of the run is in
      - Vertical TopMetal1 straps in each partition are its supply pins, and
        the top's straps run the die height on the same pitch and offset.
      - ``check_power_grid`` on VDD and VSS after the grid stage of both
-       levels; sign-off items grid and ir. Open.
+       levels; sign-off items grid and ir. ``check_power_grid`` passed in the
+       floorplan stage of both levels (ac92e09); grid and ir not run yet.
    * - R3
      - A channelizer in frame order asks for an observation every 4 cycles
        in the second pass, and an 8-cycle filter gave at most 15.6 Msym/s.
@@ -44,7 +45,8 @@ column says what has been run so far, and the commit of the run is in
      - The filter takes one observation in at most 5 cycles, the sample
        queue holds 16, and a sample write waits for earlier reads.
      - Bench run in frame order reaches 17.5 Msym/s and reports the longest
-       stretch of ``sample_ready`` low. Open.
+       stretch of ``sample_ready`` low. Passed, 17.502, longest stretch 19
+       cycles (853c2eb).
    * - R4
      - One Newton step is two dependent products, so 1/S of the fourth lane
        arrives 10 cycles after the first operand and the loop needs 27
@@ -54,7 +56,7 @@ column says what has been run so far, and the commit of the run is in
        multipliers.
      - One channel alone at full rate, taps read back against the model, and
        a lane assertion that bypassed taps are written before they are
-       read. Open.
+       read. Passed in the bench and the partition bench at all three sizes.
    * - R5
      - A readback or a load could read a state SRAM word in the cycle that
        port A writes it, which the kit's model hides.
@@ -63,7 +65,7 @@ column says what has been run so far, and the commit of the run is in
        buffer, readback uses only the window after the stores, and the SRAM
        wrapper asserts that the ports never meet on one address.
      - One channel alone and two channels alternating at full rate with
-       back-to-back readbacks, wrapper assertion on. Open.
+       back-to-back readbacks, wrapper assertion on. Passed (853c2eb).
    * - R6
      - ``reg_rst_n`` reset the pin registers while the synchronized request
        was still high, so the register file wrote 0 or mixed bits.
@@ -71,7 +73,7 @@ column says what has been run so far, and the commit of the run is in
      - Address, direction and data are captured when a request is taken and
        held without reset until it is released.
      - ``reg_rst_n`` at its minimum length in each ``clk`` cycle of a write,
-       then every register read back. Open.
+       then every register read back. Passed, bench run ``reg_reset``.
    * - R7
      - For a channel alone the next symbol's exchange copied a covariance
        whose update had not ended.
@@ -79,7 +81,8 @@ column says what has been run so far, and the commit of the run is in
      - The covariance is exchanged at the P·v input and its update ends
        before the next exchange.
      - Lane assertion that no covariance register is written after the
-       exchange has read it, in the channel-alone run. Open.
+       exchange has read it, in the channel-alone run. Passed in the partition
+       bench.
    * - R8
      - An SRAM clocked 0.7 ns after its DOUT registers misses the read path
        by about 0.2 ns at the slow corner.
@@ -88,14 +91,15 @@ column says what has been run so far, and the commit of the run is in
        never arrives after them.
      - Slow-corner setup from every SRAM clock pin after the tree at both
        levels, and the skew script reporting each SRAM against its
-       registers. Open.
+       registers. Open: no clock tree yet.
    * - R9
      - A literal reading of the weakest-drive rule removed the kit's only
        clock gates from clock nets.
      - low
      - The rule applies to functions with more than one drive.
      - Check of the generated cell lists, with ``slgcp_1`` allowed and
-       ``buf_1`` and ``inv_1`` barred, seen to fail once on a bad list. Open.
+       ``buf_1`` and ``inv_1`` barred, seen to fail once on a bad list.
+       Passed, with ``make check-tech-bad`` refusing a bad list, in CI.
    * - S1
      - A restart flag on a first sample was lost before the observation
        formed at the second, and ``rst_n`` alone left mixed state words that
@@ -105,14 +109,16 @@ column says what has been run so far, and the commit of the run is in
        first sample, travels with the next complete symbol. An unpaired
        second sample after a reset is dropped.
      - Bench runs with restarts in frame order and ``rst_n`` in mid-traffic,
-       checked against the model. Open.
+       checked against the model. Passed, bench runs ``reset`` and
+       ``channels``.
    * - S2
      - Modulo path metrics with unbounded branch metrics can select the
        larger error once candidates differ by more than 2^15.
      - high
      - Branch metrics saturate at 8191 and all path metrics start equal, so
        candidates stay within 24,573; the model asserts the bound.
-     - Model assertion on every compare, and the bench's noisy runs. Open.
+     - Model assertion on every compare, and the bench's noisy runs. Passed
+       in the model's self-test and every generated case.
    * - S3
      - After a restart the filter mixed history from before it for seven
        symbols.
@@ -120,7 +126,7 @@ column says what has been run so far, and the commit of the run is in
      - A fill count per channel, saturating at 8, zeroes the older positions
        in the filter and the model.
      - Bench runs with a channel restarted in flight, checked against the
-       model. Open.
+       model. Passed, bench run ``channels``.
    * - S4
      - After ``reg_rst_n`` alone the acknowledge of an old access could
        complete a new write that was never done.
@@ -129,7 +135,7 @@ column says what has been run so far, and the commit of the run is in
        once the acknowledge has fallen, and the ``clk`` side acts only on a
        rising request.
      - ``reg_rst_n`` in each cycle of an access, then a write and a read-back.
-       Open.
+       Passed, bench run ``reg_reset``.
    * - S5
      - Three register reads of a channel estimate could return taps of
        different symbols and survivors.
@@ -137,7 +143,8 @@ column says what has been run so far, and the commit of the run is in
      - A readback copies the three taps of one survivor of one stored symbol
        into holding registers.
      - Back-to-back readbacks of a running channel, each checked to equal one
-       symbol's best-survivor taps in the model. Open.
+       symbol's best-survivor taps in the model. Passed, bench run
+       ``readback``.
    * - R10
      - With two register sets, an unconditional swap at the end of the slot
        would start a channel running alone from the state of two symbols

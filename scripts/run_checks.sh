@@ -43,6 +43,7 @@ check tech-lists make check-tech
 check tech-lists-bad make check-tech-bad
 check bench-top signoff_check build/checks/signoff_top signoff/mlsd.toml --only lock,design,bench
 check bench-partition signoff_check build/checks/signoff_partition signoff/mlsd_partition.toml --only lock,design,bench
+check mutants signoff_check build/checks/signoff_mutants signoff/mlsd.toml --only mutants
 check partition-global make ci-partition
 check partition-placed make partition-place
 check partition-floorplan-targets make check-layout-partition

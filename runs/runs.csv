@@ -1,0 +1,8 @@
+run,commit,level,stage,synthesized_cells,placed_cells,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,record
+trial-1,09a4b1c (flow scripts uncommitted),mlsd_partition,placed,80421,94650,-2.384,-1327.461,-0.37,not routed,not routed,1415165,2026-12-22-partition-area-timing.rst
+area-2,working tree between 7ef13bc and 853c2eb,mlsd_partition,placed,72507,80084,-0.787,-115.236,,not routed,not routed,1219545,2026-12-22-partition-area-timing.rst
+area-6,working tree between 7ef13bc and 853c2eb,mlsd_partition,placed,66331,74768,-0.320,-21.351,,not routed,not routed,1170596,2026-12-22-partition-area-timing.rst
+area-11,RTL of 853c2eb,mlsd_partition,placed,65301,73330,-0.109,-3.114,-0.17,not routed,not routed,1012127,2026-12-22-partition-area-timing.rst
+top-trial,working tree before 853c2eb,mlsd,placed,21034,25690,0.469,0.000,-0.62,not routed,not routed,422327,2026-12-22-first-placement.rst
+place-1,ac92e09,mlsd_partition,placed,65301,73330,-0.109,-3.114,-0.17,not routed,not routed,1012127,2026-12-22-first-placement.rst
+place-1,ac92e09,mlsd,placed,20803,25505,0.037,0.000,-0.68,not routed,not routed,421888,2026-12-22-first-placement.rst

@@ -12,7 +12,38 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-STATUS_PLACEHOLDER
+![The four partitions placed in a row above the top-level strip](runs/images/top_placed.jpg)
+
+## Status
+
+The RTL of both levels, the bench and the flow through placement are in
+place. Nothing is clock-tree built, routed or signed off yet: the design is
+**not signed off**. Figures come from commit ac92e09 unless a row says
+otherwise; `runs/` has the record of each run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 853c2eb |
+| Bench | every run passes | 10 of 10 runs pass | `signoff --only lock,design,bench`, 853c2eb |
+| Mutants | 85% and 70% caught | 86.7% (26 of 30), 90% (18 of 20); six survivors open | `signoff --only mutants`, 853c2eb |
+| Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench |
+| Partition size | about 18,000 instances; limit 54,000 synthesized cells | 65,301 synthesized, 73,330 placed: **missed** | place-1 |
+| Top size | about 13,000 instances; limit 39,000 | 20,803 synthesized, 25,505 placed | place-1 |
+| Placed setup slack, slow corner, 140 MHz | no worse than -0.36 ns | partition -0.109 ns, top +0.037 ns | place-1 |
+| Outline | about 2:1 | 4215.36 x 2143.26 um (1.97:1) | place-1 |
+| Partition size and utilization | 52% | 1027.20 x 1908.90 um, 51.9% at the floorplan, 54.6% after scan | place-1 |
+| Channels between partitions | at most 30 um | 28.8 um | place-1 |
+| Pins, SRAM orientation, keep-outs, scan flops, Metal1 to Metal5 | as planned | pass on the placed partition | `make check-layout-partition`, place-1 |
+| Early sign-off (constraints) | pass | PARTIAL with no failure at both levels | CI, ac92e09 |
+| Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` |
+| Insertion delay, skew | 5.1 ns, 2.7 ns, 0.7 ns | not built yet | |
+| IR drop | 2.0% partition, 1.0% top | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Open: the partition's cell count (listed in `signoff/pending`), the six
+surviving mutants, clock trees, routing and everything after them, the
+scan chains' stitching and flush simulation, flat timing, coverage, and
+`make signoff`.
 
 ## Using the repository
 
