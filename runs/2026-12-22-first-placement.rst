@@ -59,5 +59,15 @@ of their pins. Its synthesized cell count is listed as an open miss. The
 partition is 27% wider and 44% taller than the plan's 810 by 1,330 um,
 because its logic is about twice the planned size.
 
+Placement parasitics here come from the technology LEF's wire values. A
+later fit of wire resistance and capacitance to the kit's extraction rules,
+on a routed test block, gave about 1.86e-4 pF and 5.08e-3 kOhm per um,
+roughly twice the capacitance and nine times the resistance of the LEF.
+With the fitted values, in a flow whose changes were not committed, the
+partition read -1.595 ns (TNS -415.9 ns) and the top -0.090 ns, so the
+slack in the table above is optimistic and the -0.36 ns aim is not shown
+met. The worst fitted paths run from the schedule's controls through an
+operand select and a carry chain into the covariance and tap registers.
+
 Not run: the top's layout check in CI, clock trees, routing, extraction,
 sign-off timing, power, IR drop, DRC and LVS.

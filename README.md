@@ -29,7 +29,7 @@ otherwise; `runs/` has the record of each run.
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench |
 | Partition size | about 18,000 instances; limit 54,000 synthesized cells | 65,301 synthesized, 73,330 placed: **missed** | place-1 |
 | Top size | about 13,000 instances; limit 39,000 | 20,803 synthesized, 25,505 placed | place-1 |
-| Placed setup slack, slow corner, 140 MHz | no worse than -0.36 ns | partition -0.109 ns, top +0.037 ns | place-1 |
+| Placed setup slack, slow corner, 140 MHz | no worse than -0.36 ns | partition -0.109 ns, top +0.037 ns with the technology LEF's wire values, which are optimistic (see below): **not shown met** | place-1 |
 | Outline | about 2:1 | 4215.36 x 2143.26 um (1.97:1) | place-1 |
 | Partition size and utilization | 52% | 1027.20 x 1908.90 um, 51.9% at the floorplan, 54.6% after scan | place-1 |
 | Channels between partitions | at most 30 um | 28.8 um | place-1 |
@@ -40,7 +40,14 @@ otherwise; `runs/` has the record of each run.
 | IR drop | 2.0% partition, 1.0% top | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-Open: the partition's cell count (listed in `signoff/pending`), the six
+The placement figures use the wire resistance and capacitance of the
+technology LEF. A fit to the kit's extraction rules on a routed test block
+gave about twice the capacitance and nine times the resistance per um, and
+with the fitted values, flow changes that are not committed yet read the
+placed partition at -1.595 ns and the top at -0.090 ns. Those figures are
+estimates from an uncommitted flow and are not in `runs/runs.csv`.
+
+Open: placed timing with correlated wire values, the partition's cell count (listed in `signoff/pending`), the six
 surviving mutants, clock trees, routing and everything after them, the
 scan chains' stitching and flush simulation, flat timing, coverage, and
 `make signoff`.
