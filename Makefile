@@ -30,7 +30,7 @@ T := $(BUILD)/$(TOP)
 
 .PHONY: all tech check-tech check-tech-bad \
   partition partition-synth partition-floorplan partition-global partition-place partition-views \
-  top top-synth top-floorplan top-place ci-partition check-layout check-layout-bad clean-flow
+  top top-synth top-floorplan top-place ci-partition check-layout check-layout-bad fit-wire-rc clean-flow
 
 all: partition top
 
@@ -125,6 +125,18 @@ check-layout-bad: $(P)/placed.odb
 	$(call stage_env,$(PARTITION)) ODB=$(P)/placed.odb BAD_ODB=$(P)/placed_bad.odb $(OPENROAD) scripts/make_bad_layout.tcl
 	! $(call check_layout,$(PARTITION),$(P)/placed_bad.odb)
 	@echo "check-layout-bad: the bad layout was refused as it should be"
+
+# Fit the wire parasitics of the flow's settings to the kit's extraction rules on a
+# routed test block (the matched filter).
+FIT_DIR := $(BUILD)/flow/fit
+fit-wire-rc: $(TECH)
+	@mkdir -p $(FIT_DIR)
+	$(YOSYS) -q -l $(FIT_DIR)/synth.log -p "read_liberty -lib $(SLOW_LIB); \
+	  read_slang -D SYNTHESIS --ignore-assertions --top mlsd_matched_filter $(RTL_ROOT)/rtl/common/*.sv $(RTL_ROOT)/rtl/top/mlsd_matched_filter.sv; \
+	  synth -top mlsd_matched_filter -flatten; dfflibmap -liberty $(SLOW_LIB); abc -liberty $(SLOW_LIB) -D 7000; \
+	  opt_clean -purge; splitnets; write_verilog -noattr $(FIT_DIR)/block.v"
+	FIT_DIR=$(FIT_DIR) BLOCK=mlsd_matched_filter THREADS=$(THREADS) $(OPENROAD) scripts/fit_wire_rc.tcl -log $(FIT_DIR)/fit.log
+	python3 scripts/fit_wire_rc.py $(FIT_DIR)/estimate.spef $(FIT_DIR)/extracted.spef
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(P) $(T)

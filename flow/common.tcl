@@ -1,4 +1,4 @@
-# Shared set-up for the OpenROAD stages
+# Set-up common to the OpenROAD stages
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -75,8 +75,7 @@ proc check_constraints {label} {
 proc set_repair_rules {} {
   global dont_use_cells min_routing_layer max_routing_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  set_wire_rc -resistance $::wire_resistance -capacitance $::wire_capacitance
   foreach cell $dont_use_cells {
     set lib_cells [get_lib_cells -quiet */$cell]
     if {[llength $lib_cells]} {

@@ -7,6 +7,7 @@ read_kit $design
 read_verilog $::env(NETLIST)
 link_design $design
 read_constraints $::env(SDC)
+check_constraints floorplan
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -92,8 +93,6 @@ set top_sram_area [expr {2 * $one_port_width * $one_port_height + $two_port_widt
 set partition_core_area [expr {$synth_cell_area($partition) / $utilization + $partition_sram_area}]
 set strip_core_area [expr {$synth_cell_area(mlsd) / $utilization + $top_sram_area}]
 
-# Partitions stand on a pitch of whole TopMetal1 strap pitches, so that the top's
-# straps land on every partition's supply pins.
 # Margins are whole sites across and whole rows up, since the rows snap to them.
 set partition_margin_x [snap $partition_margin $site_width]
 set partition_margin_y [snap $partition_margin $row_height]
@@ -115,7 +114,9 @@ proc top_die {partition_width partition_height} {
 }
 
 if {$design eq $partition} {
-  # Choose the partition width that brings the die closest to 2:1.
+  # A partition and its channel span a whole number of strap pitches, so that the
+  # top's straps land on every partition's supply pins. Of those widths, take the
+  # one that brings the top's die closest to 2:1.
   set best {}
   for {set pitches 10} {$pitches < 60} {incr pitches} {
     set die_width [expr {$pitches * $topmetal1_pitch - $partition_channel}]
@@ -254,16 +255,16 @@ set strap_spacing [expr {$topmetal1_pitch / 2 - $topmetal1_width}]
 if {$design eq $partition} {
   set strap_offset $topmetal1_offset
 } else {
-  # Land the top's straps on the partition's own supply pins.
+  # Land the top's straps on the partition's supply pins. The first partition
+  # stands at the core's left edge, so its pin offsets are the top's too.
   set strap_offset ""
   foreach mterm [$partition_master getMTerms] {
     if {[$mterm getName] ne "VDD"} continue
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
-        set pin_x [expr {[um [$box xMin]] + $core_lx}]
-        if {$strap_offset eq "" || $pin_x - $core_lx < $strap_offset} {
-          set strap_offset [expr {$pin_x - $core_lx}]
+        if {$strap_offset eq "" || [um [$box xMin]] < $strap_offset} {
+          set strap_offset [um [$box xMin]]
         }
       }
     }
@@ -335,8 +336,7 @@ foreach inst [$block getInsts] {
 }
 check_macros
 
-# report and save
-# At the top, utilization counts over the strip below the partitions.
+# Report and save. At the top, utilization counts over the strip below the partitions.
 lassign [cell_area] count area
 set sized_uy [expr {$design eq $partition ? $core_uy : $partition_y}]
 set core_area [expr {($core_ux - $core_lx) * ($sized_uy - $core_ly)}]

@@ -8,11 +8,71 @@ read_libraries $design
 read_constraints $::env(SDC)
 set_repair_rules
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Share tie cells among at most eight nearby pins.
-foreach port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
-  repair_tie_fanout -max_fanout $max_fanout */$port
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
 }
+
+# Split a list of {x y item} into groups of nearby entries, at most limit in each.
+proc split_groups {entries limit} {
+  if {[llength $entries] <= $limit} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+# Give each group of up to eight nearby tied pins a tie cell of its own, placed
+# among them. The kit's flops all have a reset pin, so every flop without reset
+# ties it high.
+set ties 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  switch [$master getName] {
+    sg13g2_tiehi { set output L_HI }
+    sg13g2_tielo { set output L_LO }
+    default { continue }
+  }
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength [$net getBTerms]] || ![llength $loads]} continue
+  foreach group [split_groups $loads $max_fanout] {
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+    }
+    set name tie_[incr ties]
+    set tie [odb::dbInst_create $block $master $name]
+    set tied [odb::dbNet_create $block $name]
+    [$tie findITerm $output] connect $tied
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $tied
+    }
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "place: $ties tie cells"
 
 # Release the test pins while repairing, so that the scan enable and the test
 # mode get buffer trees and shift paths are repaired as well. Sign-off's modes
@@ -22,10 +82,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Buffer every port but the clock with a drive above the weakest.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# repair wires, drivers and setup
+# Repair wires and drivers, then setup. Repair works to a slew limit of its own,
+# tighter than the kit's, because single-drive gates left on long wires were the
+# slowest stages. Timing repair only sizes, swaps and clones, because its buffering
+# strung dozens of single buffers in series on side paths here.
 estimate_parasitics -placement
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
+set_max_transition $repair_slew [current_design]
+repair_design -match_cell_footprint -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -skip_buffering
 puts "place: repair done"
 
 # Keep the weakest drives off the ports, since repair may have chosen them.
@@ -61,8 +125,11 @@ foreach bterm [$block getBTerms] {
 puts "place: $resized weakest drives on ports replaced"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# legalize
-detailed_placement
+# Legalize. Where the rows are full, a second pass may move cells further, and says so.
+if {[catch {detailed_placement} message]} {
+  puts "WARNING: detailed placement failed with the default reach, retrying with a wider one"
+  detailed_placement -max_displacement {2000 400}
+}
 optimize_mirroring
 utl::teeFileBegin $report_dir/check_placement.rpt
 set failed [catch {check_placement -verbose} message]
@@ -77,9 +144,15 @@ estimate_parasitics -placement
 check_constraints placed
 report_timing_summary placed
 lassign [cell_area] count area
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
 set report [open $report_dir/placed.rpt w]
 puts $report [format "cells           %d" $count]
 puts $report [format "cell area um2   %.0f" $area]
+puts $report [format "of the rows     %.1f%%" [expr {100.0 * $area / $row_area}]]
 puts $report [format "setup wns ns    %.3f" [sta::worst_slack -max]]
 puts $report [format "setup tns ns    %.3f" [sta::total_negative_slack -max]]
 close $report
@@ -88,7 +161,5 @@ puts [exec cat $report_dir/placed.rpt]
 # save the database, netlist and picture
 write_db $build_dir/placed.odb
 write_verilog $build_dir/placed.v
-if {[ord::openroad_gui_compiled]} {
-  save_image -width 2000 $build_dir/placed.png
-}
+save_image -width 2000 $build_dir/placed.png
 puts "place: done in [expr {[clock seconds] - $stage_start}] s"

@@ -15,7 +15,8 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set dout_reach 50.0
 
-# power grid
+# Power grid. The strap pitch is 100 sites, and a partition plus its channel is a
+# whole number of pitches, so the top's straps land on every partition's pins.
 set rail_width 0.44
 set metal5_width 2.0
 set metal5_pitch 20.0
@@ -32,7 +33,16 @@ array set scan_chains {
 set scan_band 40.0
 set synchronizer_first_stage *first_stage*
 
+# Wire parasitics in kohm and pF per um of Steiner length, vias included, fitted to
+# the kit's OpenRCX rules on a routed test block (make fit-wire-rc) and raised 11%
+# for the slow corner, as the kit's maximum-RC rules stand 11 to 17% above nominal.
+# The technology LEF alone gives half this capacitance and a ninth of the resistance.
+set wire_resistance 5.07e-3
+set wire_capacitance 1.86e-4
+
 # placement
 set density_margin 0.08
 set port_buffer sg13g2_buf_4
+set max_wire_length 400
+set repair_slew 0.5
 set max_fanout 8

@@ -6,8 +6,6 @@ source $flow_dir/kit.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 set design $::env(DESIGN)
-set period_ps 6500
-set adder_map kogge-stone
 set out_dir $::env(SYNTH_DIR)
 set threads $::env(THREADS)
 file mkdir $out_dir
@@ -38,7 +36,10 @@ if {$design eq $partition} {
   setattr -mod -set keep_hierarchy 1 mlsd_partition_lane*
 }
 synth -top $design -flatten -run coarse:fine
-synth -top $design -run fine:check -extra-map +/choices/$adder_map.v
+
+# Map adders as Kogge-Stone trees. The default carry chains left the lanes
+# about 0.5 ns slower before placement.
+synth -top $design -run fine:check -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 yosys rename -wire
@@ -48,12 +49,14 @@ opt -purge
 dfflibmap -liberty $stdcell_lib(slow) {*}$dont_use_args
 opt
 setundef -zero
+
+# Map for delay at 6.5 ns, the period less some room for the wires and repair to come.
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6"
 close $constraints
 abc -script $flow_dir/abc.script -liberty $stdcell_lib(slow) {*}$dont_use_args \
-  -constr $out_dir/abc.constr -D $period_ps
+  -constr $out_dir/abc.constr -D 6500
 splitnets
 opt_clean -purge
 

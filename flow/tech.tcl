@@ -20,11 +20,6 @@ foreach cell [get_lib_cells */*] {
 }
 set cells [lsort $cells]
 
-proc drive_of {name} {
-  regexp {_(\d+)$} $name -> drive
-  return $drive
-}
-
 # find the weakest drives
 set weakest {}
 dict for {function drives} $functions {
@@ -80,7 +75,9 @@ foreach name $cells {
   }
 }
 
-# Synthesis and repair avoid these. The delay cells are freed only for hold repair.
+# Synthesis and repair avoid fill, decap, antenna and delay cells, latches and
+# tristates, the clock gates that only the RTL instantiates, the scan flops that
+# scan replacement swaps in, and the I/O cells. Hold repair alone frees the delay cells.
 set io_cells {}
 foreach io_lib [glob -nocomplain $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/*.lib] {
   set io_file [open $io_lib]

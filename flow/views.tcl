@@ -13,11 +13,16 @@ set timing_view 1
 read_constraints $::env(SDC)
 set_repair_rules
 
+# Scale the slow corner's wires to nominal at typ and 11% under it at fast.
+array set rc_scale {slow 1.0 typ 0.9 fast 0.8}
+set_wire_rc -resistance [expr {$wire_resistance * $rc_scale($corner)}] \
+  -capacitance [expr {$wire_capacitance * $rc_scale($corner)}]
+
 # The top derates the view as a whole, so its arcs carry no derate of their own.
 unset_timing_derate
 estimate_parasitics -placement
-
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
 # The abstract blocks every routing layer, and TopMetal1 too. The partition has no
 # signal wiring on TopMetal1, so drop that obstruction and keep only the supply pins
 # there, on which the top's straps land.

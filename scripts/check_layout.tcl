@@ -296,6 +296,11 @@ foreach inst $macros {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { incr loads }
+    }
+    if {!$loads} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nets [list [$iterm getNet]]
     set seen 0
