@@ -30,7 +30,8 @@ proc split_groups {entries limit} {
 }
 
 # Give each group of up to eight nearby tied pins a tie cell of its own, placed
-# among them. The kit's flops all have a reset pin, so every flop without reset
+# among them. Cells and nets get different names, since a Verilog netlist may
+# not use one name for both. The kit's flops all have a reset pin, so every flop without reset
 # ties it high.
 set ties 0
 foreach inst [$block getInsts] {
@@ -57,9 +58,9 @@ foreach inst [$block getInsts] {
       incr x [lindex $load 0]
       incr y [lindex $load 1]
     }
-    set name tie_[incr ties]
-    set tie [odb::dbInst_create $block $master $name]
-    set tied [odb::dbNet_create $block $name]
+    incr ties
+    set tie [odb::dbInst_create $block $master tie_$ties]
+    set tied [odb::dbNet_create $block tie_net_$ties]
     [$tie findITerm $output] connect $tied
     foreach load $group {
       set iterm [lindex $load 2]

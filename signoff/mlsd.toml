@@ -74,3 +74,35 @@ load_ff = 20
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge", "u_register_front_end.request"]
+reason = "request and acknowledge of the four-phase handshake between reg_clk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.first_stage", "u_register_reset.second_stage"]
+modes = ["func"]
+reason = "reg_rst_n is asserted asynchronously and released through the reg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+to = ["u_register_front_end.csr_rdata"]
+reason = "read data is held on the clk side while the acknowledge is high, and captured after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_front_end.held_write", "u_register_front_end.held_address", "u_register_front_end.held_write_data"]
+to = ["u_register_file.access_write", "u_register_file.access_address", "u_register_file.access_data"]
+reason = "the access is held on the reg_clk side while the request is high, and captured after the synchronized request rises"
