@@ -59,6 +59,10 @@ Power
 -----
 
 The block's supply pins are its vertical TopMetal1 straps, VDD and VSS. The
-chip's TopMetal2 grid feeds them where the two cross. The block's share of
-the static drop is 3% a rail, split as 1.0% at the top level and 2.0%
-inside a partition.
+chip's TopMetal2 grid feeds them where the two cross. That grid must run
+horizontally over the whole block, with a VDD line every 100 um starting 25 um
+above the die's lower edge and a VSS line every 100 um starting 75 um above
+it. The IR drop figures of both levels are computed with feed points at
+exactly these crossings (``make power-sources``), so a coarser chip grid
+needs a new analysis. The block's share of the static drop is 3% a rail,
+split as 1.0% at the top level and 2.0% inside a partition.

@@ -106,3 +106,11 @@ scheme = "qualified"
 from = ["u_register_front_end.held_write", "u_register_front_end.held_address", "u_register_front_end.held_write_data"]
 to = ["u_register_file.access_write", "u_register_file.access_address", "u_register_file.access_data"]
 reason = "the access is held on the reg_clk side while the request is high, and captured after the synchronized request rises"
+
+# Scan, stitched after synthesis. The scan ports stand in the RTL with their
+# outputs tied low, and the layout rewires them.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"

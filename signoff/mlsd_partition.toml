@@ -40,3 +40,11 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Scan, stitched after synthesis. The scan ports stand in the RTL with their
+# outputs tied low, and the layout rewires them.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
