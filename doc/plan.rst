@@ -440,14 +440,19 @@ ready at ``t+3``. The schedule at ``LANE_MULTIPLIERS`` = 2:
      - 23 to 27
      - 23 to 27
    * - covariance: nine products after 1/S, update
-     - 28 to 35
+     - 28 to 36
      - 28 to 32
    * - total to updated taps (limit 32)
      - 27
      -
 
-The covariance is final from cycle 36, ahead of the next symbol's exchange
-at cycle 39 (cycle 7 of the next slot). The lane's two multipliers are used
+A lane takes each tap or covariance entry from the working set the cycle
+before its product is ready, registers the updated entry in the cycle the
+product arrives and writes it back in the next, so an entry whose product is
+issued in cycle ``t`` is written in cycle ``t+4``. The covariance is final
+from cycle 37, in time for the covariance move at the end of that cycle
+(cycle 5 of the next slot) and ahead of the next symbol's exchange at cycle
+39 (cycle 7 of the next slot). The lane's two multipliers are used
 in 49 of the 64 slots of a symbol, and the previous symbol's last covariance
 product (cycle 32) never meets the next symbol's squared errors (cycles 33
 and 34). The other sizes keep the same steps, with these totals:
@@ -468,9 +473,9 @@ and 34). The other sizes keep the same steps, with these totals:
      - 27
      - 26
    * - covariance final
-     - 60 or earlier
-     - 36
-     - 32 or earlier
+     - 60
+     - 37
+     - 29
    * - next exchange (SYMBOL_CYCLES + E + 2)
      - 73
      - 39

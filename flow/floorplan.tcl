@@ -90,8 +90,8 @@ lassign [lef_size $sram_lef(RM_IHPSG13_2P_256x32_c2_bm_bist)] two_port_width two
 lassign [lef_size $sram_lef(RM_IHPSG13_1P_256x48_c2_bm_bist)] one_port_width one_port_height
 set partition_sram_area [expr {3 * $two_port_width * $two_port_height}]
 set top_sram_area [expr {2 * $one_port_width * $one_port_height + $two_port_width * $two_port_height}]
-set partition_core_area [expr {$synth_cell_area($partition) / $utilization + $partition_sram_area}]
-set strip_core_area [expr {$synth_cell_area(mlsd) / $utilization + $top_sram_area}]
+set partition_core_area [expr {$synth_cell_area($partition) * $area_growth($partition) / $utilization + $partition_sram_area}]
+set strip_core_area [expr {$synth_cell_area(mlsd) * $area_growth(mlsd) / $utilization + $top_sram_area}]
 
 # Margins are whole sites across and whole rows up, since the rows snap to them.
 set partition_margin_x [snap $partition_margin $site_width]

@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] kit.tcl]
 
 # floorplan
 set utilization 0.52
+
+# Cell area grows from synthesis to the routed database by scan, repair, the clock
+# tree, hold buffers and diodes, so the cores are sized for the grown area. The
+# factors are the measured growth from synthesis to the clock tree (1.50 in the
+# partition, 1.58 at the top) with a little room for routing's repairs.
+array set area_growth {mlsd_partition 1.55 mlsd 1.62}
 set macro_halo 10.0
 set partition_channel 28.8
 set partition_margin 1.92

@@ -37,9 +37,11 @@ if {$design eq $partition} {
 }
 synth -top $design -flatten -run coarse:fine
 
-# Map adders as Kogge-Stone trees. The default carry chains left the lanes
-# about 0.5 ns slower before placement.
-synth -top $design -run fine:check -extra-map +/choices/kogge-stone.v
+# Map adders as Han-Carlson trees, and leave all logic mapping to the one ABC run on the
+# kit's cells below. The generic ABC run of synth recovers area up to its own critical
+# path, which turned the prefix trees back into carry chains. Brent-Kung trees, the
+# default, left the gain path 1.7 ns short after placement.
+synth -top $design -run fine:check -noabc -extra-map +/choices/han-carlson.v
 chformal -remove
 delete t:\$print
 yosys rename -wire
@@ -50,13 +52,14 @@ dfflibmap -liberty $stdcell_lib(slow) {*}$dont_use_args
 opt
 setundef -zero
 
-# Map for delay at 6.5 ns, the period less some room for the wires and repair to come.
+# Map for the least delay on the kit's cells. The script sets no delay target, so ABC
+# recovers area on every path up to its own critical path.
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6"
 close $constraints
 abc -script $flow_dir/abc.script -liberty $stdcell_lib(slow) {*}$dont_use_args \
-  -constr $out_dir/abc.constr -D 6500
+  -constr $out_dir/abc.constr
 splitnets
 opt_clean -purge
 

@@ -74,11 +74,35 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[um [$core dx]] * [um [expr {$sized_uy - [$core yMin]}]]}]
-set planned [expr {$synth_cell_area($design) / ($core_area - $macro_area)}]
+set planned [expr {$synth_cell_area($design) * $area_growth($design) / ($core_area - $macro_area)}]
 if {abs($planned - $utilization) > 0.015} {
-  fail [format "synthesized cells fill %.1f%% of the core less SRAMs, not %.0f%%" [expr {100 * $planned}] [expr {100 * $utilization}]]
+  fail [format "grown synthesized cells fill %.1f%% of the core less SRAMs, not %.0f%%" [expr {100 * $planned}] [expr {100 * $utilization}]]
 } else {
-  pass [format "synthesized cells fill %.1f%% of the core less SRAMs" [expr {100 * $planned}]]
+  pass [format "grown synthesized cells fill %.1f%% of the core less SRAMs" [expr {100 * $planned}]]
+}
+
+# Measure the utilization of this database, fill, decap and taps left out. Only a
+# routed database is held to the target, within 3 points.
+set cell_area 0.0
+set routed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
+  if {[[$inst getBBox] yMin] >= $sized_uy} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set measured [expr {$cell_area / ($core_area - $macro_area)}]
+if {$routed && abs($measured - $utilization) > 0.03} {
+  fail [format "routed cells fill %.1f%% of the core less SRAMs, not %.0f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+} else {
+  pass [format "%s cells fill %.1f%% of the core less SRAMs" [expr {$routed ? "routed" : "placed"}] [expr {100 * $measured}]]
 }
 if {$synth_cells($design) > $cell_limit($design)} {
   fail "$synth_cells($design) synthesized cells, over the limit of $cell_limit($design)" layout.$design.synthesized_cells

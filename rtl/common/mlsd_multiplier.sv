@@ -46,8 +46,6 @@ module mlsd_multiplier #(
 
   logic signed [A_WIDTH-1:0] a_stage;
   logic signed [B_WIDTH-1:0] b_stage;
-  logic [WIDTH-1:0] sum_stage;
-  logic [WIDTH-1:0] carry_stage;
 
   // Capture operands
   always_ff @(posedge clk) begin
@@ -109,26 +107,28 @@ module mlsd_multiplier #(
     end
   end
 
+  // Add the low third of the two rows already in the reduction stage, where the few rows
+  // that reach those bits leave time, and keep only its sum and carry out
+  localparam int LOW = WIDTH / 3;
+  localparam int HIGH = WIDTH - LOW;
+
+  logic [LOW:0] low_total;
+  logic [HIGH-1:0] sum_stage;
+  logic [HIGH-1:0] carry_stage;
+  logic [LOW-1:0] low_stage;
+  logic low_carry;
+
+  assign low_total = {1'b0, g_level[LEVELS].rows[0][LOW-1:0]} + {1'b0, g_level[LEVELS].rows[1][LOW-1:0]};
+
   always_ff @(posedge clk) begin
-    sum_stage <= g_level[LEVELS].rows[0];
-    carry_stage <= g_level[LEVELS].rows[1];
+    sum_stage <= g_level[LEVELS].rows[0][WIDTH-1:LOW];
+    carry_stage <= g_level[LEVELS].rows[1][WIDTH-1:LOW];
+    low_stage <= low_total[LOW-1:0];
+    low_carry <= low_total[LOW];
   end
 
-  // Add the two rows with a ripple carry, which fits this stage of its own at about half the
-  // area of the prefix adder that synthesis would build.
-  function automatic logic [WIDTH-1:0] ripple_add(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second);
-    logic carry;
-    logic [WIDTH-1:0] total;
-    carry = 1'b0;
-    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      total[bit_index] = first[bit_index] ^ second[bit_index] ^ carry;
-      carry = (first[bit_index] & second[bit_index]) | (carry & (first[bit_index] ^ second[bit_index]));
-    end
-    return total;
-  endfunction
-
   always_ff @(posedge clk) begin
-    product <= signed'(ripple_add(sum_stage, carry_stage));
+    product <= signed'({sum_stage + carry_stage + HIGH'(low_carry), low_stage});
   end
 
 endmodule

@@ -2,7 +2,7 @@
 
 module mlsd_sram_2p (
   input  logic        clk,
-  input  logic        reset_n = 1'b1,
+  input  logic        reset_n,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -50,10 +50,16 @@ module mlsd_sram_2p (
     .B_BIST_BM  (32'd0)
   );
 
-  // Check that the ports never meet on one address once the enables have left reset. An
-  // instance that leaves reset_n open is checked in every cycle.
+  // Check only once a reset has been seen, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n && write_enable && read_enable) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
+  // Check that the ports never meet on one address once the enables have left reset
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n && write_enable && read_enable) begin
       port_collision: assert (write_address != read_address);
     end
   end

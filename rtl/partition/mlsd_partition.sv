@@ -196,9 +196,10 @@ module mlsd_partition
   logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_b;
   logic [MAX_COMBINERS-1:0] combine_negate_early;
   logic [ENTRIES-1:0] entry_write;
-  logic [TAP_TERMS-1:0] tap_write;
-  logic [COVARIANCE_TERMS-1:0] covariance_prepare;
-  logic [COVARIANCE_TERMS-1:0] covariance_update;
+  logic [TAP_TERMS-1:0] tap_prepare_early;
+  logic [TAP_TERMS-1:0] tap_write_early;
+  logic [COVARIANCE_TERMS-1:0] covariance_prepare_early;
+  logic [COVARIANCE_TERMS-1:0] covariance_update_early;
 
   mlsd_partition_schedule #(
     .LANE_MULTIPLIERS(LANE_MULTIPLIERS)
@@ -222,9 +223,10 @@ module mlsd_partition
     .select_b              (select_b),
     .combine_negate_early  (combine_negate_early),
     .entry_write           (entry_write),
-    .tap_write             (tap_write),
-    .covariance_prepare    (covariance_prepare),
-    .covariance_update     (covariance_update)
+    .tap_prepare_early     (tap_prepare_early),
+    .tap_write_early       (tap_write_early),
+    .covariance_prepare_early(covariance_prepare_early),
+    .covariance_update_early(covariance_update_early)
   );
 
   // Clock gates
@@ -300,6 +302,10 @@ module mlsd_partition
   logic [14:0] reciprocal;
   logic [LANES-1:0][31:0] store_tap_words;
   logic [LANES-1:0][31:0] store_covariance_words;
+  logic [LANES-1:0][TAP_TERMS-1:0] lane_tap_write;
+  logic [LANES-1:0][COVARIANCE_TERMS-1:0] lane_covariance_update;
+  logic [TAP_TERMS-1:0] tap_write;
+  logic [COVARIANCE_TERMS-1:0] covariance_update;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int FIRST = 2 * (lane % 2);
@@ -328,9 +334,12 @@ module mlsd_partition
       .select_b                (select_b),
       .combine_negate_early    (combine_negate_early),
       .entry_write             (entry_write),
-      .tap_write               (tap_write),
-      .covariance_prepare      (covariance_prepare),
-      .covariance_update       (covariance_update),
+      .tap_prepare_early       (tap_prepare_early),
+      .tap_write_early         (tap_write_early),
+      .covariance_prepare_early(covariance_prepare_early),
+      .covariance_update_early (covariance_update_early),
+      .tap_write               (lane_tap_write[lane]),
+      .covariance_update       (lane_covariance_update[lane]),
       .candidates              (candidates[lane]),
       .metric                  (metrics[lane]),
       .decision                (decisions[lane]),
@@ -358,6 +367,10 @@ module mlsd_partition
       .store_covariance_word   (store_covariance_words[lane])
     );
   end
+
+  // Lane 0's tap and covariance write strobes, which the partition bench watches
+  assign tap_write = lane_tap_write[0];
+  assign covariance_update = lane_covariance_update[0];
 
   mlsd_partition_compare_select u_compare_select (
     .candidates(candidates),

@@ -25,9 +25,12 @@ module mlsd_partition_lane
   input  logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0]      select_b,
   input  logic [MAX_COMBINERS-1:0]                      combine_negate_early,
   input  logic [ENTRIES-1:0]                            entry_write,
-  input  logic [TAP_TERMS-1:0]                          tap_write,
-  input  logic [COVARIANCE_TERMS-1:0]                   covariance_prepare,
-  input  logic [COVARIANCE_TERMS-1:0]                   covariance_update,
+  input  logic [TAP_TERMS-1:0]                          tap_prepare_early,
+  input  logic [TAP_TERMS-1:0]                          tap_write_early,
+  input  logic [COVARIANCE_TERMS-1:0]                   covariance_prepare_early,
+  input  logic [COVARIANCE_TERMS-1:0]                   covariance_update_early,
+  output logic [TAP_TERMS-1:0]                          tap_write,
+  output logic [COVARIANCE_TERMS-1:0]                   covariance_update,
   output logic [1:0][15:0]                              candidates,
   output logic [15:0]                                   metric,
   output logic                                          decision,
@@ -130,7 +133,6 @@ module mlsd_partition_lane
   logic [MULTIPLIERS-1:0][15:0] multiplier_operand;
   logic [MULTIPLIERS-1:0][31:0] product;
   logic [MULTIPLIERS-1:0][31:0] held;
-  logic [MULTIPLIERS-1:0][15:0] tap_delta;
   logic [MULTIPLIERS-1:0][15:0] tap_result;
   logic [MULTIPLIERS-1:0][15:0] covariance_result;
   logic [SOURCES-1:0][15:0] source_value;
@@ -146,12 +148,18 @@ module mlsd_partition_lane
   logic capture_taps;
   logic capture_covariance;
   logic [1:0] store_word;
+  logic [TAP_TERMS-1:0] tap_prepare;
+  logic [COVARIANCE_TERMS-1:0] covariance_prepare;
 
   // Register the wide controls in every lane, from strobes that arrive a cycle early, so that
   // no control net with hundreds of loads crosses the partition
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       innovation_enable <= 1'b0;
+      tap_prepare <= '0;
+      tap_write <= '0;
+      covariance_prepare <= '0;
+      covariance_update <= '0;
       exchange_enable <= 1'b0;
       gain_enable <= 1'b0;
       load_write <= '0;
@@ -161,6 +169,10 @@ module mlsd_partition_lane
       capture_covariance <= 1'b0;
     end else begin
       innovation_enable <= symbol_start;
+      tap_prepare <= tap_prepare_early;
+      tap_write <= tap_write_early;
+      covariance_prepare <= covariance_prepare_early;
+      covariance_update <= covariance_update_early;
       exchange_enable <= exchange_early;
       gain_enable <= gain_early;
       load_write <= load_write_early;
@@ -277,12 +289,16 @@ module mlsd_partition_lane
   assign square_first = SQUARE_HOLDS ? held[SQUARE_FIRST] : product[SQUARE_FIRST];
   assign square_second = product[SQUARE_SECOND];
 
+  // Add the path metric above the ten dropped bits in the same sum as the squares, and take
+  // the limited metric from a separate add only when the squares overflow
   always_comb begin
     logic [23:0] low_sum;
+    logic [25:0] total;
     logic overflow;
     low_sum = {1'b0, square_first[22:0]} + {1'b0, square_second[22:0]};
     overflow = (|square_first[31:23]) | (|square_second[31:23]) | low_sum[23];
-    candidate_next = path_metric + 16'(overflow ? 13'h1fff : low_sum[22:10]);
+    total = {path_metric, 10'd0} + 26'(square_first[22:0]) + 26'(square_second[22:0]);
+    candidate_next = overflow ? path_metric + 16'h1fff : total[25:10];
   end
 
   // Form the three components that S reads in the gain cycle and the other three in the next
@@ -508,23 +524,25 @@ module mlsd_partition_lane
       assign held[multiplier] = '0;
     end
 
-    // Keep the scaled tap product for the add in the next cycle
-    always_ff @(posedge clk) begin
-      tap_delta[multiplier] <= product[multiplier][30:15];
-    end
+    // Select the tap a cycle before its product arrives
+    logic [15:0] tap_base;
 
-    // Update one tap from this multiplier
-    always_comb begin
+    always_ff @(posedge clk) begin
       logic [15:0] current;
       current = '0;
       for (int term = 0; term < TAP_TERMS; term++)
-        if (TAP_MULTIPLIER[term] == 2'(multiplier) && tap_write[term])
+        if (TAP_MULTIPLIER[term] == 2'(multiplier) && tap_prepare[term])
           current = current | taps[term];
-      tap_result[multiplier] = saturate(34'(signed'(current)) + 34'(signed'(tap_delta[multiplier])));
+      tap_base <= current;
     end
 
-    // Select the entry and add q a cycle before its product arrives
-    logic signed [17:0] covariance_base;
+    // Update the tap from the product and register it for the write in the next cycle
+    always_ff @(posedge clk) begin
+      tap_result[multiplier] <= saturate(34'(signed'(tap_base)) + 34'(signed'(product[multiplier][30:15])));
+    end
+
+    // Select the entry a cycle before its product arrives
+    logic [15:0] covariance_base;
     logic covariance_diagonal;
 
     always_ff @(posedge clk) begin
@@ -537,18 +555,22 @@ module mlsd_partition_lane
           current = current | covariance[term];
           diagonal = diagonal | (term < TAPS);
         end
-      covariance_base <= 18'(signed'(current)) + (diagonal ? 18'(signed'(process_noise)) : 18'sd0);
+      covariance_base <= current;
       covariance_diagonal <= diagonal;
     end
 
-    // Update the entry from this multiplier
-    always_comb begin
-      logic signed [17:0] total;
-      total = covariance_base - 18'(signed'(product[multiplier][30:15]));
+    // Add q to a diagonal entry and subtract the product in one sum, and register the result
+    // for the write in the next cycle
+    always_ff @(posedge clk) begin
+      logic [15:0] noise;
+      logic [18:0] total;
+      noise = covariance_diagonal ? process_noise : 16'd0;
+      total = resolve(compress(flip(covariance_base, 1'b0), flip(noise, 1'b0), flip(product[multiplier][30:15], 1'b1), 1'b1),
+                      1'b0);
       if (covariance_diagonal)
-        covariance_result[multiplier] = total[17] ? 16'd0 : (total[16] || total[15] ? 16'h7fff : total[15:0]);
+        covariance_result[multiplier] <= total[18] ? 16'd0 : (|total[17:15] ? 16'h7fff : total[15:0]);
       else
-        covariance_result[multiplier] = saturate(34'(total));
+        covariance_result[multiplier] <= saturate(34'(signed'(total)));
     end
   end
 
@@ -622,21 +644,40 @@ module mlsd_partition_lane
     end
   end
 
+  // Register the exchange choice for every entry, in copies that drive sixteen bits each, so
+  // that no select net reaches all 240 bits of the working set
+  logic [TAP_TERMS-1:0][1:0] tap_exchange;
+  logic [COVARIANCE_TERMS-1:0][1:0] covariance_exchange;
+
+  for (genvar term = 0; term < TAP_TERMS; term++) begin : g_tap_exchange
+    (* keep *) always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) tap_exchange[term] <= '0;
+      else tap_exchange[term] <= {exchange_early & decision_in, exchange_early & ~decision_in};
+    end
+  end
+
+  for (genvar term = 0; term < COVARIANCE_TERMS; term++) begin : g_covariance_exchange
+    (* keep *) always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) covariance_exchange[term] <= '0;
+      else covariance_exchange[term] <= {exchange_early & decision_in, exchange_early & ~decision_in};
+    end
+  end
+
   // Working set, each register written from one of its sources at a time
   always_ff @(posedge clk) begin
     if (compare_enable || move_taps)
       path_metric <= ({16{compare_enable}} & metric_in) | ({16{move_taps}} & transfer_tap[3][15:0]);
     for (int term = 0; term < TAP_TERMS; term++) begin
       if (exchange_enable || tap_write[term] || move_taps)
-        taps[term] <= ({16{exchange_enable & decision_q}} & predecessor_taps[1][term])
-                    | ({16{exchange_enable & ~decision_q}} & predecessor_taps[0][term])
+        taps[term] <= ({16{tap_exchange[term][1]}} & predecessor_taps[1][term])
+                    | ({16{tap_exchange[term][0]}} & predecessor_taps[0][term])
                     | ({16{tap_write[term]}} & tap_result[TAP_MULTIPLIER[term]])
                     | ({16{move_taps}} & transfer_tap[term / 2][16 * (term % 2) +: 16]);
     end
     for (int term = 0; term < COVARIANCE_TERMS; term++) begin
       if (exchange_enable || covariance_update[term] || move_covariance)
-        covariance[term] <= ({16{exchange_enable & decision_q}} & predecessor_covariance[1][term])
-                          | ({16{exchange_enable & ~decision_q}} & predecessor_covariance[0][term])
+        covariance[term] <= ({16{covariance_exchange[term][1]}} & predecessor_covariance[1][term])
+                          | ({16{covariance_exchange[term][0]}} & predecessor_covariance[0][term])
                           | ({16{covariance_update[term]}} & covariance_result[COVARIANCE_MULTIPLIER[term]])
                           | ({16{move_covariance}} & ((term == 0) ? transfer_tap[3][31:16] : transfer_covariance[(term - 1) / 2][16 * ((term - 1) % 2) +: 16]));
     end
@@ -681,16 +722,23 @@ module mlsd_partition_lane
     end
   end
 
+  // Check only once a reset has been seen, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   // Check that bypassed taps are written before the next symbol reads them
   always_ff @(posedge clk) begin
-    if (innovation_enable || move_taps) begin
+    if (reset_seen && (innovation_enable || move_taps)) begin
       taps_written: assert (taps_pending == '0);
     end
   end
 
   // Check that every covariance update lands before the next exchange reads it
   always_ff @(posedge clk) begin
-    if (exchange_enable || move_covariance) begin
+    if (reset_seen && (exchange_enable || move_covariance)) begin
       covariance_written: assert (covariance_pending == '0);
     end
   end

@@ -51,10 +51,19 @@ module mlsd_partition_observation_queue #(
     if (push) entries[write_pointer] <= data_registered;
   end
 
+  // Check only once a reset has been seen, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   // Never pop an empty queue or push a full one
   always_ff @(posedge clk) begin
-    queue_pop: assert (!pop || head_valid);
-    queue_push: assert (!push || count != (POINTER_WIDTH + 1)'(DEPTH) || pop);
+    if (reset_seen) begin
+      queue_pop: assert (!pop || head_valid);
+      queue_push: assert (!push || count != (POINTER_WIDTH + 1)'(DEPTH) || pop);
+    end
   end
 
 endmodule

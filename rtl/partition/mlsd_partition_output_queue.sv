@@ -52,9 +52,16 @@ module mlsd_partition_output_queue #(
     if (!dec_valid && remaining != '0) {dec_channel, dec_bits} <= entries[next_head];
   end
 
+  // Check only once a reset has been seen, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   // Never push into a full queue
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (reset_seen && push) begin
       queue_space: assert (count != (POINTER_WIDTH + 1)'(DEPTH) || taken);
     end
   end

@@ -239,8 +239,10 @@ package mlsd_partition_pkg;
     return issue_cycle(multipliers, FIRST_TAP_OPERATION + term) + 4;
   endfunction
 
+  // Tap and covariance entries are read from the working set two cycles before they are
+  // written back, and the updated value is registered a cycle before the write.
   function automatic int covariance_update_cycle(input int multipliers, input int term);
-    return issue_cycle(multipliers, FIRST_COVARIANCE_OPERATION + term) + 3;
+    return issue_cycle(multipliers, FIRST_COVARIANCE_OPERATION + term) + 4;
   endfunction
 
   function automatic int taps_ready_cycle(input int multipliers);

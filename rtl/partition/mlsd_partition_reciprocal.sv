@@ -11,6 +11,8 @@ module mlsd_partition_reciprocal
 
   localparam logic [63:0][14:0] SEED_TABLE = seed_table();
 
+  logic [16:0] divisor;
+  logic [4:0] leading;
   logic [15:0] mantissa;
   logic [14:0] seed;
   logic [2:0][14:0] seed_stage;
@@ -18,23 +20,22 @@ module mlsd_partition_reciprocal
   logic [16:0] correction;
   logic signed [33:0] refined;
 
-  // Normalize S into [2^15, 2^16)
+  // Take the lane's S and find its leading one
   always_ff @(posedge clk) begin
-    logic [16:0] divisor;
-    logic [4:0] leading;
-    divisor = '0;
+    logic [16:0] selected;
+    logic [4:0] position_found;
+    selected = '0;
     for (int lane = 0; lane < LANES; lane++)
-      if (select[lane]) divisor = divisor | divisors[lane];
-    leading = '0;
+      if (select[lane]) selected = selected | divisors[lane];
+    position_found = '0;
     for (int position = 0; position < 17; position++)
-      if (divisor[position]) leading = 5'(position);
-    if (leading[4])
-      mantissa <= divisor[16:1];
-    else
-      mantissa <= divisor[15:0] << (4'd15 - leading[3:0]);
+      if (selected[position]) position_found = 5'(position);
+    divisor <= selected;
+    leading <= position_found;
   end
 
-  // Look up the seed
+  // Normalize S into [2^15, 2^16) and look up the seed ahead of the multiplier's input register
+  assign mantissa = leading[4] ? divisor[16:1] : divisor[15:0] << (4'd15 - leading[3:0]);
   assign seed = SEED_TABLE[mantissa[14:9]];
 
   always_ff @(posedge clk) begin

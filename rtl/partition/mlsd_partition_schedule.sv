@@ -24,9 +24,10 @@ module mlsd_partition_schedule
   output logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_b,
   output logic [MAX_COMBINERS-1:0]                 combine_negate_early,
   output logic [ENTRIES-1:0]                       entry_write,
-  output logic [TAP_TERMS-1:0]                     tap_write,
-  output logic [COVARIANCE_TERMS-1:0]              covariance_prepare,
-  output logic [COVARIANCE_TERMS-1:0]              covariance_update
+  output logic [TAP_TERMS-1:0]                     tap_prepare_early,
+  output logic [TAP_TERMS-1:0]                     tap_write_early,
+  output logic [COVARIANCE_TERMS-1:0]              covariance_prepare_early,
+  output logic [COVARIANCE_TERMS-1:0]              covariance_update_early
 );
 
   localparam int SYMBOL_CYCLES = symbol_cycles(LANE_MULTIPLIERS);
@@ -71,6 +72,7 @@ module mlsd_partition_schedule
   logic [OPERATIONS-1:0] issue_next;
   logic [PAIRS-1:0] complete_next;
   logic [ENTRIES-1:0] entry_write_next;
+  logic [TAP_TERMS-1:0] tap_prepare_next;
   logic [TAP_TERMS-1:0] tap_write_next;
   logic [COVARIANCE_TERMS-1:0] covariance_prepare_next;
   logic [COVARIANCE_TERMS-1:0] covariance_update_next;
@@ -97,15 +99,17 @@ module mlsd_partition_schedule
     assign entry_write_next[entry] = phase[CYCLE];
   end
 
+  // The lanes register the tap and covariance strobes once more, so these run a cycle ahead
   for (genvar term = 0; term < TAP_TERMS; term++) begin : g_tap
     localparam int CYCLE = tap_write_cycle(LANE_MULTIPLIERS, term);
-    assign tap_write_next[term] = phase[CYCLE];
+    assign tap_prepare_next[term] = phase[CYCLE-3];
+    assign tap_write_next[term] = phase[CYCLE-1];
   end
 
   for (genvar term = 0; term < COVARIANCE_TERMS; term++) begin : g_covariance
     localparam int CYCLE = covariance_update_cycle(LANE_MULTIPLIERS, term);
-    assign covariance_prepare_next[term] = phase[CYCLE-1];
-    assign covariance_update_next[term] = phase[CYCLE];
+    assign covariance_prepare_next[term] = phase[CYCLE-3];
+    assign covariance_update_next[term] = phase[CYCLE-1];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -146,9 +150,10 @@ module mlsd_partition_schedule
       select_b <= '0;
       combine_negate_early <= '0;
       entry_write <= '0;
-      tap_write <= '0;
-      covariance_prepare <= '0;
-      covariance_update <= '0;
+      tap_prepare_early <= '0;
+      tap_write_early <= '0;
+      covariance_prepare_early <= '0;
+      covariance_update_early <= '0;
     end else begin
       square_enable <= complete_next[1:0];
       compare_enable <= phase[COMPARE];
@@ -164,9 +169,10 @@ module mlsd_partition_schedule
       select_b <= select_b_next;
       combine_negate_early <= combine_negate_next;
       entry_write <= entry_write_next;
-      tap_write <= tap_write_next;
-      covariance_prepare <= covariance_prepare_next;
-      covariance_update <= covariance_update_next;
+      tap_prepare_early <= tap_prepare_next;
+      tap_write_early <= tap_write_next;
+      covariance_prepare_early <= covariance_prepare_next;
+      covariance_update_early <= covariance_update_next;
     end
   end
 

@@ -122,6 +122,7 @@ module mlsd_merge (
 
   mlsd_sram_2p u_output_buffer (
     .clk          (clk),
+    .reset_n      (rst_n),
     .write_enable (merge_valid),
     .write_address(write_pointer),
     .write_data   ({10'd0, merge_word}),
