@@ -6,3 +6,6 @@ area-11,RTL of 853c2eb,mlsd_partition,placed,65301,73330,-0.109,-3.114,-0.17,not
 top-trial,working tree before 853c2eb,mlsd,placed,21034,25690,0.469,0.000,-0.62,not routed,not routed,422327,2026-12-22-first-placement.rst
 place-1,ac92e09,mlsd_partition,placed,65301,73330,-0.109,-3.114,-0.17,not routed,not routed,1012127,2026-12-22-first-placement.rst
 place-1,ac92e09,mlsd,placed,20803,25505,0.037,0.000,-0.68,not routed,not routed,421888,2026-12-22-first-placement.rst
+place-2,f6182a2,mlsd_partition,placed,65301,84729,-1.595,-415.930,-0.27,not routed,not routed,1212534,2026-12-23-repipeline-and-floorplan.rst
+place-3,f6182a2 RTL with cores sized for grown area,mlsd_partition,placed,65301,89571,-1.826,-749.287,-0.20,not routed,not routed,1285029,2026-12-23-repipeline-and-floorplan.rst
+place-4,07b517b,mlsd_partition,placed,65728,93316,-0.066,-0.233,-0.21,not routed,not routed,1312595,2026-12-23-repipeline-and-floorplan.rst
