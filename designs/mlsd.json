@@ -65,7 +65,8 @@
       "+test=reg_reset +seed=7",
       "+test=registers +seed=8",
       "+test=reset +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=metrics +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -875,7 +875,16 @@ module mlsd_tb;
     repeat (2) @(posedge clk);
     enter_segment(0);
     checks_on = 1'b1;
-    repeat (10) @(posedge clk);
+
+    // pulse scan_en while both resets are low
+    // Any input may take any value in reset. The pulse also opens every clock gate, so the
+    // logic behind the gates sees the reset as well.
+    go_to_safe_time();
+    scan_en = 1'b1;
+    repeat (4) @(posedge clk);
+    go_to_safe_time();
+    scan_en = 1'b0;
+    repeat (6) @(posedge clk);
     go_to_safe_time();
     rst_n = 1'b1;
     reg_rst_n = 1'b1;

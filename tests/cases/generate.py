@@ -690,6 +690,97 @@ def registers():
     return case
 
 
+def full_scale_symbols(rng, channels, symbols, scale):
+    """Uniform random samples on both rails, the first symbol of each channel with a restart."""
+    words = []
+    for k in range(symbols):
+        for c in channels:
+            for second in (0, 1):
+                i, q = (max(-2048, min(2047, round(rng.uniform(-scale, scale)))) for _ in range(2))
+                words.append(test_signal.sample_word(int(k == 0 and second == 0), second, c, i, q))
+    return words
+
+
+def metrics():
+    case = Case("metrics", watchdog=60000)
+    channels = list(range(16))
+    rng = random.Random(909)
+
+    # every compare a tie
+    # A zero covariance holds the taps still. At zero taps every survivor has the same innovation,
+    # so every pair of candidates ties, every decision keeps p0 and every released word is zero.
+    case.note("ties")
+    case.write(INITIAL_VARIANCE, 0)
+    case.write(PROCESS_NOISE, 0)
+    case.write(INITIAL_TAP, 0)
+    case.send(full_scale_symbols(rng, channels, 48, 2047))
+    case.idle(SETTLE_CYCLES)
+
+    # branch metrics at the limit of the sum
+    # With fixed taps each innovation is the observation less a fixed prediction, and many have
+    # both rails below 2896 but a sum of squares above 2^23.
+    case.note("bm sat")
+    case.write(INITIAL_TAP, (2000 << 16) | 2000)
+    case.send(full_scale_symbols(rng, channels, 48, 1200))
+    case.idle(SETTLE_CYCLES)
+    case.readback(13, wait=True, exact=True)
+
+    # survivors apart beyond the traceback
+    # Taps near full scale with a small noise variance keep the paths of states 0 and 1 apart for
+    # more than 32 symbols, so the released bits depend on the best state.
+    for index, (tap, seed) in enumerate(((0x80008000, 86), (0x80007FFF, 81))):
+        case.note(f"paths{index}")
+        case.write(NOISE_VARIANCE, 16)
+        case.write(PROCESS_NOISE, 2)
+        case.write(INITIAL_VARIANCE, 64)
+        case.write(INITIAL_TAP, tap)
+        traffic = Traffic(channels, 64, seed=seed, snr_db=30.0)
+        case.send(traffic.round_robin(channels, 64))
+        case.idle(SETTLE_CYCLES)
+        for channel in (4 + index, 9, 14 - index, 3):
+            case.readback(channel, wait=True, exact=True)
+
+    # covariance no longer positive
+    # Without process noise the rounding of the update drives S_raw below zero, and S is R alone.
+    case.note("indef")
+    case.write(NOISE_VARIANCE, 2048)
+    case.write(PROCESS_NOISE, 0)
+    case.write(INITIAL_VARIANCE, 0x7FFF)
+    case.write(INITIAL_TAP, 0x400)
+    traffic = Traffic(channels, 40, seed=910)
+    case.send(traffic.round_robin(channels, 40))
+    case.idle(SETTLE_CYCLES)
+    for channel in (0, 5, 10, 15):
+        case.readback(channel, wait=True, exact=True)
+
+    # compares decided by the limit of the branch metric
+    # With the outer coefficient alone and every first sample zero, an observation is its second
+    # sample divided by -4. The fixed middle tap and these observations make each odd symbol leave
+    # the metrics of states 1 and 3 one unit below those of 0 and 2, and give states 0 and 1 of the
+    # next symbol a sum of squares less than 128 above 2^23, which must saturate. The released bits
+    # then follow the compare that this one unit decides.
+    case.note("bm edge")
+    case.write(INITIAL_TAP, (2095 << 16) | 1996)
+    case.write(INITIAL_VARIANCE, 0)
+    case.write(PROCESS_NOISE, 0)
+    for t in range(8):
+        case.write(FILTER_COEFFICIENT_0 + t, 0x800 if t == 0 else 0)
+    pattern = ((-112, -115), (-61, 58))
+    words = []
+    for k in range(40):
+        y_i, y_q = pattern[k % 2]
+        for c in channels:
+            words.append(test_signal.sample_word(int(k == 0), 0, c, 0, 0))
+            words.append(test_signal.sample_word(0, 1, c, -4 * y_i, -4 * y_q))
+    case.send(words)
+    case.idle(SETTLE_CYCLES)
+    for t, value in enumerate(mlsd_model.DEFAULT_COEFFICIENTS):
+        case.write(FILTER_COEFFICIENT_0 + t, value & 0xFFF)
+    case.read_all()
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": workload,
     "frame": frame,
@@ -699,6 +790,7 @@ RUNS = {
     "reset": reset,
     "reg_reset": reg_reset,
     "registers": registers,
+    "metrics": metrics,
 }
 
 
