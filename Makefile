@@ -77,10 +77,17 @@ $(P)/placed.odb: flow/place.tcl $(FLOW_COMMON) $(P)/global.odb
 	$(PARTITION_ENV) $(OPENROAD) flow/place.tcl -log $(P)/place.log
 
 # One session for each corner, so that no view borrows another corner's delays.
-$(P)/views/$(PARTITION)_%.lib: flow/views.tcl $(P)/placed.odb
+$(P)/views/$(PARTITION)_%.lib: flow/views.tcl $(P)/final.odb
 	$(PARTITION_ENV) CORNER=$* $(OPENROAD) flow/views.tcl -log $(P)/views_$*.log
 
 $(P)/views/$(PARTITION).lef: $(P)/views/$(PARTITION)_slow.lib
+
+# Early views from the clock tree's database, on which the top is placed and routed
+# while the partition routes.
+$(P)/early_views/$(PARTITION)_%.lib: flow/views.tcl $(P)/cts.odb
+	$(PARTITION_ENV) CORNER=$* VIEW_SOURCE=cts $(OPENROAD) flow/views.tcl -log $(P)/early_views_$*.log
+
+$(P)/early_views/$(PARTITION).lef: $(P)/early_views/$(PARTITION)_slow.lib
 
 partition-synth: $(P)/synth/$(PARTITION).v
 partition-floorplan: $(P)/floorplan.odb
@@ -92,10 +99,11 @@ partition: partition-views
 # The CI run stops after the partition's global placement.
 ci-partition: partition-global
 
-# top: floorplan and placement around the four placed partitions
-PARTITION_VIEWS := $(P)/views/$(PARTITION).lef $(P)/views/$(PARTITION)_slow.lib
+# top: floorplan, placement, clock tree and routing around the four partitions, on
+# the partition's early views
+PARTITION_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typ.lib $(PARTITION)_fast.lib,$(P)/early_views/$(view))
 TOP_ENV = $(call stage_env,$(TOP)) SDC=constraints/$(TOP)_func.sdc \
-  PARTITION_LEF=$(P)/views/$(PARTITION).lef PARTITION_LIB=$(P)/views/$(PARTITION)_slow.lib
+  PARTITION_LEF=$(P)/early_views/$(PARTITION).lef PARTITION_LIB=$(P)/early_views/$(PARTITION)_slow.lib
 
 $(T)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(T)/synth/$(TOP).v $(P)/synth/$(PARTITION).v $(PARTITION_VIEWS) constraints/$(TOP)_func.sdc
 	$(TOP_ENV) NETLIST=$(T)/synth/$(TOP).v $(OPENROAD) flow/floorplan.tcl -log $(T)/floorplan.log
@@ -110,6 +118,52 @@ top-synth: $(T)/synth/$(TOP).v
 top-floorplan: $(T)/floorplan.odb
 top-place: $(T)/placed.odb
 top: top-place
+
+# clock tree, routing and finish, partition first, then the top on its routed views
+BACKEND_STAGES := cts grouted routed final
+ROUTE_THREADS ?= 6
+.PHONY: $(foreach stage,$(BACKEND_STAGES),partition-$(stage) top-$(stage)) clock-report clock-report-bad
+CLOCK_REPORT = $(call stage_env,$(1)) ODB=$(2) SDC=constraints/$(1)_func.sdc $(if $(filter $(TOP),$(1)),PARTITION_LIB=$(P)/views/$(PARTITION)_slow.lib) \
+  $(OPENROAD) scripts/clock_report.tcl
+
+$(P)/cts.odb: flow/cts.tcl $(FLOW_COMMON) $(P)/placed.odb
+	$(PARTITION_ENV) $(OPENROAD) flow/cts.tcl -log $(P)/cts.log
+
+$(P)/grouted.odb: flow/global_route.tcl $(FLOW_COMMON) $(P)/cts.odb
+	$(PARTITION_ENV) $(OPENROAD) flow/global_route.tcl -log $(P)/grouted.log
+
+$(P)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(P)/grouted.odb
+	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(P)/routed.log
+
+$(P)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(P)/routed.odb
+	$(PARTITION_ENV) $(OPENROAD) flow/finish.tcl -log $(P)/final.log
+
+$(T)/cts.odb: flow/cts.tcl $(FLOW_COMMON) $(T)/placed.odb $(PARTITION_VIEWS)
+	$(TOP_ENV) $(OPENROAD) flow/cts.tcl -log $(T)/cts.log
+
+$(T)/grouted.odb: flow/global_route.tcl $(FLOW_COMMON) $(T)/cts.odb
+	$(TOP_ENV) $(OPENROAD) flow/global_route.tcl -log $(T)/grouted.log
+
+$(T)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(T)/grouted.odb
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(T)/routed.log
+
+$(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/routed.odb $(P)/final.odb
+	$(TOP_ENV) $(OPENROAD) flow/finish.tcl -log $(T)/final.log
+
+$(foreach stage,$(BACKEND_STAGES),$(eval partition-$(stage): $(P)/$(stage).odb))
+$(foreach stage,$(BACKEND_STAGES),$(eval top-$(stage): $(T)/$(stage).odb))
+
+# clock figures of both routed levels against the specification's limits
+clock-report: $(P)/final.odb $(T)/final.odb
+	status=0; \
+	$(call CLOCK_REPORT,$(PARTITION),$(P)/final.odb) || status=1; \
+	$(call CLOCK_REPORT,$(TOP),$(T)/final.odb) || status=1; \
+	exit $$status
+
+# The report must fail a partition held to an insertion limit below its own.
+clock-report-bad: $(P)/final.odb
+	! INSERTION_LIMIT=0.5 $(call CLOCK_REPORT,$(PARTITION),$(P)/final.odb)
+	@echo "clock-report-bad: the lowered limit was refused as it should be"
 
 # floorplan and scan targets on the placed layouts
 check_layout = $(call stage_env,$(1)) ODB=$(2) SYNTH_DIR=$(BUILD)/$(1)/synth $(OPENROAD) scripts/check_layout.tcl
@@ -126,17 +180,71 @@ check-layout-bad: $(P)/placed.odb
 	! $(call check_layout,$(PARTITION),$(P)/placed_bad.odb)
 	@echo "check-layout-bad: the bad layout was refused as it should be"
 
-# Fit the wire parasitics of the flow's settings to the kit's extraction rules on a
-# routed test block (the matched filter).
+# Per-layer wire parasitics, fitted on a routed test block (one lane of the partition,
+# routed with the flow's layer adjustments). The fit is written into the build folder,
+# and flow/wire_rc.tcl takes it by hand.
+RC_DIR = $(BUILD)/rc
 FIT_DIR := $(BUILD)/flow/fit
+FIT_BLOCK := mlsd_partition_lane
 fit-wire-rc: $(TECH)
 	@mkdir -p $(FIT_DIR)
 	$(YOSYS) -q -l $(FIT_DIR)/synth.log -p "read_liberty -lib $(SLOW_LIB); \
-	  read_slang -D SYNTHESIS --ignore-assertions --top mlsd_matched_filter $(RTL_ROOT)/rtl/common/*.sv $(RTL_ROOT)/rtl/top/mlsd_matched_filter.sv; \
-	  synth -top mlsd_matched_filter -flatten; dfflibmap -liberty $(SLOW_LIB); abc -liberty $(SLOW_LIB) -D 7000; \
+	  read_slang -D SYNTHESIS --ignore-assertions --top $(FIT_BLOCK) $(PARTITION_RTL); \
+	  synth -top $(FIT_BLOCK) -flatten; dfflibmap -liberty $(SLOW_LIB); abc -liberty $(SLOW_LIB) -D 7000; \
 	  opt_clean -purge; splitnets; write_verilog -noattr $(FIT_DIR)/block.v"
-	FIT_DIR=$(FIT_DIR) BLOCK=mlsd_matched_filter THREADS=$(THREADS) $(OPENROAD) scripts/fit_wire_rc.tcl -log $(FIT_DIR)/fit.log
-	python3 scripts/fit_wire_rc.py $(FIT_DIR)/estimate.spef $(FIT_DIR)/extracted.spef
+	FIT_DIR=$(FIT_DIR) BLOCK=$(FIT_BLOCK) THREADS=$(THREADS) $(OPENROAD) scripts/fit_wire_rc.tcl -log $(FIT_DIR)/fit.log
+	ODB=$(FIT_DIR)/routed.odb NAME=fit OUT_DIR=$(FIT_DIR) THREADS=$(THREADS) $(OPENROAD) scripts/correlate_rc.tcl -log $(FIT_DIR)/correlate.log
+	python3 scripts/fit_wire_rc.py $(FIT_DIR)/fit_extracted.csv \
+	  --rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	  --source "make fit-wire-rc on $(FIT_BLOCK), run in $(FIT_DIR)" --write $(FIT_DIR)/wire_rc.tcl
+	diff flow/wire_rc.tcl $(FIT_DIR)/wire_rc.tcl || true
+
+# Extract each level's final layout with the kit's rules and compare the per-layer
+# wire values of flow/wire_rc.tcl with it, on every routed net over 100 um.
+$(RC_DIR)/%_extracted.csv: $(BUILD)/%/final.odb scripts/correlate_rc.tcl flow/wire_rc.tcl
+	@mkdir -p $(RC_DIR)
+	ODB=$< NAME=$* OUT_DIR=$(RC_DIR) THREADS=$(THREADS) $(OPENROAD) scripts/correlate_rc.tcl -log $(RC_DIR)/$*.log
+
+RC_SUMS := $(RC_DIR)/$(PARTITION)_extracted.csv $(RC_DIR)/$(TOP)_extracted.csv
+
+correlate-rc: $(RC_SUMS)
+	status=0; \
+	for design in $(PARTITION) $(TOP); do \
+	  python3 scripts/correlate_rc.py $(RC_DIR)/$${design}_extracted.csv $(RC_DIR)/$${design}_assumed.csv \
+	    --label "($(BUILD)/$$design/final.odb)" --out $(RC_DIR)/$${design}_correlation.txt || status=1; \
+	done; \
+	exit $$status
+
+# The comparison must refuse a wire file with Metal3's capacitance 30% low.
+correlate-rc-bad: $(RC_DIR)/$(PARTITION)_extracted.csv
+	awk '/^  Metal3 /{$$NF = $$NF * 0.7; $$0 = "  " $$0} {print}' flow/wire_rc.tcl > $(RC_DIR)/wire_rc_bad.tcl
+	ASSUMED_ONLY=1 WIRE_RC=$(RC_DIR)/wire_rc_bad.tcl ODB=$(P)/final.odb NAME=bad OUT_DIR=$(RC_DIR) \
+	  $(OPENROAD) scripts/correlate_rc.tcl -log $(RC_DIR)/bad.log
+	! python3 scripts/correlate_rc.py $(RC_DIR)/$(PARTITION)_extracted.csv $(RC_DIR)/bad_assumed.csv
+	@echo "correlate-rc-bad: the wrong wire values were refused as they should be"
+
+# Setup margin of each stage against the extracted final layout, at the slow corner.
+# MARGIN_WIRE_RC=flow/wire_rc.tcl times the stages with the per-layer values instead.
+MARGIN_DIR = $(BUILD)/margin
+MARGIN_WIRE_RC ?=
+margin_stage = $(2) STAGE=$(3) ODB=$(BUILD)/$(1)/$(3).odb SPEF=$(RC_DIR)/$(1)_slow.spef WIRE_RC=$(MARGIN_WIRE_RC) \
+  OUT=$(MARGIN_DIR)/$(1)_$(3).tsv $(OPENROAD) scripts/margin_table.tcl -log $(MARGIN_DIR)/$(1)_$(3).log
+margin_level = $(foreach stage,placed cts grouted final,$(call margin_stage,$(1),$(2),$(stage)) && ) \
+  python3 scripts/margin_table.py $(MARGIN_DIR)/$(1)_final.tsv \
+  $(foreach stage,placed cts grouted,$(stage)=$(MARGIN_DIR)/$(1)_$(stage).tsv) \
+  --label "($(BUILD)/$(1))" --out $(MARGIN_DIR)/$(1).txt
+
+margin-table: $(RC_SUMS)
+	@mkdir -p $(MARGIN_DIR)
+	$(call margin_level,$(PARTITION),$(PARTITION_ENV))
+	$(call margin_level,$(TOP),$(TOP_ENV))
+
+# Flat timing of the top with the partition's netlist in all four places, in sta.
+flat-timing: $(RC_SUMS)
+	TOP_DIR=$(RC_DIR) PARTITION_DIR=$(RC_DIR) OUT_DIR=$(BUILD)/flat THREADS=$(THREADS) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+
+.PHONY: correlate-rc correlate-rc-bad margin-table flat-timing
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(P) $(T)

@@ -145,3 +145,49 @@ proc check_macros {} {
   }
   puts "macros: [llength $boxes] placed legally"
 }
+
+# Load the slow and the fast corner together, so that hold repair sees both.
+proc read_corners {design} {
+  global stdcell_lib sram_lib level_macros partition
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $stdcell_lib($corner)
+    foreach macro $level_macros($design) {
+      if {$macro eq $partition} {
+        regsub {_slow\.lib$} $::env(PARTITION_LIB) _$corner.lib view
+        read_liberty -corner $corner $view
+      } else {
+        read_liberty -corner $corner $sram_lib($macro,$corner)
+      }
+    }
+  }
+}
+
+# Legalize. Where the rows are full, a second pass may move cells further, and says so.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "WARNING: detailed placement failed with the default reach, retrying with a wider one"
+    detailed_placement -max_displacement {2000 400}
+  }
+}
+
+proc stage_time {} {
+  return "[expr {[clock seconds] - $::stage_start}] s"
+}
+
+proc report_corners {label} {
+  global report_dir
+  set file [open $report_dir/$label.rpt w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach check {setup hold} side {max min} {
+      puts $file [format "%-5s %-5s wns ns  %7.3f" $corner $check [expr {1e9 * [sta::worst_slack_scene $scene $side]}]]
+      puts $file [format "%-5s %-5s tns ns  %7.3f" $corner $check [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+  }
+  lassign [cell_area] count area
+  puts $file [format "cells           %d" $count]
+  puts $file [format "cell area um2   %.0f" $area]
+  close $file
+  puts [exec cat $report_dir/$label.rpt]
+}

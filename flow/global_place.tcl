@@ -187,7 +187,10 @@ foreach inst [$block getInsts] {
 }
 puts "global: [llength $held] SRAM output registers held at their pins"
 
-global_placement -timing_driven -density $density
+# Place for timing and for routing. The lanes' buses fill most of Metal2 to Metal4
+# on average, so the placer spreads the cells close to the utilization and widens
+# the cells in crowded regions.
+global_placement -timing_driven -routability_driven -density $density
 foreach register $held {
   $register setPlacementStatus PLACED
 }

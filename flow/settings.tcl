@@ -47,8 +47,56 @@ set wire_resistance 5.07e-3
 set wire_capacitance 1.86e-4
 
 # placement
-set density_margin 0.08
+set density_margin 0.03
 set port_buffer sg13g2_buf_4
 set max_wire_length 400
 set repair_slew 0.5
 set max_fanout 8
+
+# clock tree and timing repair
+# Clock wires are estimated at the routing layers' own resistance (0.103 ohm a
+# square at the minimum width of 0.2 um), because the tree's long runs pass few
+# vias, and at the signals' capacitance.
+set clock_wire_resistance 5.15e-4
+set clock_wire_capacitance $wire_capacitance
+
+# The tree uses buffers only, so every net on it carries the clock upright.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_buffer_distance 200.0
+set cts_cluster_diameter 100.0
+
+# An SRAM's clock pins hang on the tree at least this far ahead of its first output
+# register, in ns, and a buffer added for them counts as the second figure.
+set sram_clock_lead 0.05
+set sram_buffer_delay 0.15
+
+# Hold is repaired to a margin, with delay cells among the choices, and setup by
+# sizing and swapping within a bounded effort.
+set hold_margin 0.05
+set hold_buffer_percent 20
+set setup_repair_tns 20
+set setup_repair_passes 4
+
+# Global route, antennas and fill. Metal2 and Metal3 keep some room for pin
+# access. Heavier adjustments (0.65 and 0.5) overflowed both placed levels.
+set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+set congestion_iterations 10
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed route
+set route_threads 6
+set route_iterations 64
+
+# extraction, with the kit's rules for each corner
+set rcx_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+
+# clock limits at the slow corner, in ns from the level's clock pin
+array set clock_limit {
+  insertion 2.7
+  top_insertion 5.1
+  partition_pin 2.4
+  skew 0.7
+}

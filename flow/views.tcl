@@ -3,24 +3,43 @@
 source [file join [file dirname [info script]] common.tcl]
 set stage_start [clock seconds]
 set corner $::env(CORNER)
-set view_dir $build_dir/views
+
+# Early views come from the clock tree's database, so that the top can be placed and
+# routed while the partition routes. The top is timed for sign-off on the final ones.
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+set view_dir $build_dir/[expr {$source eq "final" ? "views" : "early_views"}]
 file mkdir $view_dir
 
 # Load one corner only, so the view's clock-to-output belongs to that corner.
-read_db $build_dir/placed.odb
+read_db $build_dir/$source.odb
 read_libraries $design $corner
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Extract the routed wires with the corner's own rules.
+if {$source eq "final"} {
+  array set rcx_rules {slow max typ nom fast min}
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_dir/ihp-sg13g2.$rcx_rules($corner).magic.rules
+  write_spef $view_dir/${design}_$corner.spef
+  puts "views: $corner extracted in [expr {[clock seconds] - $stage_start}] s"
+}
+
+# Time the built tree, without the clock port's driver, which the top times itself.
+set ::clock_tree_built 1
 set timing_view 1
 read_constraints $::env(SDC)
-set_repair_rules
-
-# Scale the slow corner's wires to nominal at typ and 11% under it at fast.
-array set rc_scale {slow 1.0 typ 0.9 fast 0.8}
-set_wire_rc -resistance [expr {$wire_resistance * $rc_scale($corner)}] \
-  -capacitance [expr {$wire_capacitance * $rc_scale($corner)}]
+set_propagated_clock [all_clocks]
+if {$source eq "final"} {
+  read_spef $view_dir/${design}_$corner.spef
+} else {
+  set_repair_rules
+  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+  estimate_parasitics -placement
+}
 
 # The top derates the view as a whole, so its arcs carry no derate of their own.
 unset_timing_derate
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 # The abstract blocks every routing layer, and TopMetal1 too. The partition has no
@@ -37,6 +56,55 @@ if {$corner eq "slow"} {
   if {![regsub {\n\s*LAYER TopMetal1 ;\n(\s*RECT[^\n]*\n)+} $tail "\n" tail]} {
     stage_error "no TopMetal1 obstruction found in the abstract"
   }
+
+  # The abstract has no antenna values, so the top could not see the gates and
+  # diodes behind a pin. Give every signal pin the gate area it reaches inside and
+  # the diffusion area of its drivers and diodes.
+  set antenna {}
+  foreach lef [list $stdcell_lef] {
+    set file [open $lef]
+    set macro ""
+    set pin ""
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
+      if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
+      if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+        dict set antenna $macro $pin $kind [expr {[dict exists $antenna $macro $pin $kind] ? [dict get $antenna $macro $pin $kind] + $value : $value}]
+      }
+    }
+    close $file
+  }
+  set antenna_pins 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set gate_area 0.0
+    set diffusion_area 0.0
+    foreach iterm [$net getITerms] {
+      set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+      if {[dict exists $antenna {*}$key GATE]} {
+        set gate_area [expr {$gate_area + [dict get $antenna {*}$key GATE]}]
+      }
+      if {[dict exists $antenna {*}$key DIFF]} {
+        set diffusion_area [expr {$diffusion_area + [dict get $antenna {*}$key DIFF]}]
+      }
+    }
+    set lines ""
+    if {$gate_area > 0} {
+      append lines [format "    ANTENNAGATEAREA %.4f ;\n" $gate_area]
+    }
+    if {$diffusion_area > 0} {
+      append lines [format "    ANTENNADIFFAREA %.4f ;\n" $diffusion_area]
+    }
+    if {$lines eq ""} continue
+    set pin [string map {[ \\[ ] \\]} [$bterm getName]]
+    if {![regsub "(\n  PIN $pin\n(?:\[^\n\]*\n)*?    USE \[A-Z\]+ ;\n)" $head "\\1$lines" head]} {
+      stage_error "pin [$bterm getName] not found in the abstract"
+    }
+    incr antenna_pins
+  }
+  puts "views: antenna values on $antenna_pins pins"
+
   set file [open $view_dir/$design.lef w]
   puts -nonewline $file $head$tail
   close $file

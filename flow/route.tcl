@@ -1,0 +1,38 @@
+# Detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+set stage_start [clock seconds]
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_threads $::env(ROUTE_THREADS)
+}
+set_thread_count $route_threads
+
+read_db $build_dir/grouted.odb
+set block [ord::get_db_block]
+
+# Route signals on Metal2 to Metal5, as globally routed.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/routed_drc.rpt -droute_end_iter $route_iterations -verbose 1
+puts "routed: detailed route done in [expr {[clock seconds] - $stage_start}] s"
+
+# Count what the router left, and the antennas on the finished wires.
+set violations [detailed_route_num_drvs]
+utl::teeStringBegin
+check_antennas -report_file $report_dir/routed_antennas.rpt
+set text [utl::teeStringEnd]
+set antennas 0
+regexp {Found (\d+) net violations} $text -> antennas
+
+set report [open $report_dir/routed.rpt w]
+puts $report "router violations   $violations"
+puts $report "antenna nets        $antennas"
+puts $report "run time s          [expr {[clock seconds] - $stage_start}]"
+close $report
+puts [exec cat $report_dir/routed.rpt]
+
+write_db $build_dir/routed.odb
+save_image -width 2000 $build_dir/routed.png
+if {$violations || $antennas} {
+  stage_error "$violations router violations and $antennas antenna nets left"
+}
+puts "routed: done in [expr {[clock seconds] - $stage_start}] s"
