@@ -165,6 +165,15 @@ clock-report-bad: $(P)/final.odb
 	! INSERTION_LIMIT=0.5 $(call CLOCK_REPORT,$(PARTITION),$(P)/final.odb)
 	@echo "clock-report-bad: the lowered limit was refused as it should be"
 
+# Feed points of each level at the chip grid's crossings with its TopMetal1 straps,
+# written into signoff/ for the IR drop analysis. Rerun when a floorplan changes.
+.PHONY: power-sources
+power-sources: $(P)/final.odb $(T)/final.odb
+	for level in $(PARTITION) $(TOP); do \
+	  LEVEL=$$level TOP_ODB=$(T)/final.odb PARTITION_ODB=$(P)/final.odb OUT_DIR=signoff \
+	    $(OPENROAD) scripts/power_sources.tcl || exit 1; \
+	done
+
 # floorplan and scan targets on the placed layouts
 check_layout = $(call stage_env,$(1)) ODB=$(2) SYNTH_DIR=$(BUILD)/$(1)/synth $(OPENROAD) scripts/check_layout.tcl
 

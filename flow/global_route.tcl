@@ -62,7 +62,7 @@ puts "grouted: non-default rules taken off $cleared nets"
 # Route signals on Metal2 to Metal5. Metal2 and Metal3 keep room for pin access,
 # which the detailed router needs most on this kit.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $layer_adjustments($design) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 utl::teeStringBegin

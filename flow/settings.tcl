@@ -79,9 +79,14 @@ set setup_repair_tns 20
 set setup_repair_passes 4
 
 # Global route, antennas and fill. Metal2 and Metal3 keep some room for pin
-# access. Heavier adjustments (0.65 and 0.5) overflowed both placed levels.
-set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
-set congestion_iterations 10
+# access. Heavier adjustments (0.65 and 0.5) overflowed both placed levels. The
+# top's strip carries its east-west buses over the history memories on Metal3
+# and Metal5, so those keep less in reserve there.
+array set layer_adjustments {
+  mlsd_partition {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+  mlsd {Metal2 0.2 Metal3 0.0 Metal4 0.05 Metal5 0.0}
+}
+set congestion_iterations 30
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

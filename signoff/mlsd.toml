@@ -1,4 +1,4 @@
-include = "signoff/mlsd.limits.toml"
+include = ["signoff/mlsd.limits.toml", "signoff/mlsd.power.toml"]
 design = "designs/mlsd.json"
 patience = 4
 

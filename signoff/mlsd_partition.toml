@@ -1,4 +1,4 @@
-include = "signoff/mlsd_partition.limits.toml"
+include = ["signoff/mlsd_partition.limits.toml", "signoff/mlsd_partition.power.toml"]
 design = "designs/mlsd_partition.json"
 patience = 3
 
