@@ -14,13 +14,12 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 puts "final: database written in [stage_time]"
 
-# Extract each corner with the kit's rules, maximum for slow and minimum for fast.
-array set rcx_rules {slow max fast min}
+# Extract with the kit's OpenRCX pattern rules, which sign-off reads too. The
+# kit's magic-derived rule files gave about three times the capacitance on a
+# routed lane.
 define_process_corner -ext_model_index 0 X
-foreach corner {slow fast} {
-  extract_parasitics -ext_model_file $rcx_dir/ihp-sg13g2.$rcx_rules($corner).magic.rules
-  write_spef $build_dir/final_$corner.spef
-}
+extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
 puts "final: extracted in [stage_time]"
 
 # Read the constraints ahead of the parasitics, since a load set later is timed
@@ -29,7 +28,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final_$corner.spef
+  read_spef -corner $corner $build_dir/final.spef
 }
 check_constraints final
 report_timing_summary final

@@ -5,6 +5,9 @@ set stage_start [clock seconds]
 if {[info exists ::env(ROUTE_THREADS)]} {
   set route_threads $::env(ROUTE_THREADS)
 }
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
 set_thread_count $route_threads
 
 read_db $build_dir/grouted.odb

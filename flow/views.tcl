@@ -16,11 +16,10 @@ read_libraries $design $corner
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Extract the routed wires with the corner's own rules.
+# Extract the routed wires with the kit's OpenRCX pattern rules, as sign-off does.
 if {$source eq "final"} {
-  array set rcx_rules {slow max typ nom fast min}
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_dir/ihp-sg13g2.$rcx_rules($corner).magic.rules
+  extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
   write_spef $view_dir/${design}_$corner.spef
   puts "views: $corner extracted in [expr {[clock seconds] - $stage_start}] s"
 }

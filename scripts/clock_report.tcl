@@ -33,7 +33,7 @@ read_libraries $design slow
 set block [ord::get_db_block]
 puts "clock_report: $design in $odb_file, slow corner"
 
-# Extract a routed layout with the slow corner's rules, and estimate a placed one.
+# Extract a routed layout with the rules that sign-off reads, and estimate a placed one.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -43,7 +43,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_dir/ihp-sg13g2.max.magic.rules
+  extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
   set spef $report_dir/clock_report_slow.spef
   write_spef $spef
   puts "clock_report: extracted parasitics"
