@@ -91,7 +91,9 @@ column says what has been run so far, and the commit of the run is in
        never arrives after them.
      - Slow-corner setup from every SRAM clock pin after the tree at both
        levels, and the skew script reporting each SRAM against its
-       registers. Open: no clock tree yet.
+       registers. ``scripts/clock_report.tcl`` on the clock-tree databases
+       of both levels puts every SRAM clock pin 0.05 to 0.20 ns ahead of
+       its registers, on estimated wires. Open: not yet on routed wires.
    * - R9
      - A literal reading of the weakest-drive rule removed the kit's only
        clock gates from clock nets.

@@ -9,61 +9,70 @@ is written in SystemVerilog, with a Yosys and OpenROAD flow of its own
 driven by make.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
+are in [doc/interface.rst](doc/interface.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions placed in a row above the top-level strip](runs/images/top_placed.jpg)
+![The four partitions in a row above the top-level strip, placed](runs/images/top_placed_0d113b7.jpg)
 
 ## Status
 
-The RTL of both levels, the bench and the flow through placement are in
-place. Nothing is clock-tree built, routed or signed off yet: the design is
-**not signed off**. Figures come from commit ac92e09 unless a row says
-otherwise; `runs/` has the record of each run.
+The design is **not signed off**. Both levels are placed and clock-tree
+built, and the top routes globally without overflow. The partition's global
+route still overflows, so it is not detail-routed and has no GDS of its own
+yet. The RTL is frozen at 07b517b (runs/2026-12-23-rtl-freeze.rst). Figures
+come from the commit and run that each row names; `runs/` has the record of
+each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 853c2eb |
-| Bench | every run passes | 10 of 10 runs pass | `signoff --only lock,design,bench`, 853c2eb |
-| Mutants | 85% and 70% caught | 86.7% (26 of 30), 90% (18 of 20); six survivors open | `signoff --only mutants`, 853c2eb |
-| Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench |
-| Partition size | about 18,000 instances; limit 54,000 synthesized cells | 65,301 synthesized, 73,330 placed: **missed** | place-1 |
-| Top size | about 13,000 instances; limit 39,000 | 20,803 synthesized, 25,505 placed | place-1 |
-| Placed setup slack, slow corner, 140 MHz | no worse than -0.36 ns | partition -0.109 ns, top +0.037 ns with the technology LEF's wire values, which are optimistic (see below): **not shown met** | place-1 |
-| Outline | about 2:1 | 4215.36 x 2143.26 um (1.97:1) | place-1 |
-| Partition size and utilization | 52% | 1027.20 x 1908.90 um, 51.9% at the floorplan, 54.6% after scan | place-1 |
-| Channels between partitions | at most 30 um | 28.8 um | place-1 |
-| Pins, SRAM orientation, keep-outs, scan flops, Metal1 to Metal5 | as planned | pass on the placed partition | `make check-layout-partition`, place-1 |
-| Early sign-off (constraints) | pass | PARTIAL with no failure at both levels | CI, ac92e09 |
-| Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` |
-| Insertion delay, skew | 5.1 ns, 2.7 ns, 0.7 ns | not built yet | |
-| IR drop | 2.0% partition, 1.0% top | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
+| Bench | every run passes | 11 of 11 runs pass at both levels | `signoff --only lock,design,bench`, 778618d |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, 778618d |
+| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw 96.7% and 65%: **missed** (signoff/pending) | `signoff --only mutants`, d34433c |
+| Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
+| Partition size | limit 54,000 cells | 65,718 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | 07b517b |
+| Top size | limit 39,000 cells | 19,715 synthesized | 07b517b |
+| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.056 ns (5 threads), top +0.045 ns | place at ebc3a97 |
+| Setup and hold after the clock tree | met | partition -0.523 ns, hold +0.159 / +0.031 ns; top -0.270 ns, hold +0.070 / +0.037 ns | cts at ebc3a97 |
+| Global route | no overflow | partition 1,804: **missed**; top 0 | runs/2026-12-23-clock-tree-and-global-route.rst |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 3.17 ns, 6.34 ns and 2.61 to 3.11 ns: **missed** | `scripts/clock_report.tcl` on the clock-tree databases, estimated wires |
+| Skew over all sinks | at most 0.7 ns | 0.72 ns in the partition, 2.02 ns over the hierarchy: **missed** | `scripts/clock_report.tcl`, estimated wires |
+| SRAM clock against its DOUT flops (R8) | never later | 0.16 ns earlier at every SRAM of both levels | `scripts/clock_report.tcl` |
+| Outline | about 2:1 | 5175.36 x 2566.62 um (2.02:1) | floorplan at 07b517b |
+| Partition and utilization | 52% on the routed database | 1267.20 x 2302.02 um; 51.6% of the rows placed, 55.2% after the clock tree | ebc3a97 |
+| Channels between partitions | at most 30 um | 28.8 um | floorplan |
+| Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain flushes on the placed netlists | `tests/scan/run.sh` |
+| Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` in CI |
+| Crossings, equivalence, gate-level bench | pass | pass on the placed top and partition | `signoff --only crossings,equiv,gatesim,structure` |
+| Wire R and C before routing | within 10% of extraction per layer | per-layer values fitted on a routed lane, not yet used by the flow; not measured on a routed level | `make fit-wire-rc` |
+| IR drop | 2.0% partition, 1.0% top | see the sign-off record | |
+| DRC, LVS, antennas | clean | not reached: no routed partition | |
 
-The placement figures use the wire resistance and capacitance of the
-technology LEF. A fit to the kit's extraction rules on a routed test block
-gave about twice the capacitance and nine times the resistance per um, and
-with the fitted values, flow changes that are not committed yet read the
-placed partition at -1.595 ns and the top at -0.090 ns. Those figures are
-estimates from an uncommitted flow and are not in `runs/runs.csv`.
-
-Open: placed timing with correlated wire values, the partition's cell count (listed in `signoff/pending`), the six
-surviving mutants, clock trees, routing and everything after them, the
-scan chains' stitching and flush simulation, flat timing, coverage, and
-`make signoff`.
+Open, in the order the design needs them: the partition's routing (its
+vertical tracks are about 85% used on average), the clock trees' insertion
+and skew, the partition's cell count, the per-layer wire values in the flow,
+the top's detailed route and every routed figure after it (flat timing,
+margins, correlation, IR drop, DRC, LVS), and `make signoff`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs (model self-test, lock, design and bench at both levels, cell-list check, partition flow through global placement, early sign-off of both levels, floorplan check) |
-| `make partition` | partition: synthesis, floorplan, global placement, placement, views |
-| `make top` | top level: synthesis, floorplan, placement with the partitions' views |
+| `make test` | the checks that CI runs, in two groups side by side (model, lock, bench, coverage and mutants; cell lists, partition flow through placement, floorplan and scan targets, scan flush, early sign-off, four-state check) |
+| `make partition-place` | partition: synthesis, floorplan, global placement, placement |
+| `make partition-cts`, `partition-grouted`, `partition-routed`, `partition-final` | the partition's clock tree, global route with antennas and fill, detailed route, and final database with GDS |
+| `make top-place`, `top-cts`, ... `top-final` | the same for the top, on the partition's early views |
+| `make partition-views` | the partition's LEF and timing views from its final database |
+| `make clock-report`, `correlate-rc`, `margin-table`, `flat-timing`, `power-sources` | the project's own checks and the IR feed points on the final databases |
+| `tests/scan/run.sh` | the scan shift simulation through every chain |
 | `python3 tests/cases/generate.py` | regenerates the bench's cases from the reference model |
 
 The build folder is `build/`. Make it a link to a folder outside the
-checkout if you want builds to survive a fresh checkout.
+checkout if you want builds to survive a fresh checkout. Runs repeat exactly
+only at the same `THREADS`, which is 4 unless you set it: the same partition
+placed at 2 threads read -0.066 ns and at 4 threads -0.312 ns.
 
-Tools: Verilator 5, Icarus Verilog, Yosys with read_slang, OpenROAD with
+Tools: Verilator 5, Icarus Verilog 13, Yosys with read_slang, OpenROAD with
 OpenSTA, KLayout, Python 3.11, the IHP SG13G2 kit in `$PDK_ROOT`, and the
 installed `signoff` command, which is the project's sign-off.
