@@ -291,5 +291,8 @@ report_timing_summary cts
 report_corners cts
 report_cts -out_file $report_dir/cts_tree.rpt
 
+# Connect the supplies of the cells added since the floorplan.
+global_connect
+
 write_db $build_dir/cts.odb
 puts "cts: done in [stage_time]"

@@ -159,7 +159,9 @@ puts $report [format "setup tns ns    %.3f" [sta::total_negative_slack -max]]
 close $report
 puts [exec cat $report_dir/placed.rpt]
 
-# save the database, netlist and picture
+# Connect the supplies of the cells added since the floorplan, then save the
+# database, netlist and picture.
+global_connect
 write_db $build_dir/placed.odb
 write_verilog $build_dir/placed.v
 save_image -width 2000 $build_dir/placed.png
