@@ -20,7 +20,11 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 The design is **not signed off**. Both levels are placed and clock-tree
 built, and the top routes globally without overflow. The partition's global
 route still overflows, so it is not detail-routed and has no GDS of its own
-yet. The RTL is frozen at 07b517b (runs/2026-12-23-rtl-freeze.rst). Figures
+yet. A whole sign-off run of each level on its global-route database ends in
+SIGNOFF FAIL, with every check that needs wires failing or unable to run
+(runs/2026-12-23-signoff-first-pass.rst), and each failing item stands in
+signoff/pending with its figure. The RTL is frozen at 07b517b
+(runs/2026-12-23-rtl-freeze.rst). Figures
 come from the commit and run that each row names; `runs/` has the record of
 each run.
 
@@ -44,10 +48,10 @@ each run.
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
 | Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain flushes on the placed netlists | `tests/scan/run.sh` |
 | Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` in CI |
-| Crossings, equivalence, gate-level bench | pass | pass on the placed top and partition | `signoff --only crossings,equiv,gatesim,structure` |
+| Crossings, equivalence, RTL match, gate-level bench | pass | pass at both levels | whole sign-off runs on the global-route databases, 0b7cf42 |
 | Wire R and C before routing | within 10% of extraction per layer | per-layer values fitted on a routed lane, not yet used by the flow; not measured on a routed level | `make fit-wire-rc` |
-| IR drop | 2.0% partition, 1.0% top | see the sign-off record | |
-| DRC, LVS, antennas | clean | not reached: no routed partition | |
+| IR drop | 2.0% partition, 1.0% top | not run: needs extracted wires | |
+| DRC, LVS, antennas | clean | partition DRC 7,741 NW.b and 997 pSD.b markers with no fill in; LVS and antennas need routed wires | whole sign-off runs |
 
 Open, in the order the design needs them: the partition's routing (its
 vertical tracks are about 85% used on average), the clock trees' insertion
