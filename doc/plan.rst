@@ -455,7 +455,100 @@ from cycle 37, in time for the covariance move at the end of that cycle
 39 (cycle 7 of the next slot). The lane's two multipliers are used
 in 49 of the 64 slots of a symbol, and the previous symbol's last covariance
 product (cycle 32) never meets the next symbol's squared errors (cycles 33
-and 34). The other sizes keep the same steps, with these totals:
+and 34).
+
+At ``LANE_MULTIPLIERS`` = 1 the single multiplier issues every product in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Multiplier issue cycles
+   * - predicted observation and innovation, branch 0 then branch 1
+     - 0, 1
+     -
+   * - four squared errors, branch and candidate metrics
+     - 1 to 7
+     - 1 to 4
+   * - add-compare-select across the four lanes
+     - 8
+     -
+   * - survivor exchange (taps, covariance, innovation)
+     - 9
+     -
+   * - P·v (the three terms that S reads first) and S
+     - 10, 11
+     -
+   * - 1/S for four lanes, one a cycle (lane i at 12+i, r at 19+i)
+     - 12 to 21
+     -
+   * - ``we`` products, then two ``ww`` entries
+     - 11 to 26
+     - 11 to 26
+   * - taps: six products after 1/S, add
+     - 27 to 35
+     - 27 to 32
+   * - write taps (ready for the next symbol at cycle 37)
+     - 36
+     -
+   * - remaining seven ``ww`` entries
+     - 33 to 46
+     - 33 to 46
+   * - covariance: nine products after 1/S, update
+     - 47 to 59
+     - 47 to 55
+   * - total to updated taps (limit 64)
+     - 37
+     -
+
+At ``LANE_MULTIPLIERS`` = 3 the third multiplier takes the last five ``ww`` entries beside the first
+two, and the tap and covariance products are spread over all three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Multiplier issue cycles
+   * - predicted observation and innovation, branch 0 then branch 1
+     - 0, 1
+     -
+   * - four squared errors, branch and candidate metrics
+     - 1 to 5
+     - 1, 2
+   * - add-compare-select across the four lanes
+     - 6
+     -
+   * - survivor exchange (taps, covariance, innovation)
+     - 7
+     -
+   * - P·v (the three terms that S reads first) and S
+     - 8, 9
+     -
+   * - 1/S for four lanes, one a cycle (lane i at 10+i, r at 17+i)
+     - 10 to 19
+     -
+   * - ``we`` products, then four ``ww`` entries, on multipliers 0 and 1
+     - 10 to 19
+     - 10 to 19
+   * - the other five ``ww`` entries, on multiplier 2
+     - 10 to 19
+     - 10 to 19
+   * - taps: six products after 1/S, add
+     - 20 to 24
+     - 20, 21
+   * - write taps (ready for the next symbol at cycle 26)
+     - 25
+     -
+   * - covariance: nine products after 1/S, update
+     - 22 to 28
+     - 22 to 24
+   * - total to updated taps (limit 28)
+     - 26
+     -
+
+The totals of the three sizes, each also measured by the partition bench:
 
 .. list-table::
    :header-rows: 1
