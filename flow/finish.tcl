@@ -81,8 +81,8 @@ set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
 set block_streams {}
 foreach macro $level_macros($design) {
   if {$macro eq $partition} {
-    lappend lefs $::env(PARTITION_LEF)
-    lappend block_streams [file join [file dirname [file dirname $::env(PARTITION_LEF)]] final.gds]
+    lappend lefs [file normalize $::env(PARTITION_LEF)]
+    lappend block_streams [file normalize [file join [file dirname [file dirname $::env(PARTITION_LEF)]] final.gds]]
   } else {
     lappend lefs $sram_lef($macro)
     lappend streams $kit/sg13g2_sram/gds/$macro.gds
@@ -130,8 +130,15 @@ for stream, name in zip(blocks, names.split()):
     layout.read(stream, block_options)
     abstract = layout.cell(name + "_abstract")
     real = layout.cell(name)
-    for instance in list(abstract.each_parent_inst()):
-        instance.inst().cell_index = real.cell_index()
+    instances = list(abstract.each_parent_inst())
+    if not instances:
+        print("ERROR: no instance of %s in the DEF" % name)
+        raise SystemExit(1)
+    for instance in instances:
+        instance.child_inst().cell_index = real.cell_index()
+    if len(list(real.each_parent_inst())) != len(instances):
+        print("ERROR: %s lost instances in the merge" % name)
+        raise SystemExit(1)
     layout.delete_cell(abstract.cell_index())
 
 # write the top's tree alone
