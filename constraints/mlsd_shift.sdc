@@ -71,3 +71,47 @@ set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[19]}]
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_n reg_rst_n}]
 # The asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# In shift mode every register loads from its chain, so the functional crossings
+# between reg_clk and clk carry no data. They keep the bounds of functional mode,
+# and as there they have no hold relation, since the tester's two clocks come from
+# different pins.
+
+# The request crosses from reg_clk into a two-flop synchronizer. The bound of one clk
+# period keeps the wire short enough to leave the synchronizer its resolution time.
+set_max_delay -ignore_clock_latency 7.142 \
+  -from [get_cells {u_register_front_end.request$*}] \
+  -to [get_cells {u_register_file.u_request_sync.first_stage$*}]
+# The request synchronizer's input has no hold relation to clk.
+set_false_path -hold \
+  -from [get_cells {u_register_front_end.request$*}] \
+  -to [get_cells {u_register_file.u_request_sync.first_stage$*}]
+
+# The acknowledge crosses from clk into a two-flop synchronizer, bounded alike.
+set_max_delay -ignore_clock_latency 7.142 \
+  -from [get_cells {u_register_file.acknowledge$*}] \
+  -to [get_cells {u_register_front_end.u_acknowledge_sync.first_stage$*}]
+# The acknowledge synchronizer's input has no hold relation to reg_clk.
+set_false_path -hold \
+  -from [get_cells {u_register_file.acknowledge$*}] \
+  -to [get_cells {u_register_front_end.u_acknowledge_sync.first_stage$*}]
+
+# The held access (write, address, data) is stable from before the request rises
+# until it falls, at least two clk periods before it is captured, so one period bounds it.
+set_max_delay -ignore_clock_latency 7.142 \
+  -from [get_cells {u_register_front_end.held_*}] \
+  -to [get_cells {u_register_file.access_*}]
+# The held access has no hold relation to clk while the request is high.
+set_false_path -hold \
+  -from [get_cells {u_register_front_end.held_*}] \
+  -to [get_cells {u_register_file.access_*}]
+
+# The read data is held until the acknowledge has crossed back, at least two reg_clk
+# periods before it is captured, so one clk period bounds it.
+set_max_delay -ignore_clock_latency 7.142 \
+  -from [get_cells {u_register_file.read_data*}] \
+  -to [get_cells {u_register_front_end.csr_rdata*}]
+# The read data has no hold relation to reg_clk while the acknowledge is high.
+set_false_path -hold \
+  -from [get_cells {u_register_file.read_data*}] \
+  -to [get_cells {u_register_front_end.csr_rdata*}]
