@@ -73,17 +73,49 @@ Top level
 The top's run passed lock, design, size (its own cells, with the partitions
 not counted), placement, structure, equiv, crossings, grid, macros, bench,
 coverage, rtl and gatesim. It failed routing (31,274 of 31,284 signal nets
-open) and LVS, where the four partitions' cells were not found at their places
-in the GDS. That GDS was streamed from the unrouted databases of both levels,
-and the cause was not looked for further. The checks that need parasitics could not run, as in the
+open), and DRC and LVS, where the four partitions were not found at their
+places in the GDS. The GDS merge had lost them: it re-pointed copies of the
+partition instances to the partition's stream and then deleted the abstract
+cell with the real instances. 56345e8 fixes the merge, and the top's GDS then
+holds the four partitions at their places. The checks that need parasitics could not run, as in the
 partition. Its mutants, DRC and the checks after them had not ended when the
 session's time ran out, and their results are not known.
+
+Routed top
+----------
+
+The top was then detail-routed on its global route with five passes, capped
+for time (build/lead was the scratch folder, on the partition's early views
+and its unrouted stream): 31,848 markers after the first pass, 1,583 in the
+fourth, 322 at the end (223 shorts and 99 spacing, most at the strip's west
+end, x 1000 to 1250 um), with 28 antenna nets. Sign-off's timing and layout
+groups on it, with the shift-mode fix of f2ff173::
+
+  PASS  parasitics, corners, clocks, constrained, sdc, exceptions, power, ir,
+        grid, macros, placement
+  FAIL  slack        setup/func/slow_1p08V_125C: -0.69925 ns, u_dispatch.g_partition[0].u_queue.head_data[34]$_DFFE_PP_/Q to u_partition_0/obs_channel[1]; 246 of 8221 endpoints miss
+  FAIL  electrical   slew at u_history.u_history_1.u_sram/A_BIST_WEN 0.9645 ns (at most 0.5952)
+  FAIL  routing      322 markers, 106 shorts
+  FAIL  antenna      28 nets, ratio up to 325.18 against 200
+
+The worst setup path launches from a dispatch queue register whose clock
+passes 45 delay buffers, which the tree added to match the partitions'
+latency (6.43 ns at the register, 2.75 ns at the partition's clock pin), and
+runs through 3.7 ns of buffered wire to partition 0's pins, so the queue is not
+placed under its partition as the plan has it. Hold is +0.017 ns over every
+mode and corner once the shift mode has the crossing exceptions (at first
+-5.128 ns, in shift mode across reg_clk and clk). IR drop is 0.098% (1.18 mV)
+on 58.6 mW, an estimate, since the partitions' power comes only from their
+Liberty views. The per-layer wire values of flow/wire_rc.tcl, which the flow
+does not use yet, read Metal3 capacitance 10.8% and Metal5 28.8% under
+extraction on this layout (scripts/correlate_rc.tcl).
+
+.. image:: images/top_routed_56345e8.jpg
 
 What was not run
 ----------------
 
-No detailed route finished at either level. The top's detailed route reached
-27,220 violations in its second pass from 31,848 in its first before it was
-stopped for time. Flat timing, the stage margins, the wire correlation on
+No detailed route ran to zero markers at either level, and the partition's
+was not run. Flat timing, the stage margins, the wire correlation on
 routed levels, the IR drop and ``make signoff`` were not run, since each needs
 the routed databases.

@@ -9,3 +9,8 @@ place-1,ac92e09,mlsd,placed,20803,25505,0.037,0.000,-0.68,not routed,not routed,
 place-2,f6182a2,mlsd_partition,placed,65301,84729,-1.595,-415.930,-0.27,not routed,not routed,1212534,2026-12-23-repipeline-and-floorplan.rst
 place-3,f6182a2 RTL with cores sized for grown area,mlsd_partition,placed,65301,89571,-1.826,-749.287,-0.20,not routed,not routed,1285029,2026-12-23-repipeline-and-floorplan.rst
 place-4,07b517b,mlsd_partition,placed,65728,93316,-0.066,-0.233,-0.21,not routed,not routed,1312595,2026-12-23-repipeline-and-floorplan.rst
+cts-1,ebc3a97,mlsd_partition,clock tree,65728,96691,-0.523,-17.387,0.031,not routed,not routed,1421254,2026-12-23-clock-tree-and-global-route.rst
+grt-1,0d113b7,mlsd_partition,global route,65728,96691,,,,1804,not routed,,2026-12-23-clock-tree-and-global-route.rst
+cts-1,ebc3a97,mlsd,clock tree,19715,30490,-0.270,-0.606,0.037,not routed,not routed,537374,2026-12-23-clock-tree-and-global-route.rst
+grt-1,0d113b7,mlsd,global route,19715,,-0.258,-0.258,0.050,0,not routed,,2026-12-23-clock-tree-and-global-route.rst
+route-1,56345e8 (five capped detailed-route passes),mlsd,routed,19715,31611,-0.699,-26.15,0.017,0,322,544511,2026-12-23-signoff-first-pass.rst

@@ -13,14 +13,14 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions in a row above the top-level strip, placed](runs/images/top_placed_0d113b7.jpg)
+![The four partitions in a row above the routed top-level strip](runs/images/top_routed_56345e8.jpg)
 
 ## Status
 
 The design is **not signed off**. Both levels are placed and clock-tree
-built, and the top routes globally without overflow. The partition's global
-route still overflows, so it is not detail-routed and has no GDS of its own
-yet. A whole sign-off run of each level on its global-route database ends in
+built. The top is detail-routed with 322 markers left after five capped
+passes, on the partition's early views. The partition's global route still
+overflows, so it is not detail-routed and has no routed GDS yet. A whole sign-off run of each level on its global-route database ends in
 SIGNOFF FAIL, with every check that needs wires failing or unable to run
 (runs/2026-12-23-signoff-first-pass.rst), and each failing item stands in
 signoff/pending with its figure. The RTL is frozen at 07b517b
@@ -40,6 +40,7 @@ each run.
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.056 ns (5 threads), top +0.045 ns | place at ebc3a97 |
 | Setup and hold after the clock tree | met | partition -0.523 ns, hold +0.159 / +0.031 ns; top -0.270 ns, hold +0.070 / +0.037 ns | cts at ebc3a97 |
 | Global route | no overflow | partition 1,804: **missed**; top 0 | runs/2026-12-23-clock-tree-and-global-route.rst |
+| Routed top, slow corner, extracted | setup and hold met | setup -0.699 ns (dispatch queues to the partitions' pins), hold +0.017 ns over every mode and corner; 322 router markers, 28 antenna nets | signoff `--only timing,layout`, f2ff173 |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 3.17 ns, 6.34 ns and 2.61 to 3.11 ns: **missed** | `scripts/clock_report.tcl` on the clock-tree databases, estimated wires |
 | Skew over all sinks | at most 0.7 ns | 0.72 ns in the partition, 2.02 ns over the hierarchy: **missed** | `scripts/clock_report.tcl`, estimated wires |
 | SRAM clock against its DOUT flops (R8) | never later | 0.16 ns earlier at every SRAM of both levels | `scripts/clock_report.tcl` |
@@ -49,8 +50,8 @@ each run.
 | Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain flushes on the placed netlists | `tests/scan/run.sh` |
 | Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` in CI |
 | Crossings, equivalence, RTL match, gate-level bench | pass | pass at both levels | whole sign-off runs on the global-route databases, 0b7cf42 |
-| Wire R and C before routing | within 10% of extraction per layer | per-layer values fitted on a routed lane, not yet used by the flow; not measured on a routed level | `make fit-wire-rc` |
-| IR drop | 2.0% partition, 1.0% top | not run: needs extracted wires | |
+| Wire R and C before routing | within 10% of extraction per layer | the flow still uses one fitted value; the per-layer values fitted on a lane read Metal3 C -10.8% and Metal5 C -28.8% on the routed top: **missed** | `scripts/correlate_rc.tcl` |
+| IR drop | 2.0% partition, 1.0% top | top 0.098% at 58.6 mW, an estimate with the partitions' power from their views; partition not run | signoff `ir` on the routed top |
 | DRC, LVS, antennas | clean | partition DRC 7,741 NW.b and 997 pSD.b markers with no fill in; LVS and antennas need routed wires | whole sign-off runs |
 
 Open, in the order the design needs them: the partition's routing (its
