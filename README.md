@@ -18,15 +18,16 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 The design is **not signed off**. Both levels are placed and clock-tree
-built. The top is detail-routed with 322 markers left after five capped
-passes, on the partition's early views. The partition's global route still
-overflows, so it is not detail-routed and has no routed GDS yet. A whole sign-off run of each level on its global-route database ends in
-SIGNOFF FAIL, with every check that needs wires failing or unable to run
-(runs/2026-12-23-signoff-first-pass.rst), and each failing item stands in
-signoff/pending with its figure. The RTL is frozen at 07b517b
-(runs/2026-12-23-rtl-freeze.rst). Figures
-come from the commit and run that each row names; `runs/` has the record of
-each run.
+built. The top is detail-routed with 322 markers left after five passes on
+the partition's early views, run by hand with the flow's stage scripts and a
+cap on the passes, so `make` does not rebuild that database yet. The
+partition's global route still overflows, so it is not detail-routed and has
+no routed GDS. A whole sign-off run of each level on its global-route
+database ends in SIGNOFF FAIL, with every check that needs wires failing or
+unable to run (runs/2026-12-23-signoff-first-pass.rst), and each failing item
+stands in signoff/pending with its figure. The RTL is frozen at 07b517b
+(runs/2026-12-23-rtl-freeze.rst). Figures come from the commit and run that
+each row names, and `runs/` has the record of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,8 +58,9 @@ each run.
 Open, in the order the design needs them: the partition's routing (its
 vertical tracks are about 85% used on average), the clock trees' insertion
 and skew, the partition's cell count, the per-layer wire values in the flow,
-the top's detailed route and every routed figure after it (flat timing,
-margins, correlation, IR drop, DRC, LVS), and `make signoff`.
+the top's last router markers and setup paths, and every routed figure after
+them (flat timing, margins, correlation, IR drop, DRC, LVS). There is no
+`make signoff` target yet.
 
 ## Using the repository
 
