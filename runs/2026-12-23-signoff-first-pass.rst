@@ -97,6 +97,10 @@ groups on it, with the shift-mode fix of f2ff173::
   FAIL  electrical   slew at u_history.u_history_1.u_sram/A_BIST_WEN 0.9645 ns (at most 0.5952)
   FAIL  routing      322 markers, 106 shorts
   FAIL  antenna      28 nets, ratio up to 325.18 against 200
+  FAIL  lvs          254 faults at the partitions' edges (no Metal4 under their LEF pins
+                     in the unrouted partition stream), 41 shorts
+
+DRC of the routed top had not ended when the session stopped.
 
 The worst setup path launches from a dispatch queue register whose clock
 passes 45 delay buffers, which the tree added to match the partitions'
