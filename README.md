@@ -53,7 +53,7 @@ each row names, and `runs/` has the record of each run.
 | Crossings, equivalence, RTL match, gate-level bench | pass | pass at both levels | whole sign-off runs on the global-route databases, 0b7cf42 |
 | Wire R and C before routing | within 10% of extraction per layer | the flow still uses one fitted value; the per-layer values fitted on a lane read Metal3 C -10.8% and Metal5 C -28.8% on the routed top: **missed** | `scripts/correlate_rc.tcl` |
 | IR drop | 2.0% partition, 1.0% top | top 0.098% at 58.6 mW, an estimate with the partitions' power from their views; partition not run | signoff `ir` on the routed top |
-| DRC, LVS, antennas | clean | partition DRC 7,741 NW.b and 997 pSD.b markers with no fill in; LVS and antennas need routed wires | whole sign-off runs |
+| DRC, LVS, antennas | clean | partition DRC 7,741 NW.b and 997 pSD.b markers with no fill in; routed top LVS 254 faults at the unrouted partitions' edges and 41 shorts, 28 antenna nets; routed top DRC not ended | sign-off runs in runs/2026-12-23-signoff-first-pass.rst |
 
 Open, in the order the design needs them: the partition's routing (its
 vertical tracks are about 85% used on average), the clock trees' insertion
