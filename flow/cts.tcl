@@ -33,7 +33,8 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock"
 # Build the tree from buffers only, so that every net on it carries the clock's own
 # polarity and an SRAM can hang on any of them. The leaves and the root follow the
 # kit's fanout limit of 8. The tree gets no wider rules, because the router drops
-# them again under congestion.
+# them again under congestion, and no dummy loads, which the builder would take
+# from cells that the clock cell list bars.
 foreach cell [concat $cts_buffers $cts_root_buffer] {
   if {$cell ni $clock_cells} {
     stage_error "$cell is not among the kit's clock cells"
@@ -43,7 +44,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $max_fanout \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 puts "cts: tree built in [stage_time]"
 
 # Hang each SRAM's clock pins on the tree where its output registers' clock passes,

@@ -156,10 +156,14 @@ initialize_floorplan -site $site \
 set core [$block getCoreArea]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_lx core_ly core_ux core_uy
 
-# Put the routing tracks on the cells' grid, which the kit's defaults miss.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+# Put the routing tracks on the cells' grid, which the kit's defaults miss. Metal4
+# reaches no cell pin, so its vertical tracks take the layer's own pitch of 0.42 um
+# rather than the site's 0.48, for 14% more of the vertical wiring that the lanes
+# run short of.
+foreach layer {Metal1 Metal2 Metal3 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
 }
+make_tracks Metal4 -x_offset 0 -x_pitch 0.42 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1
 make_tracks TopMetal2
 set_repair_rules
@@ -225,7 +229,15 @@ if {$design ne $partition} {
 # pins by interface
 set all_pins [get_ports *]
 if {$design eq $partition} {
-  set_io_pin_constraint -region bottom:* -pin_names $all_pins
+  # The clock enters at the middle of the south edge, under the tree's root, so
+  # the trunk runs straight north and the top reaches every partition alike.
+  set middle [expr {($core_lx + $core_ux) / 2}]
+  set_io_pin_constraint -region bottom:[expr {$middle - 5.0}]-[expr {$middle + 5.0}] -pin_names [get_ports clk]
+  set other_pins {}
+  foreach port $all_pins {
+    if {[get_name $port] ne "clk"} { lappend other_pins $port }
+  }
+  set_io_pin_constraint -region bottom:* -pin_names $other_pins
 } else {
   set strip_top [expr {$core_ly + $strip_height}]
   set_io_pin_constraint -region left:$core_ly-$strip_top -pin_names [get_ports {sample_*}]

@@ -20,6 +20,103 @@ foreach row [$block getRows] {
 set density [expr {min(0.95, $area / $free_area + $density_margin)}]
 puts [format "global: %d cells at %.1f%% of the rows, density %.2f" $count [expr {100.0 * $area / $free_area}] $density]
 
+# Keep cells out of the rows beside the covariance and decision memories while the
+# placer runs. No vertical wire crosses the two macros, so logic placed beside or
+# below them sends its nets through the side channels, which then overflow. The
+# blockages come off once the cells are placed, for repair and fill.
+set guides {}
+if {$design eq $partition} {
+  set stack {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_covariance_memory* [$inst getName]] || [string match *u_decision_memory* [$inst getName]]} {
+      lappend stack [$inst getBBox]
+    }
+  }
+  if {[llength $stack] != 2} {
+    stage_error "expected the covariance and decision memories, found [llength $stack] macros"
+  }
+  set halo_dbu [expr {round($macro_halo * $dbu)}]
+  set stack_lx [tcl::mathfunc::min {*}[lmap box $stack {$box xMin}]]
+  set stack_ux [tcl::mathfunc::max {*}[lmap box $stack {$box xMax}]]
+  set stack_ly [expr {[tcl::mathfunc::min {*}[lmap box $stack {$box yMin}]] - $halo_dbu}]
+  set stack_uy [expr {[tcl::mathfunc::max {*}[lmap box $stack {$box yMax}]] + $halo_dbu}]
+  set core [$block getCoreArea]
+  lappend guides [odb::dbBlockage_create $block [$core xMin] $stack_ly $stack_lx $stack_uy]
+  lappend guides [odb::dbBlockage_create $block $stack_ux $stack_ly [$core xMax] $stack_uy]
+  set guide_area 0.0
+  foreach guide $guides {
+    set box [$guide getBBox]
+    set guide_area [expr {$guide_area + double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
+  }
+  set free_area [expr {$free_area - $guide_area}]
+  set density [expr {min(0.95, $area / $free_area + $density_margin)}]
+  puts [format "global: rows beside the lower SRAM stack held free (%.0f um2), density %.2f" $guide_area $density]
+}
+
+# Put each partition's dispatch queue in the rows right under that partition's
+# observation pins, and hold it there while the rest is placed around it. The
+# queue's head drives the pins, and the broadcast into the queues has a whole
+# cycle from its register to cross the strip.
+set queue_width [expr {round(240.0 * $dbu)}]
+set queues {}
+if {$design ne $partition} {
+  set core [$block getCoreArea]
+  set site_dbu [expr {round($site_width * $dbu)}]
+  foreach name $partition_instances {
+    set partition_inst [$block findInst $name]
+    set pin_x {}
+    foreach iterm [$partition_inst getITerms] {
+      if {![string match obs_* [[$iterm getMTerm] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend pin_x $x }
+    }
+    if {![llength $pin_x]} {
+      stage_error "$name has no observation pins"
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+    set index [string range $name end end]
+    set prefix "u_dispatch.g_partition\\\[$index\\\]."
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] == 0} { lappend members $inst }
+    }
+    if {![llength $members]} {
+      stage_error "no dispatch queue cells for $name"
+    }
+
+    # Fill rows from the top of the strip down, west to east, on whole sites.
+    set left [expr {[$core xMin] + (($centre - $queue_width / 2 - [$core xMin]) / $site_dbu) * $site_dbu}]
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $left && [$box xMax] >= $left + $queue_width} {
+        lappend rows [list [$box yMin] $row]
+      }
+    }
+    set rows [lsort -integer -decreasing -index 0 $rows]
+    set row_index 0
+    set x $left
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $left + $queue_width} {
+        incr row_index
+        set x $left
+      }
+      set row [lindex $rows $row_index 1]
+      if {$row eq ""} {
+        stage_error "no row left for the dispatch queue of $name"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend queues $inst
+      set x [expr {$x + $width}]
+    }
+    puts [format "global: %d dispatch queue cells of %s held in %d rows under x %.1f um" \
+      [llength $members] $name [expr {$row_index + 1}] [expr {double($centre) / $dbu}]]
+  }
+}
+
 # Place without pins, stitch the scan chains, then place the pins next to what they
 # reach and place again around them.
 global_placement -skip_io -density $density
@@ -193,6 +290,12 @@ puts "global: [llength $held] SRAM output registers held at their pins"
 global_placement -timing_driven -routability_driven -density $density
 foreach register $held {
   $register setPlacementStatus PLACED
+}
+foreach guide $guides {
+  odb::dbBlockage_destroy $guide
+}
+foreach inst $queues {
+  $inst setPlacementStatus PLACED
 }
 
 write_db $build_dir/global.odb

@@ -18,13 +18,30 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 detailed_route -output_drc $report_dir/routed_drc.rpt -droute_end_iter $route_iterations -verbose 1
 puts "routed: detailed route done in [expr {[clock seconds] - $stage_start}] s"
 
-# Count what the router left, and the antennas on the finished wires.
+# Count the antennas on the finished wires, and repair them with diodes in up to
+# three rounds. Each round takes the fill out to make room, puts it back, and lets
+# the router finish the nets that the diodes joined.
+proc antenna_nets {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set text [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $text -> count]} {
+    stage_error "no antenna count in the check's output"
+  }
+  return $count
+}
+
+set antennas [antenna_nets $report_dir/routed_antennas.rpt]
+for {set round 1} {$antennas && $round <= 3} {incr round} {
+  puts "routed: round $round of antenna repair on $antennas nets"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/routed_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set antennas [antenna_nets $report_dir/routed_antennas.rpt]
+}
 set violations [detailed_route_num_drvs]
-utl::teeStringBegin
-check_antennas -report_file $report_dir/routed_antennas.rpt
-set text [utl::teeStringEnd]
-set antennas 0
-regexp {Found (\d+) net violations} $text -> antennas
 
 set report [open $report_dir/routed.rpt w]
 puts $report "router violations   $violations"

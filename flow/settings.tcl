@@ -13,7 +13,7 @@ array set area_growth {mlsd_partition 1.55 mlsd 1.62}
 set macro_halo 10.0
 set partition_channel 28.8
 set partition_margin 1.92
-set partition_south_band 150.0
+set partition_south_band 70.0
 set top_margin 10.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
