@@ -39,10 +39,11 @@ proc macro_instance {pattern} {
 }
 
 # Place a macro by its lower-left corner in die coordinates.
-proc place_at {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+proc place_at {inst x y orientation {exact {}}} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation {*}$exact
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %s %s at (%.2f, %.2f)" [$inst getName] $orientation $x $y]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "floorplan: %s %s at (%.2f, %.2f)" [$inst getName] $orientation [expr {double($placed_x) / $::dbu}] [expr {double($placed_y) / $::dbu}]]
 }
 
 # The synthesized cell area sizes both levels.
@@ -192,7 +193,9 @@ if {$design eq $partition} {
     if {$inst eq "NULL"} {
       stage_error "no partition instance $name"
     }
-    place_at $inst [expr {$core_lx + $index * $partition_pitch}] $partition_y R0
+    # Place exactly, since snapping the pins to the top's Metal4 tracks would move
+    # the partitions off the straps' pitch.
+    place_at $inst [expr {$core_lx + $index * $partition_pitch}] $partition_y R0 -exact
     incr index
   }
 

@@ -56,8 +56,9 @@ if {$design eq $partition} {
 # Put each partition's dispatch queue in the rows right under that partition's
 # observation pins, and hold it there while the rest is placed around it. The
 # queue's head drives the pins, and the broadcast into the queues has a whole
-# cycle from its register to cross the strip.
-set queue_width [expr {round(240.0 * $dbu)}]
+# cycle from its register to cross the strip. The registers stand one width
+# apart, so that the queue's multiplexers find room between them.
+set queue_width [expr {round(480.0 * $dbu)}]
 set queues {}
 if {$design ne $partition} {
   set core [$block getCoreArea]
@@ -85,7 +86,9 @@ if {$design ne $partition} {
     }
 
     # Fill rows from the top of the strip down, west to east, on whole sites.
-    set left [expr {[$core xMin] + (($centre - $queue_width / 2 - [$core xMin]) / $site_dbu) * $site_dbu}]
+    set left [expr {max([$core xMin], $centre - $queue_width / 2)}]
+    set left [expr {min($left, [$core xMax] - $queue_width)}]
+    set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_dbu) * $site_dbu}]
     set rows {}
     foreach row [$block getRows] {
       set box [$row getBBox]
@@ -110,7 +113,7 @@ if {$design ne $partition} {
       $inst setLocation $x [[$row getBBox] yMin]
       $inst setPlacementStatus FIRM
       lappend queues $inst
-      set x [expr {$x + $width}]
+      set x [expr {$x + 2 * $width}]
     }
     puts [format "global: %d dispatch queue cells of %s held in %d rows under x %.1f um" \
       [llength $members] $name [expr {$row_index + 1}] [expr {double($centre) / $dbu}]]
