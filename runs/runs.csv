@@ -14,3 +14,7 @@ grt-1,0d113b7,mlsd_partition,global route,65728,96691,,,,1804,not routed,,2026-1
 cts-1,ebc3a97,mlsd,clock tree,19715,30490,-0.270,-0.606,0.037,not routed,not routed,537374,2026-12-23-clock-tree-and-global-route.rst
 grt-1,0d113b7,mlsd,global route,19715,,-0.258,-0.258,0.050,0,not routed,,2026-12-23-clock-tree-and-global-route.rst
 route-1,56345e8 (five capped detailed-route passes),mlsd,routed,19715,31611,-0.699,-26.15,0.017,0,322,544511,2026-12-23-signoff-first-pass.rst
+grt-E1,d947e0e without the Metal4 pitch (timing from the clock tree),mlsd_partition,global route,65728,97216,-0.308,-3.207,,3340,not routed,1423168,2026-12-23-partition-congestion.rst
+grt-E4,d947e0e with lane bands fenced (timing from the clock tree),mlsd_partition,global route,65728,102782,-7.503,-1634.962,,23745,not routed,1500621,2026-12-23-partition-congestion.rst
+grt-E3,d947e0e,mlsd_partition,global route,65728,96495,-0.344,-1.259,-0.134,0,not routed,1412910,2026-12-23-partition-congestion.rst
+route-E3,d947e0e (stopped after two detailed-route passes),mlsd_partition,detailed route,65728,,,,,0,221813,,2026-12-23-partition-congestion.rst
