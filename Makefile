@@ -5,6 +5,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
+# Placement moves with the thread count, so each level's flow runs at a count of
+# its own, which the recorded runs used.
+PARTITION_THREADS ?= 5
+TOP_THREADS ?= 4
 BUILD ?= build
 RTL_ROOT ?= .
 
@@ -65,7 +69,7 @@ $(T)/synth/$(TOP).v: flow/synth.tcl flow/abc.script flow/kit.tcl $(TECH) $(TOP_R
 	@cat $(T)/synth/synth_report.txt
 
 # partition: floorplan, global placement, placement and views
-PARTITION_ENV = $(call stage_env,$(PARTITION)) SDC=constraints/$(PARTITION)_func.sdc
+PARTITION_ENV = $(call stage_env,$(PARTITION)) THREADS=$(PARTITION_THREADS) SDC=constraints/$(PARTITION)_func.sdc
 
 $(P)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(P)/synth/$(PARTITION).v $(T)/synth/$(TOP).v constraints/$(PARTITION)_func.sdc
 	$(PARTITION_ENV) NETLIST=$(P)/synth/$(PARTITION).v $(OPENROAD) flow/floorplan.tcl -log $(P)/floorplan.log
@@ -102,7 +106,7 @@ ci-partition: partition-global
 # top: floorplan, placement, clock tree and routing around the four partitions, on
 # the partition's early views
 PARTITION_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typ.lib $(PARTITION)_fast.lib,$(P)/early_views/$(view))
-TOP_ENV = $(call stage_env,$(TOP)) SDC=constraints/$(TOP)_func.sdc \
+TOP_ENV = $(call stage_env,$(TOP)) THREADS=$(TOP_THREADS) SDC=constraints/$(TOP)_func.sdc \
   PARTITION_LEF=$(P)/early_views/$(PARTITION).lef PARTITION_LIB=$(P)/early_views/$(PARTITION)_slow.lib
 
 $(T)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(T)/synth/$(TOP).v $(P)/synth/$(PARTITION).v $(PARTITION_VIEWS) constraints/$(TOP)_func.sdc

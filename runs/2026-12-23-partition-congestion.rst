@@ -136,6 +136,27 @@ Metal4, judged at global route before any detailed route.
 
 .. image:: images/partition_placed_d947e0e.jpg
 
+Top on the new early views
+--------------------------
+
+The top was placed again on the early views of E3 (1a599f2). Each dispatch
+queue is now held in the rows under its partition's observation pins. Packed
+tight, the queue beside the history memories overflowed the top's global
+route by 10,068 (x 0 to 1,000 um). With its registers one width apart the top
+routes with no overflow, and setup at global route reads +0.311 ns (-0.258 ns
+at 0d113b7), hold +0.103 / +0.050 ns, all estimated on early views. Its clock
+tree, from scripts/clock_report.tcl with estimated wires::
+
+  clock_report: 3650 sinks of clk, from 4.412 to 5.453 ns after the clock pin
+  FAIL clock pin u_partition_0/clk                    2.607 ns  limit 2.400
+  ok   insertion through u_partition_0/clk            4.987 ns  limit 5.100
+  ok   clock pin u_partition_3/clk                    2.395 ns  limit 2.400
+  FAIL skew over every sink                           1.361 ns  limit 0.700
+
+The top's own registers are the latest sinks (5.453 ns against 5.1). Before,
+they stood at 6.43 ns behind 45 delay buffers, and the partition pins at 2.61
+to 3.11 ns.
+
 Not run
 -------
 
