@@ -136,6 +136,12 @@ Metal4, judged at global route before any detailed route.
 
 .. image:: images/partition_placed_d947e0e.jpg
 
+Holding back more of Metal2 in global routing of the same clock-tree
+database made the route overflow: 8,055 with 0.3 on Metal2 (14.5 m of wire)
+and 26,151 with 0.4 on Metal2 and 0.2 on Metal3 (15.3 m), most of it on
+Metal4. The wires do not fit with less Metal2, so the next attempt has to cut
+the wiring itself or route signals on Metal1 as well.
+
 Top on the new early views
 --------------------------
 
