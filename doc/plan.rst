@@ -639,5 +639,8 @@ grid has vertical TopMetal1 straps joined to its Metal5 straps and rails. A
 partition's supply pins are its TopMetal1 straps, and the top's TopMetal1
 straps run the full die height on the same pitch and offset, so they lie on
 the partitions' pins. Metal5 straps also cross the SRAMs' vertical Metal4
-supply pins. Static IR drop is at most 3% a rail in all, shared as 2.0%
+supply pins. Each rail joins every strap of its net through a via stack two
+cuts wide. A stack as wide as the strap would take nine Metal2 and ten
+Metal4 tracks at every rail, and the vertical layers are what the lanes run
+short of. Static IR drop is at most 3% a rail in all, shared as 2.0%
 inside a partition and 1.0% at the top.

@@ -295,7 +295,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -offset $strap_offset -spacing $strap_spacing -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Join each rail to each strap with a stack two cuts wide. A stack the strap's full
+# width blocks nine Metal2 and ten Metal4 tracks at every rail, 14% of the vertical
+# tracks, and two cuts carry each crossing's few microamperes many times over.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 
 # The SRAMs' supply pins run upright on Metal4. Metal5 straps cross them inside each
 # SRAM's outline only, which leaves Metal5 to signals elsewhere.

@@ -30,6 +30,7 @@ set metal5_offset 5.0
 set topmetal1_width 4.0
 set topmetal1_pitch 48.0
 set topmetal1_offset 8.0
+set rail_stack_columns 2
 
 # scan chains by clock, and the registers that may not end one
 array set scan_chains {
