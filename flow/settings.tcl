@@ -79,12 +79,13 @@ set hold_buffer_percent 20
 set setup_repair_tns 20
 set setup_repair_passes 4
 
-# Global route, antennas and fill. Metal2 and Metal3 keep some room for pin
-# access. Heavier adjustments (0.65 and 0.5) overflowed both placed levels. The
+# Global route, antennas and fill. Metal2 and Metal3 keep room for pin access.
+# In the partition, 0.3 on Metal2 moves a sixth of its wiring to Metal4 and cuts
+# the detailed router's first-pass markers by 22%, and 0.5 overflows Metal4. The
 # top's strip carries its east-west buses over the history memories on Metal3
 # and Metal5, so those keep less in reserve there.
 array set layer_adjustments {
-  mlsd_partition {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+  mlsd_partition {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.0}
   mlsd {Metal2 0.2 Metal3 0.0 Metal4 0.05 Metal5 0.0}
 }
 set congestion_iterations 30
