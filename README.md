@@ -13,19 +13,21 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions in a row above the routed top-level strip (f2ff173)](runs/images/top_routed_56345e8.jpg)
+![The four partitions (early views) in a row above the routed top-level strip, a66b3b4](runs/images/top_routed_a66b3b4.jpg)
 
 ## Status
 
 The design is **not signed off**. The partition routes globally with no
-overflow since d947e0e, but its detailed route did not converge (221,813
-markers, most of them Metal2 shorts, after two passes) and was stopped, so it
-has no routed database, GDS or final views yet
-(runs/2026-12-23-partition-congestion.rst). The top is placed, clock-tree
-built and globally routed on the partition's early views with no overflow
-(1a599f2). The only detail-routed top is the older one of
-runs/2026-12-23-signoff-first-pass.rst, routed by hand with a cap on the
-passes. Whole sign-off runs of each level on its global-route database end in
+overflow, but it has no detail-routed database, GDS or final views yet. Its
+via stacks between rails and straps are two cuts wide since a66b3b4 and its
+global route holds 0.3 of Metal2 back since 50c82e0, which took the router's
+first pass from 239,127 to 114,368 markers. Its fourth pass reached 31,602,
+and the route had not ended when these figures were taken. The markers are
+mostly Metal2 shorts, because the lanes' long north-south connections fill
+both vertical layers (runs/2026-12-23-partition-vertical-wiring.rst). The
+top, placed and routed on the partition's early views, detail-routes to no
+markers and no antenna nets (1a599f2, and again on the views of a66b3b4).
+Whole sign-off runs of each level on its global-route database end in
 SIGNOFF FAIL, and each failing item stands in signoff/pending with its
 figure. The RTL is frozen at 07b517b (runs/2026-12-23-rtl-freeze.rst).
 Figures come from the commit and run that each row names, and `runs/` has the
@@ -40,14 +42,14 @@ record of each run.
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,718 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | 07b517b |
 | Top size | limit 39,000 cells | 19,715 synthesized | 07b517b |
-| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.601 ns: **missed** (-0.056 ns at ebc3a97, before the routing fixes); top -0.071 ns | place at d947e0e and 1a599f2, 5 and 4 threads |
-| Setup and hold after global route, estimated | met | partition -0.344 ns, hold +0.014 / -0.134 ns (scan paths between lanes); top +0.311 ns, hold +0.103 / +0.050 ns | global route at d947e0e and 1a599f2 |
-| Global route | no overflow | partition 0, top 0 | runs/2026-12-23-partition-congestion.rst |
-| Detailed route | no markers | partition 221,813 after two passes, stopped: **missed**; top of f2ff173 322 markers, 28 antenna nets | runs/2026-12-23-partition-congestion.rst, runs/2026-12-23-signoff-first-pass.rst |
+| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.497 ns: **missed** (-0.056 ns at ebc3a97, before the routing fixes); top -0.071 ns | place at a66b3b4 and 1a599f2, 5 and 4 threads |
+| Setup and hold after global route, estimated | met | partition +0.414 ns, hold +0.137 / +0.007 ns; top +0.375 ns, hold +0.113 / +0.051 ns | global route at 50c82e0 and a66b3b4 (top on the partition's early views) |
+| Global route | no overflow | partition 0, top 0 | runs/2026-12-23-partition-vertical-wiring.rst |
+| Detailed route | no markers | partition 31,602 after four passes, not ended: **missed**; top 0 markers and 0 antenna nets (1a599f2, and a66b3b4 on the early views) | runs/2026-12-23-partition-vertical-wiring.rst |
 | Routed top, slow corner, extracted | setup and hold met | setup -0.699 ns, hold +0.017 ns over every mode and corner (f2ff173, before the dispatch queues were held under their partitions) | signoff `--only timing,layout`, f2ff173 |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 2.95 ns, 5.45 ns at the top's registers (4.78 to 4.99 ns through the partitions) and 2.40 to 2.61 ns: **missed** | `scripts/clock_report.tcl` at d947e0e and 1a599f2, estimated wires |
-| Skew over all sinks | at most 0.7 ns | 0.69 ns in the partition, 1.36 ns over the hierarchy: **missed** | `scripts/clock_report.tcl`, estimated wires |
-| SRAM clock against its DOUT flops (R8) | never later | 0.05 to 0.24 ns earlier at every SRAM of both levels | `scripts/clock_report.tcl`, d947e0e and 1a599f2 |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 3.16 ns in the partition, 5.62 ns at the top's registers (4.97 to 5.18 ns through the partitions) and 2.39 to 2.60 ns at the pins: **missed** | `scripts/clock_report.tcl` at a66b3b4 (partition clock tree, top global route), estimated wires |
+| Skew over all sinks | at most 0.7 ns | 0.85 ns in the partition, 1.50 ns over the hierarchy: **missed** | `scripts/clock_report.tcl` at a66b3b4, estimated wires |
+| SRAM clock against its DOUT flops (R8) | never later | 0.05 to 0.17 ns earlier at every SRAM of both levels | `scripts/clock_report.tcl` at a66b3b4 |
 | Outline | about 2:1 | 5175.36 x 2566.62 um (2.02:1) | floorplan at 07b517b |
 | Partition and utilization | 52% on the routed database | 1267.20 x 2302.02 um; 51.1% of the core less SRAMs placed, 51.8% of the rows | check_layout and place at d947e0e |
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
@@ -58,12 +60,12 @@ record of each run.
 | IR drop | 2.0% partition, 1.0% top | top 0.098% at 58.6 mW, an estimate with the partitions' power from their views; partition not run | signoff `ir` on the routed top of f2ff173 |
 | DRC, LVS, antennas | clean | partition not routed; routed top of f2ff173: LVS 254 faults at the unrouted partitions' edges and 41 shorts, 28 antenna nets, DRC not ended | runs/2026-12-23-signoff-first-pass.rst |
 
-Open, in the order the design needs them: the partition's detailed route
-(Metal2 is 75% full after global routing, so more of it must be held back
-there), then the clock trees' insertion and skew, the partition's cell count,
-the per-layer wire values in the flow, and every routed figure after them
-(flat timing, margins, correlation, IR drop, DRC, LVS). There is no
-`make signoff` target yet.
+Open, in the order the design needs them: the partition's detailed route,
+which needs a placement of the lanes with shorter north-south connections,
+then the clock trees' insertion and skew, the partition's cell count, the
+per-layer wire values in the flow, and every routed figure after them (flat
+timing, margins, correlation, IR drop, DRC, LVS). There is no `make signoff`
+target yet.
 
 ## Using the repository
 
