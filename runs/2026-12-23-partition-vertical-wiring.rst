@@ -177,9 +177,10 @@ Open
 ----
 
 The detailed route of 50c82e0's global route (10 threads) was still running
-when this record was written, at 31,602 markers after its fourth pass
-(114,368, 90,291, 89,342 and 31,602, 23 to 28 minutes a pass), so the partition has no
-routed database yet. A second route with one site of padding on each side of
+when this record was written, at 6,328 markers after its eighth pass
+(114,368, 90,291, 89,342, 31,602, 18,907, 11,272, 8,200 and 6,328, from 28
+minutes a pass down to 10), so the partition has no routed database yet.
+The log of that route is not kept in the repository. A second route with one site of padding on each side of
 every cell (placed -0.564 ns, global route with no overflow, setup
 +0.314 ns) was stopped before its first pass ended, to give the first one
 the cores. The partition's clock tree, and the lanes' long north-south

@@ -24,7 +24,7 @@ route-E5,a66b3b4 (stopped after the first detailed-route pass),mlsd_partition,de
 grt-G1,a66b3b4 with 0.5 of Metal2 held back (clock tree of E5),mlsd_partition,global route,65728,96272,,,,2047,not routed,1407942,2026-12-23-partition-vertical-wiring.rst
 grt-G2,a66b3b4 with 0.6 of Metal2 held back (clock tree of E5),mlsd_partition,global route,65728,96272,,,,35749,not routed,1407942,2026-12-23-partition-vertical-wiring.rst
 grt-G3,50c82e0 (clock tree of E5),mlsd_partition,global route,65728,96272,0.414,0.000,0.007,0,not routed,1407942,2026-12-23-partition-vertical-wiring.rst
-route-G3,50c82e0 (after the fourth detailed-route pass; still running),mlsd_partition,detailed route,65728,96272,,,,0,31602,1407942,2026-12-23-partition-vertical-wiring.rst
+route-G3,50c82e0 (after the eighth detailed-route pass; not ended),mlsd_partition,detailed route,65728,96272,,,,0,6328,1407942,2026-12-23-partition-vertical-wiring.rst
 place-E6,a66b3b4 with lanes seeded in quadrants,mlsd_partition,placed,65728,103449,-1.065,-150.588,,not routed,not routed,1430451,2026-12-23-partition-vertical-wiring.rst
 grt-E7,50c82e0 with one site of padding each side,mlsd_partition,global route,65728,96258,0.314,0.000,0.015,0,not routed,1408551,2026-12-23-partition-vertical-wiring.rst
 grt-T2,a66b3b4 (early views of E5),mlsd,global route,19715,75225,0.375,0.000,0.051,0,not routed,921599,2026-12-23-partition-vertical-wiring.rst

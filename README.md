@@ -21,7 +21,7 @@ The design is **not signed off**. The partition routes globally with no
 overflow, but it has no detail-routed database, GDS or final views yet. Its
 via stacks between rails and straps are two cuts wide since a66b3b4 and its
 global route holds 0.3 of Metal2 back since 50c82e0, which took the router's
-first pass from 239,127 to 114,368 markers. Its fourth pass reached 31,602,
+first pass from 239,127 to 114,368 markers. Its eighth pass reached 6,328,
 and the route had not ended when these figures were taken. The markers are
 mostly Metal2 shorts, because the lanes' long north-south connections fill
 both vertical layers (runs/2026-12-23-partition-vertical-wiring.rst). The
@@ -45,7 +45,7 @@ record of each run.
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.497 ns: **missed** (-0.056 ns at ebc3a97, before the routing fixes); top -0.071 ns | place at a66b3b4 and 1a599f2, 5 and 4 threads |
 | Setup and hold after global route, estimated | met | partition +0.414 ns, hold +0.137 / +0.007 ns; top +0.375 ns, hold +0.113 / +0.051 ns | global route at 50c82e0 and a66b3b4 (top on the partition's early views) |
 | Global route | no overflow | partition 0, top 0 | runs/2026-12-23-partition-vertical-wiring.rst |
-| Detailed route | no markers | partition 31,602 after four passes, not ended: **missed**; top 0 markers and 0 antenna nets (1a599f2, and a66b3b4 on the early views) | runs/2026-12-23-partition-vertical-wiring.rst |
+| Detailed route | no markers | partition 6,328 after eight passes, not ended: **missed**; top 0 markers and 0 antenna nets (1a599f2, and a66b3b4 on the early views) | runs/2026-12-23-partition-vertical-wiring.rst |
 | Routed top, slow corner, extracted | setup and hold met | setup -0.699 ns, hold +0.017 ns over every mode and corner (f2ff173, before the dispatch queues were held under their partitions) | signoff `--only timing,layout`, f2ff173 |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 3.16 ns in the partition, 5.62 ns at the top's registers (4.97 to 5.18 ns through the partitions) and 2.39 to 2.60 ns at the pins: **missed** | `scripts/clock_report.tcl` at a66b3b4 (partition clock tree, top global route), estimated wires |
 | Skew over all sinks | at most 0.7 ns | 0.85 ns in the partition, 1.50 ns over the hierarchy: **missed** | `scripts/clock_report.tcl` at a66b3b4, estimated wires |
