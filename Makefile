@@ -259,6 +259,32 @@ flat-timing: $(RC_SUMS)
 
 .PHONY: correlate-rc correlate-rc-bad margin-table flat-timing
 
+# Whole sign-off: both levels to GDS and views, the signoff command on each, then
+# the project's own checks. Every step runs after a miss, and the target fails on
+# any miss or on a verdict other than SIGNOFF PASS.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_CORES ?= 8
+signoff_step = started=$$SECONDS; if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then outcome=passed; else outcome=failed; fi; \
+  echo "$$outcome $(1) $$((SECONDS - started)) s" | tee -a $(SIGNOFF_OUT)/outcomes
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) && \
+  tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -q 'SIGNOFF PASS'
+SIGNOFF_ARGS ?=
+.PHONY: signoff
+signoff: $(P)/final.odb partition-views $(T)/final.odb
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/outcomes
+	@$(call signoff_step,signoff-$(PARTITION),$(call signoff_level,$(PARTITION)))
+	@$(call signoff_step,signoff-$(TOP),$(call signoff_level,$(TOP)))
+	@$(call signoff_step,clock-report,$(MAKE) clock-report)
+	@$(call signoff_step,correlate-rc,$(MAKE) correlate-rc)
+	@$(call signoff_step,flat-timing,$(MAKE) flat-timing)
+	@$(call signoff_step,margin-table,$(MAKE) margin-table)
+	@$(call signoff_step,scan,tests/scan/run.sh partition top --partition-netlist=$(P)/final.v --top-netlist=$(T)/final.v)
+	@$(call signoff_step,xcheck,tests/xcheck/run.sh)
+	@$(call signoff_step,floorplan-targets,$(MAKE) check-layout)
+	@echo "$$(grep -c '^passed' $(SIGNOFF_OUT)/outcomes) passed, $$(grep -c '^failed' $(SIGNOFF_OUT)/outcomes) failed"
+	@! grep -q '^failed' $(SIGNOFF_OUT)/outcomes
+
 clean-flow:
 	rm -rf $(TECH_DIR) $(P) $(T)
 

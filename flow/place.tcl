@@ -14,23 +14,25 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Split a list of {x y item} into groups of nearby entries, at most limit in each.
-proc split_groups {entries limit} {
-  if {[llength $entries] <= $limit} {
-    return [list $entries]
-  }
+# Split a list of {x y item} into groups of nearby entries, at most limit in each
+# and none wider or taller than span.
+proc split_groups {entries limit span} {
   set xs [lmap entry $entries {lindex $entry 0}]
   set ys [lmap entry $entries {lindex $entry 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= $limit && $width <= $span && $height <= $span} {
+    return [list $entries]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
-# Give each group of up to eight nearby tied pins a tie cell of its own, placed
-# among them. Cells and nets get different names, since a Verilog netlist may
+# Give each group of up to eight tied pins within tie_span of each other a tie
+# cell of its own, placed among them. Pins are grouped by their own position,
+# since all pins of an SRAM share its origin. Cells and nets get different names, since a Verilog netlist may
 # not use one name for both. The kit's flops all have a reset pin, so every flop without reset
 # ties it high.
 set ties 0
@@ -46,12 +48,15 @@ foreach inst [$block getInsts] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       lappend loads [list $x $y $iterm]
     }
   }
   if {[llength [$net getBTerms]] || ![llength $loads]} continue
-  foreach group [split_groups $loads $max_fanout] {
+  foreach group [split_groups $loads $max_fanout [expr {round($tie_span * $dbu)}]] {
     set x 0
     set y 0
     foreach load $group {

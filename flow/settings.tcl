@@ -54,6 +54,10 @@ set max_wire_length 400
 set repair_slew 0.5
 set max_fanout 8
 
+# A tie cell drives its pins straight, so its group stays within this span to keep
+# the SRAMs' tied inputs under their 0.38 ns slew limit.
+set tie_span 40.0
+
 # clock tree and timing repair
 # Clock wires are estimated at the routing layers' own resistance (0.103 ohm a
 # square at the minimum width of 0.2 um), because the tree's long runs pass few
@@ -81,11 +85,13 @@ set setup_repair_passes 4
 
 # Global route, antennas and fill. Metal2 and Metal3 keep room for pin access.
 # In the partition, 0.3 on Metal2 moves a sixth of its wiring to Metal4 and cuts
-# the detailed router's first-pass markers by 22%, and 0.5 overflows Metal4. The
+# the detailed router's first-pass markers by 22%, and 0.5 overflows Metal4. Its
+# Metal3 keeps only 0.05, because every connection between the lanes and the south
+# band turns east-west at the side channels' mouths, where 0.15 overflowed. The
 # top's strip carries its east-west buses over the history memories on Metal3
 # and Metal5, so those keep less in reserve there.
 array set layer_adjustments {
-  mlsd_partition {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.0}
+  mlsd_partition {Metal2 0.3 Metal3 0.05 Metal4 0.0 Metal5 0.0}
   mlsd {Metal2 0.2 Metal3 0.0 Metal4 0.05 Metal5 0.0}
 }
 set congestion_iterations 30
