@@ -124,7 +124,7 @@ top-place: $(T)/placed.odb
 top: top-place
 
 # clock tree, routing and finish, partition first, then the top on its routed views
-BACKEND_STAGES := cts grouted routed final
+BACKEND_STAGES := cts grouted routed eco final
 ROUTE_THREADS ?= 6
 .PHONY: $(foreach stage,$(BACKEND_STAGES),partition-$(stage) top-$(stage)) clock-report clock-report-bad
 CLOCK_REPORT = $(call stage_env,$(1)) ODB=$(2) SDC=constraints/$(1)_func.sdc $(if $(filter $(TOP),$(1)),PARTITION_LIB=$(P)/views/$(PARTITION)_slow.lib) \
@@ -139,7 +139,10 @@ $(P)/grouted.odb: flow/global_route.tcl $(FLOW_COMMON) $(P)/cts.odb
 $(P)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(P)/grouted.odb
 	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(P)/routed.log
 
-$(P)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(P)/routed.odb
+$(P)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(P)/routed.odb
+	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl -log $(P)/eco.log
+
+$(P)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(P)/eco.odb
 	$(PARTITION_ENV) $(OPENROAD) flow/finish.tcl -log $(P)/final.log
 
 $(T)/cts.odb: flow/cts.tcl $(FLOW_COMMON) $(T)/placed.odb $(PARTITION_VIEWS)
@@ -151,7 +154,10 @@ $(T)/grouted.odb: flow/global_route.tcl $(FLOW_COMMON) $(T)/cts.odb
 $(T)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(T)/grouted.odb
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(T)/routed.log
 
-$(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/routed.odb $(P)/final.odb
+$(T)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(T)/routed.odb
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl -log $(T)/eco.log
+
+$(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/eco.odb $(P)/final.odb
 	$(TOP_ENV) $(OPENROAD) flow/finish.tcl -log $(T)/final.log
 
 $(foreach stage,$(BACKEND_STAGES),$(eval partition-$(stage): $(P)/$(stage).odb))

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 set stage_start [clock seconds]
 
 read_corners $design
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
