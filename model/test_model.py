@@ -242,6 +242,53 @@ def test_state_words():
     assert partition.best_taps(0) == (0, 0x00000400, 0)
 
 
+def zero_halves(survivor):
+    """P01 I, P02 Q and P12 I, which the alternating rails leave at zero."""
+    (p01_i, _), (_, p02_q), (p12_i, _) = survivor.off_diagonal
+    return p01_i, p02_q, p12_i
+
+
+def test_covariance_halves_stay_zero():
+    # x0 and x2 share a rail and x1 takes the other, so every update keeps P01 and P12
+    # imaginary and P02 real whatever the bits, settings and saturation.
+    rng = random.Random(11)
+    regs = mm.Registers()
+
+    def extreme():
+        return rng.choice([-32768, 32767, 0, rng.randrange(-32768, 32768)])
+
+    # update random survivors with extreme entries
+    for _ in range(20000):
+        regs.write(mm.ADDRESS_NOISE_VARIANCE, rng.choice([0, 1, rng.randrange(1 << 16)]))
+        regs.write(mm.ADDRESS_PROCESS_NOISE, rng.randrange(1 << 16))
+        survivor = mm.Survivor([(extreme(), extreme()) for _ in range(3)],
+                               [rng.randrange(32768) for _ in range(3)],
+                               [(0, extreme()), (extreme(), 0), (0, extreme())], 0, 0)
+        parity = rng.randrange(2)
+        units = [mm.symbol_unit(rng.randrange(2), parity), mm.symbol_unit(rng.randrange(2), parity ^ 1),
+                 mm.symbol_unit(rng.randrange(2), parity)]
+        _, _, off_diagonal = mm.kalman_update(survivor, (extreme(), extreme()), units, regs)
+        survivor.off_diagonal = off_diagonal
+        assert zero_halves(survivor) == (0, 0, 0), (units, off_diagonal)
+
+    # run noisy channels from restart with a large initial variance and no process noise
+    block = make_block()
+    block.write_register(mm.ADDRESS_INITIAL_VARIANCE, 32767)
+    block.write_register(mm.ADDRESS_PROCESS_NOISE, 0)
+    channels = [0, 4, 9, 14]
+    stimulus = generator.generate(channels, 200, snr_db=6.0, seed=8,
+                                  channel=generator.Channel(generator.CHANNEL_MODELS["precursor"], 0.01))
+    other_halves = 0
+    for sample in stimulus.words:
+        block.sample(sample)
+        channel = (sample >> 24) & 0x3F
+        for survivor in block.partitions[channel & 3].channels[channel >> 2].survivors:
+            assert zero_halves(survivor) == (0, 0, 0), channel
+            other_halves += any(value for pair in survivor.off_diagonal for value in pair)
+    print(f"    {other_halves} survivor states with other off-diagonal halves set")
+    assert other_halves
+
+
 def test_metric_assertion():
     partition = make_partition()
     partition.observe(1, True, 100, -100)

@@ -55,6 +55,8 @@ flow_checks() {
 # function checks on the RTL
 function_checks() {
   check model python3 model/test_model.py
+  check formal tests/formal/run.sh
+  check formal-bad bash -c 'tests/formal/run.sh --bad; test $? -eq 1'
   check lock signoff lock
   check bench-top signoff_check build/checks/signoff_top signoff/mlsd.toml --only lock,design,bench
   check bench-partition signoff_check build/checks/signoff_partition signoff/mlsd_partition.toml --only lock,design,bench

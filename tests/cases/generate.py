@@ -369,7 +369,7 @@ def frame():
 
 def readback():
     case = Case("readback", watchdog=45000)
-    channels = [5, 2, 6, 9, 10]
+    channels = [5, 4, 8, 9, 10]
     traffic = Traffic(channels, 140, seed=303)
 
     # one channel alone
@@ -383,18 +383,18 @@ def readback():
     case.idle(SETTLE_CYCLES)
     case.readback(5, wait=True, exact=True)
 
-    # two channels of one partition in turn
+    # two channels of partition 0 in turn, the instance that the partition's bench watches
     case.note("pair")
-    case.send(traffic.round_robin([2, 6], 40))
+    case.send(traffic.round_robin([4, 8], 40))
     for _ in range(3):
-        case.readback(2)
-        case.readback(6)
-        case.readback(2, second=6)
-        case.send(traffic.round_robin([2, 6], 24))
+        case.readback(4)
+        case.readback(8)
+        case.readback(4, second=8)
+        case.send(traffic.round_robin([4, 8], 24))
         case.wait()
     case.idle(SETTLE_CYCLES)
-    case.readback(6, wait=True, exact=True)
-    case.readback(2, wait=True, exact=True)
+    case.readback(8, wait=True, exact=True)
+    case.readback(4, wait=True, exact=True)
     case.read(READBACK_CONTROL)
 
     # two channels of different partitions in turn
