@@ -13,43 +13,44 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions (early views) in a row above the routed top-level strip, a66b3b4](runs/images/top_routed_a66b3b4.jpg)
+![The four partitions (early views) in a row above the routed top-level strip, a66b3b4; no routed layout of 36ed03c exists yet](runs/images/top_routed_a66b3b4.jpg)
 
 ## Status
 
-The design is **not signed off**. The partition routes globally with no
-overflow, but it has no detail-routed database, GDS or final views yet. Its
-via stacks between rails and straps are two cuts wide since a66b3b4 and its
-global route holds 0.3 of Metal2 back since 50c82e0, which took the router's
-first pass from 239,127 to 114,368 markers. Its eighth pass reached 6,328,
-and the route had not ended when these figures were taken. The markers are
-mostly Metal2 shorts, because the lanes' long north-south connections fill
-both vertical layers (runs/2026-12-23-partition-vertical-wiring.rst). The
-top, placed and routed on the partition's early views, detail-routes to no
-markers and no antenna nets (1a599f2, and again on the views of a66b3b4).
-Whole sign-off runs of each level on its global-route database end in
-SIGNOFF FAIL, and each failing item stands in signoff/pending with its
-figure. The RTL is frozen at 07b517b (runs/2026-12-23-rtl-freeze.rst).
-Figures come from the commit and run that each row names, and `runs/` has the
-record of each run.
+The design is **not signed off**. Both levels were rebuilt from the checkout
+at 36ed03c, which gives each tie cell only pins within 40 um (no SRAM pin is
+over its slew limit after the clock tree any more) and holds 0.05 of Metal3
+back in the partition's global route. Both levels route globally with no
+overflow and with setup and hold met on estimated wires. The partition's
+detailed route stood at 148 markers after 17 passes and the top's, on the
+partition's early views, at no markers after 39 passes with its first
+antenna repair round under way, when the session had to land, so neither
+level has a routed database, GDS or final views
+(runs/2026-12-23-first-routed-pass.rst). An ECO stage on the extracted
+routed database (74eb76b) and a `make signoff` target exist but have not run
+on routed databases. The last whole sign-off runs of each level, on
+global-route databases of the second session, ended in SIGNOFF FAIL, and
+each failing item stands in signoff/pending with its figure. The RTL is
+frozen at 07b517b (runs/2026-12-23-rtl-freeze.rst). Figures come from the
+commit and run that each row names, and `runs/` has the record of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
 | Bench | every run passes | 11 of 11 runs pass at both levels | `signoff --only lock,design,bench`, 778618d |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, 778618d |
-| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw 96.7% and 65%: **missed** (signoff/pending) | `signoff --only mutants`, d34433c |
+| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw 96.7% and 65%: **missed**, with no legal input that tells the seven survivors apart (two proved by `tests/formal/run.sh`, the reasons in signoff/pending) | `signoff --only mutants`, 9c78e10 |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,718 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | 07b517b |
 | Top size | limit 39,000 cells | 19,715 synthesized | 07b517b |
-| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.497 ns: **missed** (-0.056 ns at ebc3a97, before the routing fixes); top -0.071 ns | place at a66b3b4 and 1a599f2, 5 and 4 threads |
-| Setup and hold after global route, estimated | met | partition +0.414 ns, hold +0.137 / +0.007 ns; top +0.375 ns, hold +0.113 / +0.051 ns | global route at 50c82e0 and a66b3b4 (top on the partition's early views) |
-| Global route | no overflow | partition 0, top 0 | runs/2026-12-23-partition-vertical-wiring.rst |
-| Detailed route | no markers | partition 6,328 after eight passes, not ended: **missed**; top 0 markers and 0 antenna nets (1a599f2, and a66b3b4 on the early views) | runs/2026-12-23-partition-vertical-wiring.rst |
+| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.990 ns and top -0.700 ns at 36ed03c: **missed** (-0.497 ns at a66b3b4 before the rebuild; -0.071 ns for the top at 1a599f2) | place at 36ed03c, 5 and 4 threads |
+| Setup and hold after global route, estimated | met | partition +0.374 ns, hold +0.090 / +0.014 ns; top +0.247 ns, hold +0.111 / +0.051 ns | global route at 36ed03c (top on the partition's early views) |
+| Global route | no overflow | partition 0 (25 with 0.15 of Metal3 held back), top 0 | runs/2026-12-23-first-routed-pass.rst |
+| Detailed route | no markers | partition 148 after 17 passes, not ended: **missed**; top 0 after 39 passes, antenna repair not ended (0 markers and 0 antenna nets at 1a599f2 and a66b3b4) | runs/2026-12-23-first-routed-pass.rst |
 | Routed top, slow corner, extracted | setup and hold met | setup -0.699 ns, hold +0.017 ns over every mode and corner (f2ff173, before the dispatch queues were held under their partitions) | signoff `--only timing,layout`, f2ff173 |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 3.16 ns in the partition, 5.62 ns at the top's registers (4.97 to 5.18 ns through the partitions) and 2.39 to 2.60 ns at the pins: **missed** | `scripts/clock_report.tcl` at a66b3b4 (partition clock tree, top global route), estimated wires |
-| Skew over all sinks | at most 0.7 ns | 0.85 ns in the partition, 1.50 ns over the hierarchy: **missed** | `scripts/clock_report.tcl` at a66b3b4, estimated wires |
-| SRAM clock against its DOUT flops (R8) | never later | 0.05 to 0.17 ns earlier at every SRAM of both levels | `scripts/clock_report.tcl` at a66b3b4 |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 2.90 ns in the partition (36ed03c, global route); 5.62 ns at the top's registers (4.97 to 5.18 ns through the partitions) and 2.39 to 2.60 ns at the pins (a66b3b4): **missed** | `scripts/clock_report.tcl`, estimated wires |
+| Skew over all sinks | at most 0.7 ns | 0.61 ns in the partition (36ed03c, global route), 1.50 ns over the hierarchy (a66b3b4): **missed** | `scripts/clock_report.tcl`, estimated wires |
+| SRAM clock against its DOUT flops (R8) | never later | partition 0.149 to 0.225 ns earlier (36ed03c); top SRAMs 0.05 to 0.17 ns earlier (a66b3b4) | `scripts/clock_report.tcl`, estimated wires |
 | Outline | about 2:1 | 5175.36 x 2566.62 um (2.02:1) | floorplan at 07b517b |
 | Partition and utilization | 52% on the routed database | 1267.20 x 2302.02 um; 51.1% of the core less SRAMs placed, 51.8% of the rows | check_layout and place at d947e0e |
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
@@ -60,23 +61,26 @@ record of each run.
 | IR drop | 2.0% partition, 1.0% top | top 0.098% at 58.6 mW, an estimate with the partitions' power from their views; partition not run | signoff `ir` on the routed top of f2ff173 |
 | DRC, LVS, antennas | clean | partition not routed; routed top of f2ff173: LVS 254 faults at the unrouted partitions' edges and 41 shorts, 28 antenna nets, DRC not ended | runs/2026-12-23-signoff-first-pass.rst |
 
-Open, in the order the design needs them: the partition's detailed route,
-which needs a placement of the lanes with shorter north-south connections,
-then the clock trees' insertion and skew, the partition's cell count, the
-per-layer wire values in the flow, and every routed figure after them (flat
-timing, margins, correlation, IR drop, DRC, LVS). There is no `make signoff`
-target yet.
+Open, in the order the design needs them: a partition detailed route that
+ends within a working session (it took 17 passes and about four hours to
+reach 148 markers), then the ECO stage, finish, views and `make signoff` on
+both levels, the clock trees' insertion and skew, the placed setup slack,
+the partition's cell count, the per-layer wire values in the flow, and every
+routed figure after them (flat timing, margins, correlation, IR drop, DRC,
+LVS). `make signoff` has not been run.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs, in two groups side by side (model, lock, bench, coverage and mutants; cell lists, partition flow through placement, floorplan and scan targets, scan flush, early sign-off, four-state check) |
+| `make test` | the checks that CI runs, in two groups side by side (model, formal proof, lock, bench, coverage and mutants; cell lists, partition flow through placement, floorplan and scan targets, scan flush, early sign-off, four-state check) |
 | `make partition-place` | partition: synthesis, floorplan, global placement, placement |
-| `make partition-cts`, `partition-grouted`, `partition-routed`, `partition-final` | the partition's clock tree, global route with antennas and fill, detailed route, and final database with GDS |
+| `make partition-cts`, `partition-grouted`, `partition-routed`, `partition-eco`, `partition-final` | the partition's clock tree, global route with antennas and fill, detailed route, repair on the extracted routed database, and final database with GDS |
 | `make top-place`, `top-cts`, ... `top-final` | the same for the top, on the partition's early views |
 | `make partition-views` | the partition's LEF and timing views from its final database |
 | `make clock-report`, `correlate-rc`, `margin-table`, `flat-timing`, `power-sources` | the project's own checks and the IR feed points on the final databases |
+| `make signoff` | both levels to GDS and views, `signoff run` on each level, then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and every check passes (outcomes in `build/signoff/outcomes`) |
+| `tests/formal/run.sh` | the proof that the sequencer's observation and the lanes' parity are read only before the next decision |
 | `tests/scan/run.sh` | the scan shift simulation through every chain |
 | `python3 tests/cases/generate.py` | regenerates the bench's cases from the reference model |
 
@@ -85,7 +89,9 @@ checkout if you want builds to survive a fresh checkout. Placement repeats
 exactly only at the same thread count, so the partition's flow runs at
 `PARTITION_THREADS` (5) and the top's at `TOP_THREADS` (4), the counts of the
 recorded runs. The same partition placed at 2 threads read -0.066 ns and at 4
-threads -0.312 ns. Synthesis and the project's checks run at `THREADS` (4).
+threads -0.312 ns. Synthesis and the project's checks run at `THREADS` (4). Synthesis and placement did not repeat on a second machine of
+the same kind: the partition synthesized to 65,831 cells there against
+65,728, and placed at -0.990 ns against -0.497 ns.
 
 Tools: Verilator 5, Icarus Verilog 13, Yosys with read_slang, OpenROAD with
 OpenSTA, KLayout, Python 3.11, the IHP SG13G2 kit in `$PDK_ROOT`, and the
