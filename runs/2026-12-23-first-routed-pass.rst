@@ -116,27 +116,35 @@ Detailed routes
 ---------------
 
 Both levels were detail-routed side by side, the partition at 10 threads
-and the top, on the partition's early views, at 4. Neither route had ended
-when the session had to land, so neither level has a routed database, GDS,
-ECO run or final views from this run, and no whole sign-off run was made.
+and the top, on the partition's early views, at 4. Both reached no markers,
+but both were still in their first round of antenna repair when the session
+had to land, so neither level has a routed database, GDS, ECO run or final
+views from this run, and no whole sign-off run was made.
 
 The partition's passes ended with these marker counts, the first taking 28
-minutes and the later ones 6 to 10::
+minutes and the later ones 6 to 10, and the 33rd with none (16,786 s)::
 
   130,216  104,228  103,427  35,564  17,876  8,897  4,791  3,081  2,009
-    1,083      530      251     195     178    167    152    148
+    1,083      530      251     195     178    167    152    148    148
+       77       58       33      24      22     22     22     22     19
+       12       12        1       1       1      0
+
+The antenna check then found 260 nets over the ratio, against none after
+the global route's repair, and the first repair round was running when the
+run was ended.
 
 Against route-G3 of the last record (114,368 and 6,328 after its first and
 eighth passes) the first pass starts higher, but the fifth to eighth end
-lower (8,897 and 3,081 against 11,272 and 6,328). From the tenth pass the
-count falls by only 10 to 20 a pass, which points at a few hundred places
-that the router cannot clear with its normal rip-up, and these were not
-examined, since the router writes its marker report only at the end.
+lower (8,897 and 3,081 against 11,272 and 6,328). From the 13th pass the
+count fell by only a few a pass, and the last 33 markers took 12 passes.
+Which places held them was not examined, since the router writes its marker
+report only at the end.
 
 The top reached no markers after 39 passes (13,349 s, against 11,699 s for
 the route of a66b3b4), from 40,662 after the first, and held one marker for
 seven passes before the last. The antenna check then found 42 nets, and the
-first repair round brought 4,440 markers back, 192 after its ninth pass.
+first repair round brought 4,440 markers back, one after its 23rd pass, when
+the run was ended.
 
 Other results
 -------------
@@ -158,6 +166,8 @@ Not run
 The ECO stage on a routed database, the finish stage, the partition's final
 views, ``make signoff`` and the whole sign-off runs of both levels, flat
 timing, the margin table, the wire correlation and IR drop on routed
-databases. The partition's detailed route now takes longer than a working
-session that also has to build, extract and sign off, so the next run must
-start it first or cut its passes.
+databases. The partition's detailed route (4.7 hours to no markers, then antenna
+rounds) takes longer than a working session that also has to build, extract
+and sign off, so the next run must start it first, or save the routed
+database before the antenna rounds, and cut the antenna nets that the
+detailed route leaves (260 here, against none after global routing).

@@ -33,6 +33,6 @@ route-T2,a66b3b4 (early views of E5),mlsd,detailed route,19715,75225,,,,0,0,9215
 grt-R1,50c82e0 rebuilt on a new machine (65831 synthesized cells),mlsd_partition,global route,65831,95985,,,,25,not routed,,2026-12-23-first-routed-pass.rst
 place-R2,36ed03c,mlsd_partition,placed,65831,97812,-0.990,-167.361,,not routed,not routed,1360956,2026-12-23-first-routed-pass.rst
 grt-R2,36ed03c,mlsd_partition,global route,65831,99581,0.374,0.000,0.014,0,not routed,1438669,2026-12-23-first-routed-pass.rst
-route-R2,36ed03c (after 17 detailed-route passes; not ended),mlsd_partition,detailed route,65831,99581,,,,0,148,1438669,2026-12-23-first-routed-pass.rst
+route-R2,36ed03c (0 markers after 33 passes; 260 antenna nets; first antenna round not ended),mlsd_partition,detailed route,65831,99581,,,,0,0,1438669,2026-12-23-first-routed-pass.rst
 grt-T3,36ed03c (early views of R2),mlsd,global route,19715,75091,0.247,0.000,0.051,0,not routed,921599,2026-12-23-first-routed-pass.rst
 route-T3,36ed03c (0 markers after 39 passes; first antenna round not ended),mlsd,detailed route,19715,75091,,,,0,0,921599,2026-12-23-first-routed-pass.rst

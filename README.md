@@ -22,10 +22,10 @@ at 36ed03c, which gives each tie cell only pins within 40 um (no SRAM pin is
 over its slew limit after the clock tree any more) and holds 0.05 of Metal3
 back in the partition's global route. Both levels route globally with no
 overflow and with setup and hold met on estimated wires. The partition's
-detailed route stood at 148 markers after 17 passes and the top's, on the
-partition's early views, at no markers after 39 passes with its first
-antenna repair round under way, when the session had to land, so neither
-level has a routed database, GDS or final views
+detailed route reached no markers after 33 passes (4.7 hours at 10 threads)
+and the top's, on the partition's early views, after 39, but both were in
+their first antenna repair round (260 and 42 nets) when the session had to
+land, so neither level has a routed database, GDS or final views
 (runs/2026-12-23-first-routed-pass.rst). An ECO stage on the extracted
 routed database (74eb76b) and a `make signoff` target exist but have not run
 on routed databases. The last whole sign-off runs of each level, on
@@ -46,7 +46,7 @@ commit and run that each row names, and `runs/` has the record of each run.
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.990 ns and top -0.700 ns at 36ed03c: **missed** (-0.497 ns at a66b3b4 before the rebuild; -0.071 ns for the top at 1a599f2) | place at 36ed03c, 5 and 4 threads |
 | Setup and hold after global route, estimated | met | partition +0.374 ns, hold +0.090 / +0.014 ns; top +0.247 ns, hold +0.111 / +0.051 ns | global route at 36ed03c (top on the partition's early views) |
 | Global route | no overflow | partition 0 (25 with 0.15 of Metal3 held back), top 0 | runs/2026-12-23-first-routed-pass.rst |
-| Detailed route | no markers | partition 148 after 17 passes, not ended: **missed**; top 0 after 39 passes, antenna repair not ended (0 markers and 0 antenna nets at 1a599f2 and a66b3b4) | runs/2026-12-23-first-routed-pass.rst |
+| Detailed route | no markers | partition 0 after 33 passes and top 0 after 39, each with its antenna repair not ended (260 and 42 nets): **missed**, no routed database; top 0 markers and 0 antenna nets at 1a599f2 and a66b3b4 | runs/2026-12-23-first-routed-pass.rst |
 | Routed top, slow corner, extracted | setup and hold met | setup -0.699 ns, hold +0.017 ns over every mode and corner (f2ff173, before the dispatch queues were held under their partitions) | signoff `--only timing,layout`, f2ff173 |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 2.90 ns in the partition (36ed03c, global route); 5.62 ns at the top's registers (4.97 to 5.18 ns through the partitions) and 2.39 to 2.60 ns at the pins (a66b3b4): **missed** | `scripts/clock_report.tcl`, estimated wires |
 | Skew over all sinks | at most 0.7 ns | 0.61 ns in the partition (36ed03c, global route), 1.50 ns over the hierarchy (a66b3b4): **missed** | `scripts/clock_report.tcl`, estimated wires |
@@ -62,8 +62,8 @@ commit and run that each row names, and `runs/` has the record of each run.
 | DRC, LVS, antennas | clean | partition not routed; routed top of f2ff173: LVS 254 faults at the unrouted partitions' edges and 41 shorts, 28 antenna nets, DRC not ended | runs/2026-12-23-signoff-first-pass.rst |
 
 Open, in the order the design needs them: a partition detailed route that
-ends within a working session (it took 17 passes and about four hours to
-reach 148 markers), then the ECO stage, finish, views and `make signoff` on
+ends within a working session (33 passes and 4.7 hours to no markers, then
+260 antenna nets), then the ECO stage, finish, views and `make signoff` on
 both levels, the clock trees' insertion and skew, the placed setup slack,
 the partition's cell count, the per-layer wire values in the flow, and every
 routed figure after them (flat timing, margins, correlation, IR drop, DRC,
