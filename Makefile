@@ -124,7 +124,7 @@ top-place: $(T)/placed.odb
 top: top-place
 
 # clock tree, routing and finish, partition first, then the top on its routed views
-BACKEND_STAGES := cts grouted routed eco final
+BACKEND_STAGES := cts grouted drouted routed eco final
 ROUTE_THREADS ?= 6
 .PHONY: $(foreach stage,$(BACKEND_STAGES),partition-$(stage) top-$(stage)) clock-report clock-report-bad
 CLOCK_REPORT = $(call stage_env,$(1)) ODB=$(2) SDC=constraints/$(1)_func.sdc $(if $(filter $(TOP),$(1)),PARTITION_LIB=$(P)/views/$(PARTITION)_slow.lib) \
@@ -136,7 +136,10 @@ $(P)/cts.odb: flow/cts.tcl $(FLOW_COMMON) $(P)/placed.odb
 $(P)/grouted.odb: flow/global_route.tcl $(FLOW_COMMON) $(P)/cts.odb
 	$(PARTITION_ENV) $(OPENROAD) flow/global_route.tcl -log $(P)/grouted.log
 
-$(P)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(P)/grouted.odb
+$(P)/drouted.odb: flow/droute.tcl $(FLOW_COMMON) $(P)/grouted.odb
+	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute.tcl -log $(P)/drouted.log
+
+$(P)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(P)/drouted.odb
 	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(P)/routed.log
 
 $(P)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(P)/routed.odb
@@ -151,7 +154,10 @@ $(T)/cts.odb: flow/cts.tcl $(FLOW_COMMON) $(T)/placed.odb $(PARTITION_VIEWS)
 $(T)/grouted.odb: flow/global_route.tcl $(FLOW_COMMON) $(T)/cts.odb
 	$(TOP_ENV) $(OPENROAD) flow/global_route.tcl -log $(T)/grouted.log
 
-$(T)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(T)/grouted.odb
+$(T)/drouted.odb: flow/droute.tcl $(FLOW_COMMON) $(T)/grouted.odb
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute.tcl -log $(T)/drouted.log
+
+$(T)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(T)/drouted.odb
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(T)/routed.log
 
 $(T)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(T)/routed.odb

@@ -1,4 +1,4 @@
-# Detailed route
+# Antenna repair on the detailed route of flow/droute.tcl
 
 source [file join [file dirname [info script]] common.tcl]
 set stage_start [clock seconds]
@@ -10,13 +10,9 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 }
 set_thread_count $route_threads
 
-read_db $build_dir/grouted.odb
+read_db $build_dir/drouted.odb
 set block [ord::get_db_block]
-
-# Route signals on Metal2 to Metal5, as globally routed.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $report_dir/routed_drc.rpt -droute_end_iter $route_iterations -verbose 1
-puts "routed: detailed route done in [expr {[clock seconds] - $stage_start}] s"
 
 # Count the antennas on the finished wires, and repair them with diodes in up to
 # three rounds. Each round takes the fill out to make room, puts it back, and lets
@@ -41,7 +37,15 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
   detailed_route -output_drc $report_dir/routed_drc.rpt -droute_end_iter $route_iterations -verbose 1
   set antennas [antenna_nets $report_dir/routed_antennas.rpt]
 }
-set violations [detailed_route_num_drvs]
+# The router's count covers only the last detailed route run in this stage; with
+# no antenna round, the detailed route stage's count stands.
+if {$round > 1} {
+  set violations [detailed_route_num_drvs]
+} else {
+  if {![regexp {router violations\s+(\d+)} [exec cat $report_dir/drouted.rpt] -> violations]} {
+    stage_error "no router count in $report_dir/drouted.rpt"
+  }
+}
 
 set report [open $report_dir/routed.rpt w]
 puts $report "router violations   $violations"

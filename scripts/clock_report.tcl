@@ -52,7 +52,12 @@ if {$routed} {
   set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
   puts "clock_report: WARNING the layout is not routed, so wires are estimated"
 }
+# Time the partition from its clock pin, as its timing views do. The SDC's clock
+# driver stands for the top's buffer, whose delay belongs to the top's figures.
 set ::clock_tree_built 1
+if {$design eq $partition} {
+  set ::timing_view 1
+}
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 if {$routed} {
