@@ -188,50 +188,45 @@ foreach inst [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]] {
   }
   set timed [lsort -real -decreasing -index 1 $timed]
 
-  # Take the latest net with room that is early enough. Where only full nets are
-  # early enough, give the pins a buffer of their own under the latest of those
-  # with a free load, which lands about one buffer later.
-  # The pins' own load makes the net later, so check each choice on the timing and
-  # go one net earlier when the SRAM would still be late.
+  # Take the latest net that is early enough, either directly or, where the pins
+  # would be too late, too slow or over the fanout limit there, through a buffer of
+  # their own beside them, which lands about one buffer later. The pins' own load
+  # makes the net later and its edge slower, so check each direct choice on the
+  # timing.
   set target ""
   set target_arrival ""
   set sram_pins [lmap pin $pins {get_pins "[sta_name $name]/[[$pin getMTerm] getName]"}]
   foreach entry $timed {
     lassign $entry net arrival
-    if {$arrival > $first - $sram_clock_lead} continue
-    if {[net_loads $net] + [llength $pins] > $max_fanout} continue
-    foreach pin $pins {
-      $pin connect $net
-    }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set target_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
-    if {$target_arrival <= $first - $sram_clock_lead} {
-      set target $net
-      break
-    }
-    foreach pin $pins {
-      $pin disconnect
-    }
-  }
-  if {$target eq ""} {
-    foreach entry $timed {
-      lassign $entry net arrival
-      if {$arrival > $first - 2 * $sram_clock_lead - $sram_buffer_delay} continue
-      if {[net_loads $net] < $max_fanout} {
-        incr sram_buffers
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_sram_$sram_buffers]
-        set target [odb::dbNet_create $block clknet_sram_$sram_buffers]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $target
-        [$buffer findITerm VDD] connect [$block findNet VDD]
-        [$buffer findITerm VSS] connect [$block findNet VSS]
-        lassign [[lindex $pins 0] getAvgXY] found x y
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set target_arrival [expr {$arrival + $sram_buffer_delay}]
+    if {$arrival <= $first - $sram_clock_lead && [net_loads $net] + [llength $pins] <= $max_fanout} {
+      foreach pin $pins {
+        $pin connect $net
+      }
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set target_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
+      set target_slew [tcl::mathfunc::max {*}[lmap pin $sram_pins {get_property $pin slew_max}]]
+      foreach pin $pins {
+        $pin disconnect
+      }
+      if {$target_arrival <= $first - $sram_clock_lead && $target_slew <= $sram_clock_slew} {
+        set target $net
         break
       }
+    }
+    if {$arrival <= $first - 2 * $sram_clock_lead - $sram_buffer_delay && [net_loads $net] < $max_fanout} {
+      incr sram_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_sram_$sram_buffers]
+      set target [odb::dbNet_create $block clknet_sram_$sram_buffers]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $target
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      lassign [[lindex $pins 0] getAvgXY] found x y
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set target_arrival [expr {$arrival + $sram_buffer_delay}]
+      break
     }
   }
   if {$target eq ""} {
@@ -240,8 +235,15 @@ foreach inst [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]] {
   foreach pin $pins {
     $pin connect $target
   }
-  lappend sram_report [format "%-36s on %-28s at %.3f ns, first of its %d registers at %.3f ns" \
-    $name [$target getName] $target_arrival [llength $registers] $first]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set target_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
+  set target_slew [tcl::mathfunc::max {*}[lmap pin $sram_pins {get_property $pin slew_max}]]
+  lappend sram_report [format "%-36s on %-28s at %.3f ns, slew %.3f ns, first of its %d registers at %.3f ns" \
+    $name [$target getName] $target_arrival $target_slew [llength $registers] $first]
+  if {$target_arrival > $first} {
+    stage_error "SRAM $name is clocked at $target_arrival ns, after its first output register at $first ns"
+  }
 }
 puts [join $sram_report \n]
 set file [open $report_dir/sram_clocks.rpt w]

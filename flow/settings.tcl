@@ -68,13 +68,19 @@ set clock_wire_capacitance $wire_capacitance
 # The tree uses buffers only, so every net on it carries the clock upright.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_buffer_distance 200.0
+# Repeaters every 400 um: the tree's wires add little delay over that span, and at
+# 200 um half of a lane's ten levels were repeaters.
+set cts_buffer_distance 400.0
 set cts_cluster_diameter 100.0
 
 # An SRAM's clock pins hang on the tree at least this far ahead of its first output
 # register, in ns, and a buffer added for them counts as the second figure.
 set sram_clock_lead 0.05
 set sram_buffer_delay 0.15
+
+# An SRAM's clock pins take a net only if their slew stays under this, in ns,
+# below the macro's limit of 0.38 ns.
+set sram_clock_slew 0.3
 
 # Hold is repaired to a margin, with delay cells among the choices, and setup by
 # sizing and swapping within a bounded effort.
