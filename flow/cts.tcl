@@ -30,12 +30,35 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock"
 
+# Take the partitions' clock pins off the clock too, at the top. The builder hangs
+# them on its tree one by one and leaves them up to 0.35 ns apart, so they get a
+# trunk of their own below, equal in wire and buffers to every pin.
+set partition_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+    foreach iterm [[$port getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $partition} continue
+      lappend partition_pins $iterm
+      set trunk_port $port
+    }
+  }
+}
+if {[llength $partition_pins]} {
+  set clock_net [$trunk_port getNet]
+  foreach iterm $partition_pins {
+    $iterm disconnect
+  }
+  puts "cts: [llength $partition_pins] partition clock pins taken off the clock"
+}
+
 # Build the tree from buffers only, so that every net on it carries the clock's own
 # polarity and an SRAM can hang on any of them. The leaves and the root follow the
 # kit's fanout limit of 8. The tree gets no wider rules, because the router drops
 # them again under congestion, and no dummy loads, which the builder would take
 # from cells that the clock cell list bars.
-foreach cell [concat $cts_buffers $cts_root_buffer] {
+foreach cell [concat $cts_buffers $cts_root_buffer $clock_delay_buffer] {
   if {$cell ni $clock_cells} {
     stage_error "$cell is not among the kit's clock cells"
   }
@@ -46,6 +69,137 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 puts "cts: tree built in [stage_time]"
+
+# A point inside the core and clear of every macro and its halo, moved out the
+# shortest way.
+proc free_point {x y} {
+  global macro_boxes
+  set core [[ord::get_db_block] getCoreArea]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set moved 0
+    foreach box $macro_boxes {
+      lassign $box lx ly ux uy
+      if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} continue
+      set best {}
+      foreach {nx ny} [list [expr {$lx - 1}] $y [expr {$ux + 1}] $y $x [expr {$ly - 1}] $x [expr {$uy + 1}]] {
+        if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+      }
+      if {$best ne ""} {
+        lassign $best - x y
+        set moved 1
+      }
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
+# A clock buffer between two nets, powered and centred on a free point near x y.
+proc add_clock_buffer {name master input output x y} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $cell $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  lassign [free_point $x $y] x y
+  $inst setLocation [expr {round($x - [$cell getWidth] / 2)}] [expr {round($y - [$cell getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+if {[llength $partition_pins]} {
+  # Keep the buffers below out of the macros and their halos.
+  set macro_boxes {}
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+
+  # Put a root buffer at the clock port, ahead of both the top's tree and the trunk.
+  set port_box [[lindex [$trunk_port getBPins] 0] getBBox]
+  set root_net [odb::dbNet_create $block clknet_trunk_root]
+  $root_net setSigType CLOCK
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  set root [add_clock_buffer clkbuf_trunk_root $cts_root_buffer $clock_net $root_net \
+    [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+  # Order the pins west to east, and run the trunk a little south of them.
+  set ordered {}
+  set pin_y 0
+  foreach iterm $partition_pins {
+    lassign [$iterm getAvgXY] - x y
+    lappend ordered [list $iterm $x $y]
+    set pin_y [expr {$pin_y + $y / [llength $partition_pins]}]
+  }
+  set ordered [lsort -real -index 1 $ordered]
+  set count [llength $ordered]
+  if {$count & ($count - 1)} {
+    stage_error "the partition trunk needs a power of two of partition clock pins, not $count"
+  }
+  set trunk_y [expr {$pin_y - $partition_trunk_offset * $dbu}]
+
+  proc node_point {group} {
+    global trunk_y row_height dbu
+    if {[llength $group] == 1} {
+      lassign [lindex $group 0] - x y
+      return [list $x [expr {$y - 2 * $row_height * $dbu}]]
+    }
+    return [list [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0}] $trunk_y]
+  }
+
+  # Build the trunk level by level: the root to the centre, the centre to a node per
+  # half, and so on down to a buffer beside each pin. Every edge of a level gets the
+  # same number of buffers, the last one at its node, so every pin sees the same
+  # wire and the same buffers.
+  lassign [$root getLocation] root_x root_y
+  set edges [list [list $root_net $root_x $root_y {*}[node_point $ordered] $ordered]]
+  set trunk_buffers 0
+  while {[llength $edges]} {
+    set segments 1
+    foreach edge $edges {
+      lassign $edge - x y child_x child_y
+      set length [expr {(abs($child_x - $x) + abs($child_y - $y)) / $dbu}]
+      set segments [expr {max($segments, int(ceil($length / $partition_trunk_spacing)))}]
+    }
+    set next {}
+    foreach edge $edges {
+      lassign $edge net x y child_x child_y group
+      for {set step 1} {$step <= $segments} {incr step} {
+        incr trunk_buffers
+        set output [odb::dbNet_create $block clknet_trunk_$trunk_buffers]
+        $output setSigType CLOCK
+        add_clock_buffer clkbuf_trunk_$trunk_buffers $cts_root_buffer $net $output \
+          [expr {$x + ($child_x - $x) * $step / double($segments)}] \
+          [expr {$y + ($child_y - $y) * $step / double($segments)}]
+        set net $output
+      }
+      if {[llength $group] == 1} {
+        [lindex $group 0 0] connect $net
+        continue
+      }
+      set half [expr {[llength $group] / 2}]
+      foreach part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] {
+        lappend next [list $net $child_x $child_y {*}[node_point $part] $part]
+      }
+    }
+    set edges $next
+  }
+  puts "cts: partition trunk of $trunk_buffers buffers and a root buffer at the port"
+}
 
 # Hang each SRAM's clock pins on the tree where its output registers' clock passes,
 # on the latest net that still arrives a margin ahead of the first of them. Only
@@ -144,7 +298,10 @@ foreach pin [get_pins -hierarchical */CLK] {
 
 set sram_report {}
 set sram_buffers 0
-foreach inst [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]] {
+# Take the SRAMs in name order, so that each run hangs them alike.
+set sram_insts [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]]
+set sram_insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sram_insts]
+foreach inst $sram_insts {
   set name [$inst getName]
   set pins {}
   foreach entry $sram_clock_pins {
@@ -250,6 +407,145 @@ set file [open $report_dir/sram_clocks.rpt w]
 puts $file [join $sram_report \n]
 close $file
 
+if {[llength $partition_pins]} {
+  # Clock tree path inside the partition, from its timing view
+  set file [open $::env(PARTITION_LIB)]
+  set text [read $file]
+  close $file
+  foreach side {min max} {
+    set pattern [string cat "timing_type : ${side}_clock_tree_path;" {\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.eE+-]+)"\)}]
+    if {![regexp $pattern $text -> partition_insertion($side)]} {
+      stage_error "the partition view has no ${side}_clock_tree_path on its clock"
+    }
+  }
+
+  proc is_buffer {inst} {
+    return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+  }
+
+  proc is_clock_gate {inst} {
+    return [expr {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}}]
+  }
+
+  # Walk the tree below a net and widen each group's arrival window by its sinks. A
+  # group is the partitions, a clock gate's sinks, or the free clock's. Returns the
+  # groups below the net and notes those below each load.
+  proc collect_sinks {net group} {
+    global partition partition_insertion sink_windows load_groups
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
+      if {[is_buffer $inst] || [is_clock_gate $inst]} {
+        if {[$inst findITerm $output] eq "NULL" || [[$inst findITerm $output] getNet] eq "NULL"} continue
+        set child_group [expr {[is_clock_gate $inst] ? [$inst getName] : $group}]
+        set groups [collect_sinks [[$inst findITerm $output] getNet] $child_group]
+      } else {
+        set pin [get_pins -quiet "[sta_name [$inst getName]]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} continue
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} continue
+        if {[[$inst getMaster] getName] eq $partition} {
+          set groups partitions
+          set low [expr {$arrival + $partition_insertion(min)}]
+          set high [expr {$arrival + $partition_insertion(max)}]
+        } else {
+          set groups $group
+          set low $arrival
+          set high $arrival
+        }
+        if {[dict exists $sink_windows $groups]} {
+          lassign [dict get $sink_windows $groups] other_low other_high
+          set low [expr {min($low, $other_low)}]
+          set high [expr {max($high, $other_high)}]
+        }
+        dict set sink_windows $groups [list $low $high]
+      }
+      dict set load_groups $iterm $groups
+      set below [lsort -unique [concat $below $groups]]
+    }
+    return $below
+  }
+
+  proc measure_groups {} {
+    global sink_windows load_groups root_net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sink_windows {}
+    set load_groups {}
+    collect_sinks $root_net free
+    return $sink_windows
+  }
+
+  # The highest loads with one group below them, where a delay moves that group alone.
+  proc group_roots {net} {
+    global load_groups
+    set roots {}
+    foreach iterm [$net getITerms] {
+      if {![dict exists $load_groups $iterm]} continue
+      set groups [dict get $load_groups $iterm]
+      if {[llength $groups] == 1} {
+        dict lappend roots $groups $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
+      dict for {group pins} [group_roots [[$inst findITerm $output] getNet]] {
+        dict lappend roots $group {*}$pins
+      }
+    }
+    return $roots
+  }
+
+  # Put delay buffers in front of a load, or take ours away again where count is negative.
+  set delay_buffers 0
+  proc shift_load {iterm count} {
+    global delay_buffers clock_delay_buffer
+    set block [ord::get_db_block]
+    lassign [[$iterm getInst] getLocation] x y
+    for {} {$count > 0} {incr count -1} {
+      incr delay_buffers
+      set input [$iterm getNet]
+      set output [odb::dbNet_create $block clknet_delay_$delay_buffers]
+      $output setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $output
+      add_clock_buffer clkbuf_delay_$delay_buffers $clock_delay_buffer $input $output $x $y
+    }
+    for {} {$count < 0} {incr count} {
+      set output [$iterm getNet]
+      set driver [[tree_driver $output] getInst]
+      if {![string match clkbuf_delay_* [$driver getName]] || [net_loads $output] > 1} break
+      set input [[$driver findITerm A] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+      $iterm connect $input
+    }
+  }
+
+  # Move every group's window onto the centre of the latest one by whole delay
+  # buffers at the group's roots, the SRAMs going with their registers. A second
+  # round takes up what the first one's estimate of a buffer's delay missed.
+  for {set round 1} {$round <= 2} {incr round} {
+    set windows [measure_groups]
+    set roots [group_roots $root_net]
+    set latest [tcl::mathfunc::max {*}[lmap window [dict values $windows] {
+      expr {([lindex $window 0] + [lindex $window 1]) / 2}
+    }]]
+    dict for {group window} $windows {
+      set count [expr {round(($latest - ([lindex $window 0] + [lindex $window 1]) / 2) / $clock_delay_step)}]
+      puts [format "cts: %-40s %.3f to %.3f ns at %d roots, %+d delay buffers" \
+        $group {*}$window [llength [dict get $roots $group]] $count]
+      foreach iterm [dict get $roots $group] {
+        shift_load $iterm $count
+      }
+    }
+  }
+  puts "cts: groups balanced with $delay_buffers delay buffers in [stage_time]"
+}
+
 # Legalize the tree's buffers.
 legalize
 puts "cts: SRAMs hung on their branches in [stage_time]"
@@ -260,6 +556,22 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+if {[llength $partition_pins]} {
+  # Report the groups and the partition pins as placed.
+  set port_arrival [late_arrival [sta::get_port_pin_error port [get_ports [$trunk_port getName]]]]
+  set windows [measure_groups]
+  dict for {group window} $windows {
+    puts [format "cts: %-40s %.3f to %.3f ns after the port" $group \
+      [expr {[lindex $window 0] - $port_arrival}] [expr {[lindex $window 1] - $port_arrival}]]
+  }
+  foreach iterm $partition_pins {
+    set pin [get_pins "[sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    puts [format "cts: clock pin %-30s %.3f ns after the port" [get_full_name $pin] [expr {[late_arrival $pin] - $port_arrival}]]
+  }
+  set low [tcl::mathfunc::min {*}[lmap window [dict values $windows] {lindex $window 0}]]
+  set high [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
+  puts [format "cts: skew over every sink %.3f ns" [expr {$high - $low}]]
+}
 report_corners cts_before_repair
 
 # Repair hold at both corners, with delay cells allowed only for this step.

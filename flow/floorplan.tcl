@@ -245,9 +245,16 @@ if {$design eq $partition} {
   set strip_top [expr {$core_ly + $strip_height}]
   set_io_pin_constraint -region left:$core_ly-$strip_top -pin_names [get_ports {sample_*}]
   set_io_pin_constraint -region right:$core_ly-$strip_top -pin_names [get_ports {bits_*}]
+
+  # Put the clock at the middle of the south edge, where the partitions' trunk
+  # starts, so that its halves to the west and east pairs are alike. The pin placer
+  # refuses a window of 10 um here (PPL-0107), so the clock gets 100 um.
+  set middle [expr {($core_lx + $core_ux) / 2}]
+  set_io_pin_constraint -region bottom:[expr {$middle - 50.0}]-[expr {$middle + 50.0}] -pin_names [get_ports clk]
   set south_pins {}
   foreach port $all_pins {
-    if {![string match sample_* [get_name $port]] && ![string match bits_* [get_name $port]]} {
+    set name [get_name $port]
+    if {![string match sample_* $name] && ![string match bits_* $name] && $name ne "clk"} {
       lappend south_pins $port
     }
   }

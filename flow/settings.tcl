@@ -73,6 +73,17 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffer_distance 400.0
 set cts_cluster_diameter 100.0
 
+# The partitions' clock trunk, at the top, runs this far south of their clock pins,
+# in um. It carries no sinks, so its repeaters stand up to 700 um apart rather than
+# the tree's 400, which brings the pins in at 1.8 ns rather than 2.3 ns.
+set partition_trunk_offset 40.0
+set partition_trunk_spacing 700.0
+
+# The top's groups of sinks are balanced against the partitions by whole buffers of
+# this cell, each worth about this much at the slow corner, in ns.
+set clock_delay_buffer sg13g2_buf_16
+set clock_delay_step 0.1
+
 # An SRAM's clock pins hang on the tree at least this far ahead of its first output
 # register, in ns, and a buffer added for them counts as the second figure.
 set sram_clock_lead 0.05
