@@ -191,3 +191,20 @@ proc report_corners {label} {
   close $file
   puts [exec cat $report_dir/$label.rpt]
 }
+
+# Clock tree path inside the partition, min and max in ns, from a timing view.
+# Returns an empty list where the view has none.
+proc partition_clock_path {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set path {}
+  foreach side {min max} {
+    set pattern [string cat "timing_type : ${side}_clock_tree_path;" {\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.eE+-]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      return {}
+    }
+    lappend path $value
+  }
+  return $path
+}

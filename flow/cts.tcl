@@ -409,15 +409,11 @@ close $file
 
 if {[llength $partition_pins]} {
   # Clock tree path inside the partition, from its timing view
-  set file [open $::env(PARTITION_LIB)]
-  set text [read $file]
-  close $file
-  foreach side {min max} {
-    set pattern [string cat "timing_type : ${side}_clock_tree_path;" {\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.eE+-]+)"\)}]
-    if {![regexp $pattern $text -> partition_insertion($side)]} {
-      stage_error "the partition view has no ${side}_clock_tree_path on its clock"
-    }
+  set path [partition_clock_path $::env(PARTITION_LIB)]
+  if {![llength $path]} {
+    stage_error "the partition view has no clock tree path on its clock"
   }
+  lassign $path partition_insertion(min) partition_insertion(max)
 
   proc is_buffer {inst} {
     return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]

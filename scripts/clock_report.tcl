@@ -122,16 +122,12 @@ if {$design eq $partition} {
   judge "insertion to every register and SRAM" $latest $clock_limit(insertion)
 } else {
   # The partition's own insertion comes from its timing view.
-  set file [open $::env(PARTITION_LIB)]
-  set text [read $file]
-  close $file
-  foreach side {min max} {
-    set pattern [string cat "timing_type : ${side}_clock_tree_path;" {\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.eE+-]+)"\)}]
-    if {![regexp $pattern $text -> inside($side)]} {
-      puts "FAIL the partition view has no ${side}_clock_tree_path on its clock"
-      exit 1
-    }
+  set path [partition_clock_path $::env(PARTITION_LIB)]
+  if {![llength $path]} {
+    puts "FAIL the partition view has no clock tree path on its clock"
+    exit 1
   }
+  lassign $path inside(min) inside(max)
   puts [format "clock_report: partition insertion %.3f to %.3f ns, from its view" $inside(min) $inside(max)]
   judge "insertion to the top's registers and SRAMs" $latest $clock_limit(top_insertion)
   dict for {pin latency} $partition_pins {
