@@ -142,7 +142,10 @@ $(P)/drouted.odb: flow/droute.tcl $(FLOW_COMMON) $(P)/grouted.odb
 $(P)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(P)/drouted.odb
 	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(P)/routed.log
 
-$(P)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(P)/routed.odb
+$(P)/routed.spef: flow/extract.tcl $(FLOW_COMMON) $(P)/routed.odb
+	$(PARTITION_ENV) $(OPENROAD) flow/extract.tcl -log $(P)/extract.log
+
+$(P)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(P)/routed.odb $(P)/routed.spef
 	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl -log $(P)/eco.log
 
 $(P)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(P)/eco.odb
@@ -160,7 +163,10 @@ $(T)/drouted.odb: flow/droute.tcl $(FLOW_COMMON) $(T)/grouted.odb
 $(T)/routed.odb: flow/route.tcl $(FLOW_COMMON) $(T)/drouted.odb
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl -log $(T)/routed.log
 
-$(T)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(T)/routed.odb
+$(T)/routed.spef: flow/extract.tcl $(FLOW_COMMON) $(T)/routed.odb
+	$(TOP_ENV) $(OPENROAD) flow/extract.tcl -log $(T)/extract.log
+
+$(T)/eco.odb: flow/eco.tcl $(FLOW_COMMON) $(T)/routed.odb $(T)/routed.spef
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl -log $(T)/eco.log
 
 $(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/eco.odb $(P)/final.odb

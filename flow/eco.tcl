@@ -16,20 +16,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # leaves the resizer's parasitics invalid (EST-0104).
 remove_fillers
 
-# Time the routed wires as extracted, with the rules that sign-off reads.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
+# Time the routed wires as flow/extract.tcl extracted them.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_repair_rules
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_routed.spef
+  read_spef -corner $corner $build_dir/routed.spef
 }
 report_timing_summary eco_routed
 report_corners eco_routed
-puts "eco: extracted in [stage_time]"
+puts "eco: timed in [stage_time]"
 
 proc violation_count {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
