@@ -36,3 +36,9 @@ grt-R2,36ed03c,mlsd_partition,global route,65831,99581,0.374,0.000,0.014,0,not r
 route-R2,36ed03c (0 markers after 33 passes; 260 antenna nets; first antenna round not ended),mlsd_partition,detailed route,65831,99581,,,,0,0,1438669,2026-12-23-first-routed-pass.rst
 grt-T3,36ed03c (early views of R2),mlsd,global route,19715,75091,0.247,0.000,0.051,0,not routed,921599,2026-12-23-first-routed-pass.rst
 route-T3,36ed03c (0 markers after 39 passes; first antenna round not ended),mlsd,detailed route,19715,75091,,,,0,0,921599,2026-12-23-first-routed-pass.rst
+cts-C1,98b90cb on the placement of 36ed03c (400 um repeaters; SRAMs in name order from 04f572f gave the same),mlsd_partition,clock tree,65831,99360,-0.610,-21.531,0.031,not routed,not routed,1430438,2026-12-24-detailed-route-and-clock-trees.rst
+grt-C1,98b90cb clock tree of cts-C1 with an antenna margin of 50%,mlsd_partition,global route,65831,,0.103,0.000,-0.071,0,not routed,,2026-12-24-detailed-route-and-clock-trees.rst
+cts-C2,04f572f trunk on the top placement of 36ed03c (clock port at the south-west corner; early views of cts-C1),mlsd,clock tree,19715,30998,-1.299,-394.936,0.010,not routed,not routed,546310,2026-12-24-detailed-route-and-clock-trees.rst
+cts-C3,04f572f placed again with the clock port at the middle of the south edge (early views of cts-C1),mlsd,clock tree,19715,30900,-0.873,-165.084,0.042,not routed,not routed,544846,2026-12-24-detailed-route-and-clock-trees.rst
+route-T4,8303de1 on the global route of 36ed03c (0 markers after 39 passes in 13838 s at 4 threads; one antenna round to 0 markers and 0 antenna nets),mlsd,detailed route,19715,75091,,,,0,0,921599,2026-12-24-detailed-route-and-clock-trees.rst
+route-R3,8303de1 on the global route of 36ed03c (0 markers after 33 passes in 17209 s at 11 threads; antenna repair not run),mlsd_partition,detailed route,65831,99581,,,,0,0,1438669,2026-12-24-detailed-route-and-clock-trees.rst

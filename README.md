@@ -13,26 +13,36 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions (early views) in a row above the routed top-level strip, a66b3b4; no routed layout of 36ed03c exists yet](runs/images/top_routed_a66b3b4.jpg)
+![The four partitions (early views) in a row above the routed top-level strip, 36ed03c](runs/images/top_drouted_36ed03c.jpg)
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt from the checkout
-at 36ed03c, which gives each tie cell only pins within 40 um (no SRAM pin is
-over its slew limit after the clock tree any more) and holds 0.05 of Metal3
-back in the partition's global route. Both levels route globally with no
-overflow and with setup and hold met on estimated wires. The partition's
-detailed route reached no markers after 33 passes (4.7 hours at 10 threads)
-and the top's, on the partition's early views, after 39, but both were in
-their first antenna repair round (260 and 42 nets) when the session had to
-land, so neither level has a routed database, GDS or final views
-(runs/2026-12-23-first-routed-pass.rst). An ECO stage on the extracted
-routed database (74eb76b) and a `make signoff` target exist but have not run
-on routed databases. The last whole sign-off runs of each level, on
-global-route databases of the second session, ended in SIGNOFF FAIL, and
-each failing item stands in signoff/pending with its figure. The RTL is
-frozen at 07b517b (runs/2026-12-23-rtl-freeze.rst). Figures come from the
-commit and run that each row names, and `runs/` has the record of each run.
+The design is **not signed off**. The detailed route now writes its own
+database (`drouted.odb`) before the antenna repair, which is a separate
+stage, so that a stopped repair no longer loses the route. From the
+global-route databases of 36ed03c, the top routed to no markers after 39
+passes (3.8 hours at 4 threads) and then, after one antenna round, to no
+markers and no antenna nets, on the partition's early views. The partition
+routed to no markers after 33 passes (4.8 hours at 11 threads); its antenna
+repair has not run (runs/2026-12-24-detailed-route-and-clock-trees.rst).
+Neither level has a GDS, a finished ECO run or final views yet. The ECO stage
+now reads the extraction of a stage of its own, because extraction in its
+session had dropped the router's patch wires (DRT-1010). These routes are
+of the clock trees of 36ed03c. The clock trees were then reworked at their
+clock-tree stage (98b90cb, 04f572f), so the flow on main builds new trees
+that are not yet routed: the partition's repeaters stand
+400 um apart (insertion 2.070 ns and skew 0.570 ns, estimated wires), and
+the top drives the four partition pins through a trunk of equal branches
+from a clock port at the middle of its south edge, with the top's groups of
+sinks balanced against the partitions' flops by delay buffers (pins at
+1.073 ns, insertion 3.115 ns, flat skew 0.674 ns, estimated wires, on the
+partition's early views). The partition's clock is now measured from its
+pin, as its timing views count it; the figures before counted the SDC's
+clock driver. The last whole sign-off runs of each level, on global-route
+databases of the second session, ended in SIGNOFF FAIL, and each failing
+item stands in signoff/pending with its figure. The RTL is frozen at
+07b517b (runs/2026-12-23-rtl-freeze.rst). Figures come from the commit and
+run that each row names, and `runs/` has the record of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,11 +56,11 @@ commit and run that each row names, and `runs/` has the record of each run.
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.990 ns and top -0.700 ns at 36ed03c: **missed** (-0.497 ns at a66b3b4 before the rebuild; -0.071 ns for the top at 1a599f2) | place at 36ed03c, 5 and 4 threads |
 | Setup and hold after global route, estimated | met | partition +0.374 ns, hold +0.090 / +0.014 ns; top +0.247 ns, hold +0.111 / +0.051 ns | global route at 36ed03c (top on the partition's early views) |
 | Global route | no overflow | partition 0 (25 with 0.15 of Metal3 held back), top 0 | runs/2026-12-23-first-routed-pass.rst |
-| Detailed route | no markers | partition 0 after 33 passes and top 0 after 39, each with its antenna repair not ended (260 and 42 nets): **missed**, no routed database; top 0 markers and 0 antenna nets at 1a599f2 and a66b3b4 | runs/2026-12-23-first-routed-pass.rst |
+| Detailed route | no markers and no antenna nets | top 0 markers and 0 antenna nets after one antenna round (on the partition's early views); partition 0 markers after 33 passes, antenna repair not run (260 nets in the last run): **missed** at the partition | runs/2026-12-24-detailed-route-and-clock-trees.rst, 36ed03c |
 | Routed top, slow corner, extracted | setup and hold met | setup -0.699 ns, hold +0.017 ns over every mode and corner (f2ff173, before the dispatch queues were held under their partitions) | signoff `--only timing,layout`, f2ff173 |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | 2.90 ns in the partition (36ed03c, global route); 5.62 ns at the top's registers (4.97 to 5.18 ns through the partitions) and 2.39 to 2.60 ns at the pins (a66b3b4): **missed** | `scripts/clock_report.tcl`, estimated wires |
-| Skew over all sinks | at most 0.7 ns | 0.61 ns in the partition (36ed03c, global route), 1.50 ns over the hierarchy (a66b3b4): **missed** | `scripts/clock_report.tcl`, estimated wires |
-| SRAM clock against its DOUT flops (R8) | never later | partition 0.149 to 0.225 ns earlier (36ed03c); top SRAMs 0.05 to 0.17 ns earlier (a66b3b4) | `scripts/clock_report.tcl`, estimated wires |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.511 ns from its pin (36ed03c, global route) and 2.070 ns with the tree of 98b90cb (clock-tree stage); top of 36ed03c 5.412 ns at its registers and 2.36 to 2.56 ns at the pins (global route), top of 04f572f 3.115 ns with all pins at 1.073 ns (clock-tree stage, early views): not yet routed | `scripts/clock_report.tcl`, estimated wires |
+| Skew over all sinks | at most 0.7 ns | partition 0.612 ns (36ed03c, global route) and 0.570 ns (98b90cb, clock-tree stage); flat 1.282 ns on the top of 36ed03c (global route): **missed**, 0.674 ns with the top clock of 04f572f (clock-tree stage, early views), not yet routed | `scripts/clock_report.tcl`, estimated wires |
+| SRAM clock against its DOUT flops (R8) | never later | partition 0.155 to 0.204 ns earlier (98b90cb, clock-tree stage); top 0.082 to 0.114 ns earlier (04f572f, clock-tree stage) | `scripts/clock_report.tcl`, estimated wires |
 | Outline | about 2:1 | 5175.36 x 2566.62 um (2.02:1) | floorplan at 07b517b |
 | Partition and utilization | 52% on the routed database | 1267.20 x 2302.02 um; 51.1% of the core less SRAMs placed, 51.8% of the rows | check_layout and place at d947e0e |
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
@@ -61,13 +71,15 @@ commit and run that each row names, and `runs/` has the record of each run.
 | IR drop | 2.0% partition, 1.0% top | top 0.098% at 58.6 mW, an estimate with the partitions' power from their views; partition not run | signoff `ir` on the routed top of f2ff173 |
 | DRC, LVS, antennas | clean | partition not routed; routed top of f2ff173: LVS 254 faults at the unrouted partitions' edges and 41 shorts, 28 antenna nets, DRC not ended | runs/2026-12-23-signoff-first-pass.rst |
 
-Open, in the order the design needs them: a partition detailed route that
-ends within a working session (33 passes and 4.7 hours to no markers, then
-260 antenna nets), then the ECO stage, finish, views and `make signoff` on
-both levels, the clock trees' insertion and skew, the placed setup slack,
+Open, in the order the design needs them: antenna repair on each level's
+`drouted.odb`, then the ECO stage, finish, views and `make signoff` on both
+levels (the first whole pass); then the new clock trees through routing,
+after mending hold on scan paths between lane trees (-0.071 ns at the fast
+corner at global route) and the path from `u_partition_0` to the merge at the
+east end (-0.87 ns at the top's clock-tree stage); the placed setup slack,
 the partition's cell count, the per-layer wire values in the flow, and every
-routed figure after them (flat timing, margins, correlation, IR drop, DRC,
-LVS). `make signoff` has not been run.
+routed figure (flat timing, margins, correlation, IR drop, DRC, LVS).
+`make signoff` has not been run.
 
 ## Using the repository
 
@@ -75,7 +87,7 @@ LVS). `make signoff` has not been run.
 |---|---|
 | `make test` | the checks that CI runs, in two groups side by side (model, formal proof, lock, bench, coverage and mutants; cell lists, partition flow through placement, floorplan and scan targets, scan flush, early sign-off, four-state check) |
 | `make partition-place` | partition: synthesis, floorplan, global placement, placement |
-| `make partition-cts`, `partition-grouted`, `partition-routed`, `partition-eco`, `partition-final` | the partition's clock tree, global route with antennas and fill, detailed route, repair on the extracted routed database, and final database with GDS |
+| `make partition-cts`, `partition-grouted`, `partition-drouted`, `partition-routed`, `partition-eco`, `partition-final` | the partition's clock tree, global route with antennas and fill, detailed route, antenna repair, repair on the extracted routed database, and final database with GDS |
 | `make top-place`, `top-cts`, ... `top-final` | the same for the top, on the partition's early views |
 | `make partition-views` | the partition's LEF and timing views from its final database |
 | `make clock-report`, `correlate-rc`, `margin-table`, `flat-timing`, `power-sources` | the project's own checks and the IR feed points on the final databases |
