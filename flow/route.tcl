@@ -54,9 +54,11 @@ puts $report "run time s          [expr {[clock seconds] - $stage_start}]"
 close $report
 puts [exec cat $report_dir/routed.rpt]
 
+# Keep the database when markers or antennas remain, so that the later stages
+# and sign-off, whose routing and antenna items count them again, still run.
 write_db $build_dir/routed.odb
 save_image -width 2000 $build_dir/routed.png
 if {$violations || $antennas} {
-  stage_error "$violations router violations and $antennas antenna nets left"
+  puts "routed: WARNING $violations router violations and $antennas antenna nets left"
 }
 puts "routed: done in [expr {[clock seconds] - $stage_start}] s"
