@@ -42,3 +42,6 @@ cts-C2,04f572f trunk on the top placement of 36ed03c (clock port at the south-we
 cts-C3,04f572f placed again with the clock port at the middle of the south edge (early views of cts-C1),mlsd,clock tree,19715,30900,-0.873,-165.084,0.042,not routed,not routed,544846,2026-12-24-detailed-route-and-clock-trees.rst
 route-T4,8303de1 on the global route of 36ed03c (0 markers after 39 passes in 13838 s at 4 threads; one antenna round to 0 markers and 0 antenna nets),mlsd,detailed route,19715,75091,,,,0,0,921599,2026-12-24-detailed-route-and-clock-trees.rst
 route-R3,8303de1 on the global route of 36ed03c (0 markers after 33 passes in 17209 s at 11 threads; antenna repair not run),mlsd_partition,detailed route,65831,99581,,,,0,0,1438669,2026-12-24-detailed-route-and-clock-trees.rst
+route-R4,36b8831 antenna stage on the detailed route of 36ed03c (3 rounds: 260 then 6 then 2 nets; 4009 s at 9 threads),mlsd_partition,antenna repair,65831,,,,,0,0 markers; 1 antenna net,,2026-12-24-antennas-and-extracted-timing.rst
+eco-R4,36b8831 ECO timing on routed.spef of route-R4 before repair (after repair -0.302 estimated; route not ended at landing),mlsd_partition,extracted routed,65831,100474,-1.846,-191.915,-0.041,0,not ended,1446697,2026-12-24-antennas-and-extracted-timing.rst
+eco-T4,26759f6 ECO on routed.spef of route-T4 (early views; after repair -0.148 estimated; 0 markers after 35 passes in 10335 s; 2 antenna nets; database deleted by make),mlsd,extracted routed,19715,75091,-0.917,-138.461,-0.003,0,0 markers; 2 antenna nets,921599,2026-12-24-antennas-and-extracted-timing.rst

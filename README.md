@@ -17,32 +17,28 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The design is **not signed off**. The detailed route now writes its own
-database (`drouted.odb`) before the antenna repair, which is a separate
-stage, so that a stopped repair no longer loses the route. From the
-global-route databases of 36ed03c, the top routed to no markers after 39
-passes (3.8 hours at 4 threads) and then, after one antenna round, to no
-markers and no antenna nets, on the partition's early views. The partition
-routed to no markers after 33 passes (4.8 hours at 11 threads); its antenna
-repair has not run (runs/2026-12-24-detailed-route-and-clock-trees.rst).
-Neither level has a GDS, a finished ECO run or final views yet. The ECO stage
-now reads the extraction of a stage of its own, because extraction in its
-session had dropped the router's patch wires (DRT-1010). These routes are
-of the clock trees of 36ed03c. The clock trees were then reworked at their
-clock-tree stage (98b90cb, 04f572f), so the flow on main builds new trees
-that are not yet routed: the partition's repeaters stand
-400 um apart (insertion 2.070 ns and skew 0.570 ns, estimated wires), and
-the top drives the four partition pins through a trunk of equal branches
-from a clock port at the middle of its south edge, with the top's groups of
-sinks balanced against the partitions' flops by delay buffers (pins at
-1.073 ns, insertion 3.115 ns, flat skew 0.674 ns, estimated wires, on the
-partition's early views). The partition's clock is now measured from its
-pin, as its timing views count it; the figures before counted the SDC's
-clock driver. The last whole sign-off runs of each level, on global-route
-databases of the second session, ended in SIGNOFF FAIL, and each failing
-item stands in signoff/pending with its figure. The RTL is frozen at
-07b517b (runs/2026-12-23-rtl-freeze.rst). Figures come from the commit and
-run that each row names, and `runs/` has the record of each run.
+The design is **not signed off**. This session took the routes of 36ed03c
+(clock trees of that commit) on to antenna repair and extracted timing
+(runs/2026-12-24-antennas-and-extracted-timing.rst). The partition's antenna
+stage left no markers and one antenna net of 260 after three rounds. Once
+extracted, setup reads -1.846 ns in the partition and -0.917 ns at the top
+(early views), against +0.374 and +0.247 ns estimated at global route, so
+the global-route estimate is no forecast yet. The top's ECO routed to no
+markers with two antenna nets left, and the partition's ECO route had not
+ended when this was written. The stages after the ECO (finish, views, GDS)
+and every whole sign-off run have not run on routed databases. The antenna
+and ECO stages now keep their database when markers or antennas remain
+(36b8831), since make had deleted two of them. The clock trees of the flow
+on main (98b90cb, 04f572f) are not yet routed: the partition's repeaters
+stand 400 um apart (insertion 2.070 ns and skew 0.570 ns, estimated wires),
+and the top drives the four partition pins through a trunk of equal branches
+from a clock port at the middle of its south edge (pins at 1.073 ns,
+insertion 3.115 ns, flat skew 0.674 ns, estimated wires, early views). The
+last whole sign-off runs of each level, on global-route databases of the
+second session, ended in SIGNOFF FAIL, and each failing item stands in
+signoff/pending with its figure. The RTL is frozen at 07b517b
+(runs/2026-12-23-rtl-freeze.rst). Figures come from the commit and run that
+each row names, and `runs/` has the record of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,8 +52,8 @@ run that each row names, and `runs/` has the record of each run.
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.990 ns and top -0.700 ns at 36ed03c: **missed** (-0.497 ns at a66b3b4 before the rebuild; -0.071 ns for the top at 1a599f2) | place at 36ed03c, 5 and 4 threads |
 | Setup and hold after global route, estimated | met | partition +0.374 ns, hold +0.090 / +0.014 ns; top +0.247 ns, hold +0.111 / +0.051 ns | global route at 36ed03c (top on the partition's early views) |
 | Global route | no overflow | partition 0 (25 with 0.15 of Metal3 held back), top 0 | runs/2026-12-23-first-routed-pass.rst |
-| Detailed route | no markers and no antenna nets | top 0 markers and 0 antenna nets after one antenna round (on the partition's early views); partition 0 markers after 33 passes, antenna repair not run (260 nets in the last run): **missed** at the partition | runs/2026-12-24-detailed-route-and-clock-trees.rst, 36ed03c |
-| Routed top, slow corner, extracted | setup and hold met | setup -0.699 ns, hold +0.017 ns over every mode and corner (f2ff173, before the dispatch queues were held under their partitions) | signoff `--only timing,layout`, f2ff173 |
+| Detailed route | no markers and no antenna nets | partition 0 markers and 1 antenna net after three antenna rounds; top 0 markers and 0 antenna nets after one round, and 0 markers and 2 antenna nets after its ECO (early views): **missed** | runs/2026-12-24-antennas-and-extracted-timing.rst, 36ed03c routes |
+| Routed levels, slow corner, extracted | setup and hold met | partition setup -1.846 ns, hold +0.179 / -0.041 ns; top setup -0.917 ns, hold +0.199 / -0.003 ns (early views), both before the ECO: **missed** | ECO stage timing on routed.spef, 36ed03c routes |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.511 ns from its pin (36ed03c, global route) and 2.070 ns with the tree of 98b90cb (clock-tree stage); top of 36ed03c 5.412 ns at its registers and 2.36 to 2.56 ns at the pins (global route), top of 04f572f 3.115 ns with all pins at 1.073 ns (clock-tree stage, early views): not yet routed | `scripts/clock_report.tcl`, estimated wires |
 | Skew over all sinks | at most 0.7 ns | partition 0.612 ns (36ed03c, global route) and 0.570 ns (98b90cb, clock-tree stage); flat 1.282 ns on the top of 36ed03c (global route): **missed**, 0.674 ns with the top clock of 04f572f (clock-tree stage, early views), not yet routed | `scripts/clock_report.tcl`, estimated wires |
 | SRAM clock against its DOUT flops (R8) | never later | partition 0.155 to 0.204 ns earlier (98b90cb, clock-tree stage); top 0.082 to 0.114 ns earlier (04f572f, clock-tree stage) | `scripts/clock_report.tcl`, estimated wires |
@@ -71,13 +67,16 @@ run that each row names, and `runs/` has the record of each run.
 | IR drop | 2.0% partition, 1.0% top | top 0.098% at 58.6 mW, an estimate with the partitions' power from their views; partition not run | signoff `ir` on the routed top of f2ff173 |
 | DRC, LVS, antennas | clean | partition not routed; routed top of f2ff173: LVS 254 faults at the unrouted partitions' edges and 41 shorts, 28 antenna nets, DRC not ended | runs/2026-12-23-signoff-first-pass.rst |
 
-Open, in the order the design needs them: antenna repair on each level's
-`drouted.odb`, then the ECO stage, finish, views and `make signoff` on both
-levels (the first whole pass); then the new clock trees through routing,
-after mending hold on scan paths between lane trees (-0.071 ns at the fast
-corner at global route) and the path from `u_partition_0` to the merge at the
-east end (-0.87 ns at the top's clock-tree stage); the placed setup slack,
-the partition's cell count, the per-layer wire values in the flow, and every
+Open, in the order the design needs them: the setup lost between global
+route and extraction (2.2 ns in the partition, on nets of 0.185 pF), the
+partition's ECO route, then finish, views and `make signoff` on both levels;
+the new clock trees through routing, with hold repair called again while it
+still adds cells (-0.071 to -0.026 ns at the fast corner at global route in
+an experiment, not yet in the flow) and a register slice on each partition's
+decided-word link for the path from `u_partition_0` to the merge (-0.87 ns
+at the top's clock-tree stage; the RTL change passed the top bench in a
+separate worktree and is not in main); the placed setup slack, the
+partition's cell count, the per-layer wire values in the flow, and every
 routed figure (flat timing, margins, correlation, IR drop, DRC, LVS).
 `make signoff` has not been run.
 
