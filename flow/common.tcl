@@ -2,9 +2,12 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/wire_rc.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 set design $::env(DESIGN)
+set wire_capacitance [expr {$wire_capacitance * $wire_capacitance_factor($design)}]
+set clock_wire_capacitance $wire_capacitance
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -160,6 +163,29 @@ proc read_corners {design} {
         read_liberty -corner $corner $sram_lib($macro,$corner)
       }
     }
+  }
+}
+
+# Repair hold at both corners, with delay cells allowed for it alone, and return the
+# number of cells added. The count comes from the database, because repair_timing
+# zeroes its own whenever it takes an insertion back.
+proc repair_hold {} {
+  global hold_cells hold_margin hold_buffer_percent
+  set delay_cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  set before [llength [[ord::get_db_block] getInsts]]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $delay_cells
+  return [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+}
+
+# Write the extraction nominal and for each timing corner, with its capacitance
+# scaled as sign-off scales it for maximum and minimum RC.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+proc write_corner_spefs {base} {
+  write_spef $base.spef
+  dict for {corner scale} $::corner_capacitance {
+    exec sed -e "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
   }
 }
 

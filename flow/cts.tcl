@@ -3,10 +3,6 @@
 source [file join [file dirname [info script]] common.tcl]
 set stage_start [clock seconds]
 
-proc lib_cells {names} {
-  return [get_lib_cells -quiet [lmap name $names {string cat */ $name}]]
-}
-
 read_corners $design
 read_db $build_dir/placed.odb
 read_constraints $::env(SDC)
@@ -382,8 +378,23 @@ foreach inst $sram_insts {
       lassign [[lindex $pins 0] getAvgXY] found x y
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
       $buffer setPlacementStatus PLACED
-      set target_arrival [expr {$arrival + $sram_buffer_delay}]
-      break
+      foreach pin $pins {
+        $pin connect $target
+      }
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set target_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
+      foreach pin $pins {
+        $pin disconnect
+      }
+      if {$target_arrival <= $first - $sram_clock_lead} {
+        break
+      }
+
+      # Take back a buffer that lands too late, and go on to an earlier net.
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $target
+      set target ""
     }
   }
   if {$target eq ""} {
@@ -570,10 +581,8 @@ if {[llength $partition_pins]} {
 }
 report_corners cts_before_repair
 
-# Repair hold at both corners, with delay cells allowed only for this step.
-unset_dont_use [lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [lib_cells $hold_cells]
+# Repair hold at both corners.
+repair_hold
 puts "cts: hold repaired in [stage_time]"
 
 # Repair setup by sizing and swapping only, as placement does.
@@ -582,9 +591,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns $setup_repair_tns -skip_buffe
 puts "cts: setup repaired in [stage_time]"
 
 # A last hold pass, since sizing for setup can shorten the shortest paths too.
-unset_dont_use [lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [lib_cells $hold_cells]
+repair_hold
 
 legalize
 optimize_mirroring

@@ -10,7 +10,7 @@ set_thread_count $route_threads
 read_corners $design
 read_db $build_dir/routed.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # Take the fill out ahead of the timing, since any later edit of the database
 # leaves the resizer's parasitics invalid (EST-0104).
@@ -21,8 +21,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_repair_rules
+set_wire_values $flow_dir/wire_rc_$design.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/routed.spef
+  read_spef -corner $corner $build_dir/routed_$corner.spef
 }
 report_timing_summary eco_routed
 report_corners eco_routed

@@ -9,5 +9,5 @@ set stage_start [clock seconds]
 read_db $build_dir/routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/routed.spef
+write_corner_spefs $build_dir/routed
 puts "extract: done in [stage_time]"

@@ -4,7 +4,12 @@ source [file join [file dirname [info script]] common.tcl]
 set stage_start [clock seconds]
 
 read_corners $design
-read_db $build_dir/eco.odb
+set source eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set source $::env(FINAL_FROM)
+}
+read_db $build_dir/$source.odb
+puts "final: from $source.odb"
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -19,7 +24,7 @@ puts "final: database written in [stage_time]"
 # routed lane.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_corner_spefs $build_dir/final
 puts "final: extracted in [stage_time]"
 
 # Read the constraints ahead of the parasitics, since a load set later is timed
@@ -28,7 +33,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/final_$corner.spef
 }
 check_constraints final
 report_timing_summary final
@@ -57,6 +62,7 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
 }
 set report [open $report_dir/final.rpt w]
+puts $report "from            $source.odb"
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   foreach check {setup hold} side {max min} {

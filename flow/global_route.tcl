@@ -48,20 +48,22 @@ if {$diodes} {
   puts "grouted: $diodes diodes at the partitions' pins"
 }
 
-# Take the tree's non-default rules off. Under congestion the router drops them a
-# few nets at a time and starts its extra passes over for each batch.
-set cleared 0
+# Route the clock on Metal4 and Metal5 at double width and spacing. Among the
+# signals on Metal2 and Metal3, the tree's nets detoured round the lane band at
+# global route, and the lanes' clocks drifted up to 1 ns apart at the fast corner.
+create_ndr -name clock_double -width $clock_ndr_layers -spacing $clock_ndr_layers
+set clock_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
+  if {[$net getSigType] eq "CLOCK"} {
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr clock_nets
   }
 }
-puts "grouted: non-default rules taken off $cleared nets"
+puts "grouted: $clock_nets clock nets at double width and spacing"
 
 # Route signals on Metal2 to Metal5. Metal2 and Metal3 keep room for pin access,
 # which the detailed router needs most on this kit.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 foreach {layer adjustment} $layer_adjustments($design) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -83,21 +85,98 @@ if {$overflow} {
   stage_error "global route overflows, see $report_dir/congestion.rpt"
 }
 
-# Repair hold again on the routed wires, with delay cells allowed for it alone.
+# Time the routes with the per-layer wire values fitted to extraction. The
+# database keeps the technology LEF's, which give about half the capacitance of
+# the extracted routes, so that this stage read 2.2 ns too well.
+set_wire_values $flow_dir/wire_rc_$design.tcl
 estimate_parasitics -global_routing
 report_corners grouted_before_repair
-unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 
-# Reroute only what legalizing the new cells moved.
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+# Repair hold again on the routed wires, and reroute only what legalizing the new
+# cells moved. A call of repair_timing ends after its first pass once it takes an
+# insertion back, and its own estimate of the nets that it changed drifts from the
+# routes, so it runs again on a fresh estimate while it adds cells and misses the margin.
+for {set round 1} {$round <= 3} {incr round} {
+  set added [repair_hold]
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set slack [expr {1e9 * [sta::worst_slack_cmd min]}]
+  puts [format "grouted: hold round %d added %d cells, worst hold slack %.3f ns" $round $added $slack]
+  if {!$added || $slack > $hold_margin - 0.001} break
+}
 puts "grouted: hold repaired in [stage_time]"
 
-# Repair antennas with diodes, then fill the rows, decap left out.
+# Repair antennas with diodes.
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+
+# Split the nets that the diodes took over the fanout limit, since timing counts a
+# diode as a load. A buffer takes the logic loads nearest the driver, and the
+# diodes stay on the long wire that they guard.
+set splits {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set excess [expr {[llength $loads] - $max_fanout}]
+  if {$driver eq "" || $excess <= 0} continue
+
+  lassign [$driver getAvgXY] - x y
+  set logic {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
+    lassign [$iterm getAvgXY] - load_x load_y
+    lappend logic [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+  }
+  set moved [lrange [lsort -real -index 0 $logic] 0 $excess]
+  set center_x 0
+  set center_y 0
+  foreach entry $moved {
+    lassign $entry - - load_x load_y
+    set center_x [expr {$center_x + $load_x / [llength $moved]}]
+    set center_y [expr {$center_y + $load_y / [llength $moved]}]
+  }
+  lappend splits [list $net [llength $loads] [lmap entry $moved {lindex $entry 1}] $center_x $center_y]
+}
+
+# Build the buffers in the database, like the tree's own, and reroute what they change.
+if {[llength $splits]} {
+  global_route -start_incremental
+  set buffer_master [[ord::get_db] findMaster $split_buffer]
+  set count 0
+  foreach split $splits {
+    lassign $split net loads moved x y
+    incr count
+    set output [odb::dbNet_create $block fanout_split_net_$count]
+    set buffer [odb::dbInst_create $block $buffer_master fanout_split_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($x - [$buffer_master getWidth] / 2)}] [expr {round($y - [$buffer_master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    puts "grouted: [$net getName] split, [llength $moved] of its $loads loads behind fanout_split_$count"
+  }
+  legalize
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_split.rpt
+
+  # Check the changed nets' antennas again.
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+}
+
+# Fill the rows, decap left out.
 check_placement
 filler_placement $fill_cells
 global_connect

@@ -47,6 +47,12 @@ set synchronizer_first_stage *first_stage*
 set wire_resistance 5.07e-3
 set wire_capacitance 1.86e-4
 
+# Each level's routes carry this many times the capacitance that the Steiner
+# estimate above gives, summed over every routed net at the slow corner (routes of
+# 36ed03c). Its routes detour round congestion and run closer together than the
+# test block's, so every estimate before global route takes the level's factor.
+array set wire_capacitance_factor {mlsd_partition 1.46 mlsd 1.36}
+
 # placement
 set density_margin 0.03
 set port_buffer sg13g2_buf_4
@@ -112,8 +118,11 @@ array set layer_adjustments {
   mlsd {Metal2 0.2 Metal3 0.0 Metal4 0.05 Metal5 0.0}
 }
 set congestion_iterations 30
+set clock_routing_layers Metal4-Metal5
+set clock_ndr_layers {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
+set split_buffer sg13g2_buf_4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # detailed route

@@ -20,7 +20,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {$source eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
-  write_spef $view_dir/${design}_$corner.spef
+  write_corner_spefs $view_dir/${design}_nominal
+  file rename -force $view_dir/${design}_nominal_$corner.spef $view_dir/${design}_$corner.spef
   puts "views: $corner extracted in [expr {[clock seconds] - $stage_start}] s"
 }
 

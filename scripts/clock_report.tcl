@@ -44,8 +44,8 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_dir/IHP_rcx_patterns.rules
+  write_corner_spefs $report_dir/clock_report
   set spef $report_dir/clock_report_slow.spef
-  write_spef $spef
   puts "clock_report: extracted parasitics"
 } else {
   set_repair_rules

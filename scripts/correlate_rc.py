@@ -23,6 +23,7 @@ def main():
     parser.add_argument("extracted", help="per-layer sums from correlate_rc.tcl")
     parser.add_argument("assumed", help="per-layer values from correlate_rc.tcl")
     parser.add_argument("--label", default="", help="the database the sums came from")
+    parser.add_argument("--estimate", help="Steiner estimate against extraction from correlate_rc.tcl")
     parser.add_argument("--out", help="also write the table here")
     args = parser.parse_args()
 
@@ -71,6 +72,18 @@ def main():
         length = float(row["length_um"])
         lines.append(f"{layer:7} {int(row['nets']):6d} {length:10.0f} {'-':>10} {float(row['resistance_ohm']) / length:12.4f} "
                      f"{'':>8} {'-':>10} {float(row['capacitance_ff']) * SLOW_CAPACITANCE / length:12.4f}   not judged")
+    if args.estimate:
+        with open(args.estimate) as handle:
+            row = next(csv.DictReader(handle))
+        estimated = float(row["estimated_ff"])
+        extracted = float(row["extracted_ff"]) * SLOW_CAPACITANCE
+        c_error = error(estimated, extracted)
+        lines += ["",
+                  f"Steiner estimate before global route, {int(row['nets'])} routed nets, factor {float(row['factor']):.2f}",
+                  f"  C estimated {estimated / 1000:.1f} pF, extracted {extracted / 1000:.1f} pF, error {c_error:.1%}"]
+        worst = max(worst, abs(c_error))
+        if abs(c_error) > LIMIT:
+            failed.append("Steiner estimate")
     lines.append("")
     if failed:
         lines.append(f"FAIL: {', '.join(failed)} outside {LIMIT:.0%} (worst {worst:.1%})")

@@ -2,9 +2,11 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/kit.tcl
+source $script_dir/../flow/settings.tcl
+source $script_dir/../flow/wire_rc.tcl
 set out_dir $::env(OUT_DIR)
 set name $::env(NAME)
-set wire_rc [expr {[info exists ::env(WIRE_RC)] ? $::env(WIRE_RC) : "$script_dir/../flow/wire_rc.tcl"}]
+set wire_rc [expr {[info exists ::env(WIRE_RC)] ? $::env(WIRE_RC) : "$script_dir/../flow/wire_rc_mlsd_partition.tcl"}]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set min_length 100.0
 file mkdir $out_dir
@@ -46,7 +48,7 @@ foreach layer [$tech getLayers] {
 }
 
 # Record the per-um values that the estimate takes from the wire file.
-source $wire_rc
+set_wire_values $wire_rc
 set scene [lindex [sta::scenes] 0]
 set file [open $out_dir/${name}_assumed.csv w]
 puts $file "layer,kind,resistance_ohm,capacitance_ff"
@@ -82,6 +84,7 @@ puts "correlate: extracted in [expr {[clock seconds] - $start}] s"
 
 # keep each net's totals for the check below
 set totals {}
+set net_wire_capacitance {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   set resistance 0.0
@@ -138,6 +141,7 @@ foreach net [$block getNets] {
     dict set net_sums $key [list [expr {$total_run + $run}] [expr {$total_count + $count}] \
       [expr {$total_resistance + $resistance}] [expr {$total_capacitance + $capacitance}]]
   }
+  dict set net_wire_capacitance [string map {\\ {}} $net_name] $net_capacitance
   if {$net_run <= $min_length} continue
   incr long_nets
 
@@ -182,3 +186,30 @@ foreach key [lsort [dict keys $sums]] {
 }
 close $file
 puts "correlate: wrote $out_dir/${name}_extracted.csv in [expr {[clock seconds] - $start}] s"
+
+# Compare the Steiner estimate that placement and the clock tree use, with the
+# level's factor, against the extracted wire capacitance, summed over every routed net.
+if {![info exists wire_capacitance_factor($name)]} {
+  puts "correlate: no Steiner factor for $name, estimate not compared"
+  exit 0
+}
+set_wire_rc -resistance $wire_resistance -capacitance [expr {$wire_capacitance * $wire_capacitance_factor($name)}]
+estimate_parasitics -placement
+set estimated 0.0
+set extracted 0.0
+set compared 0
+foreach net [get_nets *] {
+  set net_name [get_full_name $net]
+  if {![dict exists $net_wire_capacitance $net_name]} continue
+  set estimated [expr {$estimated + [$net wire_capacitance $scene max] * 1e15}]
+  set extracted [expr {$extracted + [dict get $net_wire_capacitance $net_name]}]
+  incr compared
+}
+if {!$compared} {
+  fail "no routed net found in the timing graph"
+}
+set file [open $out_dir/${name}_estimate.csv w]
+puts $file "nets,estimated_ff,extracted_ff,factor"
+puts $file [format "%d,%.6g,%.6g,%.3f" $compared $estimated $extracted $wire_capacitance_factor($name)]
+close $file
+puts "correlate: Steiner estimate of $compared nets in $out_dir/${name}_estimate.csv"

@@ -9,6 +9,8 @@ import sys
 SLOW_CAPACITANCE = 1.12
 WIRE_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 VIA_LAYERS = ["Via1", "Via2", "Via3", "Via4"]
+HORIZONTAL = ["Metal3", "Metal5"]
+VERTICAL = ["Metal2", "Metal4"]
 
 
 def read_sums(paths):
@@ -72,8 +74,13 @@ def main():
         via[layer] = resistance / count
         print(f"{layer:8} {count:10d} cuts {via[layer]:8.2f} ohm each")
 
-    # The estimate averages the horizontal and the vertical layers that carry most of the wire.
+    # The estimate averages the layers that carry most of the wire, and needs at least
+    # one of each direction.
     used = [layer for layer in WIRE_LAYERS if wire[layer][2] >= 0.15]
+    for direction in (HORIZONTAL, VERTICAL):
+        if not any(layer in direction for layer in used):
+            used.append(max(direction, key=lambda layer: wire[layer][2]))
+    used.sort(key=WIRE_LAYERS.index)
     lines = [
         "# Wire parasitics by layer",
         "",
@@ -95,26 +102,6 @@ def main():
         "",
         "# Placement estimates have no vias, and average the layers that carry most wire.",
         f"set estimate_layers {{{' '.join(used)}}}",
-        "",
-        "# Set every corner by name, so that the database's own layer values stay as the",
-        "# LEF gives them. The fast corner takes 0.88 of nominal capacitance, as sign-off",
-        "# does, and a corner of any other name takes the slow values.",
-        "set capacitance_scale {typ 0.893 fast 0.786}",
-        "foreach wire_corner [sta::scenes] {",
-        "  set wire_scale 1.0",
-        "  if {[dict exists $capacitance_scale $wire_corner]} {",
-        "    set wire_scale [dict get $capacitance_scale $wire_corner]",
-        "  }",
-        "  foreach {wire_layer resistance capacitance} $wire_layer_rc {",
-        "    set_layer_rc -corner $wire_corner -layer $wire_layer -resistance $resistance \\",
-        "      -capacitance [expr {$capacitance * $wire_scale}]",
-        "  }",
-        "  foreach {wire_layer resistance} $via_resistance {",
-        "    set_layer_rc -corner $wire_corner -via $wire_layer -resistance $resistance",
-        "  }",
-        "  set_wire_rc -corner $wire_corner -signal -layers $estimate_layers",
-        "  set_wire_rc -corner $wire_corner -clock -layers $estimate_layers",
-        "}",
     ]
     text = "\n".join(lines) + "\n"
     if args.write:

@@ -19,7 +19,7 @@ if {$stage ne "placed"} {
 read_constraints $::env(SDC)
 set_repair_rules
 if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) ne ""} {
-  source $::env(WIRE_RC)
+  set_wire_values $::env(WIRE_RC)
   puts "margin: wire values from $::env(WIRE_RC)"
 }
 
