@@ -16,7 +16,7 @@ set_thread_count $route_threads
 read_db $build_dir/grouted.odb
 
 # Route signals on Metal2 to Metal5, as globally routed.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $report_dir/drouted_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set report [open $report_dir/drouted.rpt w]

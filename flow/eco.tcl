@@ -10,7 +10,7 @@ set_thread_count $route_threads
 read_corners $design
 read_db $build_dir/routed.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Take the fill out ahead of the timing, since any later edit of the database
 # leaves the resizer's parasitics invalid (EST-0104).

@@ -48,22 +48,20 @@ if {$diodes} {
   puts "grouted: $diodes diodes at the partitions' pins"
 }
 
-# Route the clock on Metal4 and Metal5 at double width and spacing. Among the
-# signals on Metal2 and Metal3, the tree's nets detoured round the lane band at
-# global route, and the lanes' clocks drifted up to 1 ns apart at the fast corner.
-create_ndr -name clock_double -width $clock_ndr_layers -spacing $clock_ndr_layers
-set clock_nets 0
+# Take the tree's non-default rules off. Under congestion the router drops them a
+# few nets at a time and starts its extra passes over for each batch.
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    assign_ndr -ndr clock_double -net [$net getName]
-    incr clock_nets
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
   }
 }
-puts "grouted: $clock_nets clock nets at double width and spacing"
+puts "grouted: non-default rules taken off $cleared nets"
 
 # Route signals on Metal2 to Metal5. Metal2 and Metal3 keep room for pin access,
 # which the detailed router needs most on this kit.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments($design) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

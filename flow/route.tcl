@@ -12,7 +12,7 @@ set_thread_count $route_threads
 
 read_db $build_dir/drouted.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Count the antennas on the finished wires, and repair them with diodes in up to
 # three rounds. Each round takes the fill out to make room, puts it back, and lets

@@ -118,8 +118,6 @@ array set layer_adjustments {
   mlsd {Metal2 0.2 Metal3 0.0 Metal4 0.05 Metal5 0.0}
 }
 set congestion_iterations 30
-set clock_routing_layers Metal4-Metal5
-set clock_ndr_layers {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set split_buffer sg13g2_buf_4
