@@ -37,3 +37,19 @@ Known reasons for changes after the freeze, each open:
   Four of the seven survivors sit on covariance terms that are always zero.
 * The lanes' assertions count only while the lane clock runs during reset,
   which the testbench arranges with a ``scan_en`` pulse.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``rtl/partition/mlsd_partition_lane.sv``: each 19-bit sum in the
+       innovation, P v and S is registered with an overflow flag and limited
+       where it is read
+     - the partition's clock-tree report on honest wire estimates, -1.139 ns
+       at ``gain[*]``, ``branch_i[*]`` and ``divisor_q[*]``, where each
+       saturation select fanned out through a four-level buffer tree
+       (runs/2026-12-24-wire-values-and-whole-signoff.rst)

@@ -45,3 +45,12 @@ route-R3,8303de1 on the global route of 36ed03c (0 markers after 33 passes in 17
 route-R4,36b8831 antenna stage on the detailed route of 36ed03c (3 rounds: 260 then 6 then 2 nets; 4009 s at 9 threads),mlsd_partition,antenna repair,65831,,,,,0,0 markers; 1 antenna net,,2026-12-24-antennas-and-extracted-timing.rst
 eco-R4,36b8831 ECO timing on routed.spef of route-R4 before repair (after repair -0.302 estimated; route not ended at landing),mlsd_partition,extracted routed,65831,100474,-1.846,-191.915,-0.041,0,not ended,1446697,2026-12-24-antennas-and-extracted-timing.rst
 eco-T4,26759f6 ECO on routed.spef of route-T4 (early views; after repair -0.148 estimated; 0 markers after 35 passes in 10335 s; 2 antenna nets; database deleted by make),mlsd,extracted routed,19715,75091,-0.917,-138.461,-0.003,0,0 markers; 2 antenna nets,921599,2026-12-24-antennas-and-extracted-timing.rst
+signoff-P5,whole signoff run on the routes of 36ed03c without the ECO (FINAL_FROM=routed; flow of 911cdcb for finish and views),mlsd_partition,signoff,65831,100474,-2.169,-290.7,met,0,0 (DRC and LVS clean; 1 antenna net),1446697,2026-12-24-wire-values-and-whole-signoff.rst
+signoff-T5,whole signoff run on the routes of 36ed03c without the ECO (early views),mlsd,signoff,19715,32384,-1.177,,0.030,0,DRC not ended,559251,2026-12-24-wire-values-and-whole-signoff.rst
+place-P6,911cdcb flow (Steiner factor 1.46) on the frozen RTL from global placement at 5 threads,mlsd_partition,placed,65831,107388,-1.312,-319.382,,not routed,not routed,1532787,2026-12-24-wire-values-and-whole-signoff.rst
+cts-P6,911cdcb flow on place-P6,mlsd_partition,clock tree,65831,108968,-1.139,-294.426,0.040,not routed,not routed,1605002,2026-12-24-wire-values-and-whole-signoff.rst
+grt-P6,911cdcb flow on cts-P6 (fitted wire values; before hold repair; repair stopped),mlsd_partition,global route,65831,,-2.286,-594.829,-0.729,0,not routed,,2026-12-24-wire-values-and-whole-signoff.rst
+place-L1,lane change on b7033bd flow at 5 threads,mlsd_partition,placed,65254,101386,-0.456,-18.581,,not routed,not routed,1462397,2026-12-24-wire-values-and-whole-signoff.rst
+cts-L1,lane change on b7033bd flow,mlsd_partition,clock tree,65254,103059,-0.579,-30.434,0.040,not routed,not routed,1532587,2026-12-24-wire-values-and-whole-signoff.rst
+grt-L1,lane change on b7033bd flow (fitted wire values; after two hold rounds),mlsd_partition,global route,65254,,-0.476,-22.330,0.050,0,not routed,,2026-12-24-wire-values-and-whole-signoff.rst
+place-T6,911cdcb flow (Steiner factor 1.36) on the frozen RTL at 4 threads (global route overflowed by 65),mlsd,placed,19715,32103,-1.423,-140.639,,65,not routed,568270,2026-12-24-wire-values-and-whole-signoff.rst

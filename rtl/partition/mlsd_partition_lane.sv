@@ -76,6 +76,22 @@ module mlsd_partition_lane
     return value[15:0];
   endfunction
 
+  // Keep the sign and the low 16 bits of a 19-bit sum, for a limit applied after the register
+  function automatic logic [16:0] unlimited(input logic [18:0] value);
+    return {value[18], value[15:0]};
+  endfunction
+
+  function automatic logic overflows(input logic [18:0] value);
+    return value[17:15] != {3{value[18]}};
+  endfunction
+
+  // Limit a registered sum to 16 bits, a byte at a time under its own copy of the overflow flag
+  function automatic logic [15:0] limit(input logic [16:0] value, input logic [1:0] overflow);
+    logic [15:0] extreme;
+    extreme = {value[16], {15{!value[16]}}};
+    return {overflow[1] ? extreme[15:8] : value[15:8], overflow[0] ? extreme[7:0] : value[7:0]};
+  endfunction
+
   // Sign-extend a term and invert it when it is subtracted, the caller adding the invert bit
   function automatic logic [18:0] flip(input logic [15:0] value, input logic negate);
     return {{3{value[15]}}, value} ^ {19{negate}};
@@ -119,10 +135,18 @@ module mlsd_partition_lane
   // Symbol datapath
   logic [1:0][15:0] branch_i;
   logic [1:0][15:0] branch_q;
+  logic [1:0][16:0] branch_i_sum;
+  logic [1:0][16:0] branch_q_sum;
+  logic [1:0][1:0] branch_i_overflow;
+  logic [1:0][1:0] branch_q_overflow;
   logic [1:0][15:0] candidate;
   logic decision_q;
   logic [5:0][15:0] gain;
+  logic [5:0][16:0] gain_sum;
+  logic [5:0][1:0] gain_overflow;
   logic [16:0] divisor_q;
+  logic [1:0] divisor_negative;
+  logic [15:0] divisor_floor;
   logic [4:0] shift;
   logic [14:0] reciprocal_q;
   logic [GAIN_ENTRIES-1:0][15:0] gain_innovation;
@@ -212,13 +236,14 @@ module mlsd_partition_lane
   assign covariance_out = covariance;
   assign branch_i_out = branch_i;
   assign branch_q_out = branch_q;
-  assign divisor = divisor_q;
+  assign branch_i = {limit(branch_i_sum[1], branch_i_overflow[1]), limit(branch_i_sum[0], branch_i_overflow[0])};
+  assign branch_q = {limit(branch_q_sum[1], branch_q_overflow[1]), limit(branch_q_sum[0], branch_q_overflow[0])};
   assign store_tap_word = transfer_tap[store_word];
   assign store_covariance_word = transfer_covariance[store_word];
 
   // Predict the observation, for branch bit 0 in cycle 0 and for branch bit 1 in cycle 1
-  logic [15:0] innovation_i;
-  logic [15:0] innovation_q;
+  logic [18:0] innovation_i;
+  logic [18:0] innovation_q;
 
   // Multiplying by j^p takes the real part from I (p even) or Q (p odd), negated for p = 1, 2,
   // and the imaginary part from Q (p even) or I (p odd), negated for p = 2, 3. The rotations
@@ -275,10 +300,27 @@ module mlsd_partition_lane
                       flip_sliced(pick(rotate_far[0], taps[5], taps[4]), negate_far), negate_near[0]);
     base_q = compress(19'(signed'(observation_q)), flip(pick(rotate_near[1], taps[2], taps[3]), !BRANCH_BIT),
                       flip(pick(rotate_far[1], taps[4], taps[5]), !OLDER_BIT), !BRANCH_BIT);
-    innovation_i = saturate(34'(signed'(resolve(compress(base_i[0], base_i[1], flip_sliced(head_i, negate_head[0]), negate_far[0]),
-                                                negate_head[0][0]))));
-    innovation_q = saturate(34'(signed'(resolve(compress(base_q[0], base_q[1], flip_sliced(head_q, negate_head[1]), !OLDER_BIT),
-                                                negate_head[1][0]))));
+    innovation_i = resolve(compress(base_i[0], base_i[1], flip_sliced(head_i, negate_head[0]), negate_far[0]), negate_head[0][0]);
+    innovation_q = resolve(compress(base_q[0], base_q[1], flip_sliced(head_q, negate_head[1]), !OLDER_BIT), negate_head[1][0]);
+  end
+
+  // Register each innovation with its overflow flag and limit it where it is read, so that
+  // the late flag drives four registers and not the 16 bits of every destination. The flag is
+  // kept in copies that drive eight bits each.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_branch_overflow
+    (* keep *) always_ff @(posedge clk) begin
+      if (innovation_second) begin
+        branch_i_overflow[1][copy] <= overflows(innovation_i);
+        branch_q_overflow[1][copy] <= overflows(innovation_q);
+      end
+      if (innovation_enable) begin
+        branch_i_overflow[0][copy] <= overflows(innovation_i);
+        branch_q_overflow[0][copy] <= overflows(innovation_q);
+      end else if (exchange_enable) begin
+        branch_i_overflow[0][copy] <= 1'b0;
+        branch_q_overflow[0][copy] <= 1'b0;
+      end
+    end
   end
 
   // Form branch metric and candidate from the two squares
@@ -363,7 +405,7 @@ module mlsd_partition_lane
   end
 
   // Form one component of P v from the registered selects
-  logic [GAIN_UNITS-1:0][15:0] gain_result;
+  logic [GAIN_UNITS-1:0][18:0] gain_result;
 
   always_comb begin
     logic [15:0] real_part;
@@ -380,7 +422,7 @@ module mlsd_partition_lane
       end
       rows = compress(terms[0], terms[1], terms[2], gain_negate[unit][0][0]);
       rows = compress(rows[0], rows[1], 19'(gain_negate[unit][2][0]), 1'b0);
-      gain_result[unit] = saturate(34'(signed'(resolve(rows, gain_negate[unit][1][0]))));
+      gain_result[unit] = resolve(rows, gain_negate[unit][1][0]);
     end
   end
 
@@ -391,8 +433,23 @@ module mlsd_partition_lane
     else gain_second <= GAIN_SPLIT && gain_enable;
   end
 
+  // Register each component with its overflow flag and limit it where it is read, as for the
+  // innovations. Each copy of the flag drives eight bits.
+  for (genvar term = 0; term < 6; term++) begin : g_gain_term
+    for (genvar copy = 0; copy < 2; copy++) begin : g_overflow
+      (* keep *) always_ff @(posedge clk) begin
+        for (int unit = 0; unit < GAIN_UNITS; unit++)
+          if ((gain_enable || gain_second) && 2 * unit_row(unit) + int'(gain_quadrature[unit]) == term)
+            gain_overflow[term][copy] <= overflows(gain_result[unit]);
+      end
+    end
+
+    assign gain[term] = limit(gain_sum[term], gain_overflow[term]);
+  end
+
   // Form S from the gains, with the part and sign of every term registered in copies as above
   logic [16:0] divisor_next;
+  logic divisor_negative_next;
   logic [2:0][1:0] divisor_quadrature;
   logic [2:0][2:0] divisor_negate;
 
@@ -426,11 +483,27 @@ module mlsd_partition_lane
     rows = compress(rows[0], rows[1], 19'(divisor_negate[2][0]), 1'b0);
     with_noise = compress(rows[0], rows[1], 19'(noise_floor), 1'b0);
 
-    // Add R to the sum and pick R alone when the sum is negative
+    // Add R to the sum, and note whether the sum alone is negative
     raw = resolve(rows, divisor_negate[1][0]);
     total = resolve(with_noise, divisor_negate[1][0]);
-    divisor_next = raw[18] ? 17'(noise_floor) : total[16:0];
+    divisor_next = total[16:0];
+    divisor_negative_next = raw[18];
   end
+
+  // Pick R alone for a negative sum after the register, so that the late sign drives two
+  // registers and not the 17 bits of S. R is registered beside S, as the select took it before.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_divisor_negative
+    (* keep *) always_ff @(posedge clk) begin
+      if (divisor_enable) divisor_negative[copy] <= divisor_negative_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divisor_enable) divisor_floor <= noise_floor;
+  end
+
+  assign divisor = {divisor_negative[1] ? 9'(divisor_floor[15:8]) : divisor_q[16:8],
+                    divisor_negative[0] ? divisor_floor[7:0] : divisor_q[7:0]};
 
   // Find the leading one of S
   logic [4:0] shift_next;
@@ -438,7 +511,7 @@ module mlsd_partition_lane
   always_comb begin
     shift_next = '0;
     for (int position = 0; position < 17; position++)
-      if (divisor_q[position]) shift_next = 5'(position);
+      if (divisor[position]) shift_next = 5'(position);
   end
 
   // The last five ww entries reuse the registers of the we entries that the tap products have
@@ -614,21 +687,21 @@ module mlsd_partition_lane
   // Symbol registers
   always_ff @(posedge clk) begin
     if (innovation_second) begin
-      branch_i[1] <= innovation_i;
-      branch_q[1] <= innovation_q;
+      branch_i_sum[1] <= unlimited(innovation_i);
+      branch_q_sum[1] <= unlimited(innovation_q);
     end
     if (innovation_enable) begin
-      branch_i[0] <= innovation_i;
-      branch_q[0] <= innovation_q;
+      branch_i_sum[0] <= unlimited(innovation_i);
+      branch_q_sum[0] <= unlimited(innovation_q);
     end else if (exchange_enable) begin
-      branch_i[0] <= decision_q ? predecessor_innovation_i[1] : predecessor_innovation_i[0];
-      branch_q[0] <= decision_q ? predecessor_innovation_q[1] : predecessor_innovation_q[0];
+      branch_i_sum[0] <= 17'(signed'(decision_q ? predecessor_innovation_i[1] : predecessor_innovation_i[0]));
+      branch_q_sum[0] <= 17'(signed'(decision_q ? predecessor_innovation_q[1] : predecessor_innovation_q[0]));
     end
     for (int branch = 0; branch < 2; branch++)
       if (square_enable[branch]) candidate[branch] <= candidate_next;
     if (compare_enable) decision_q <= decision_in;
     for (int unit = 0; unit < GAIN_UNITS; unit++)
-      if (gain_enable || gain_second) gain[2*unit_row(unit)+int'(gain_quadrature[unit])] <= gain_result[unit];
+      if (gain_enable || gain_second) gain_sum[2*unit_row(unit)+int'(gain_quadrature[unit])] <= unlimited(gain_result[unit]);
     if (divisor_enable) divisor_q <= divisor_next;
     if (normalize_enable) shift <= shift_next;
     if (reciprocal_capture) reciprocal_q <= reciprocal;
