@@ -279,8 +279,14 @@ model is untouched. It adds 48 flops a lane.
 Checks on the change: ``signoff run --only lock,design,bench,coverage,mutants``
 on the partition passes the bench (11 runs, 17.502 Msym/s) and coverage;
 mutants read 65% (13 of 20) against 70%, as before, on a draw that moved
-with the change, and one survivor (91, ``innovation_second`` stuck at 1 on
-the flag of the second branch) is in the new logic and has no test yet.
+with the change. One survivor (91, ``innovation_second`` stuck at 1 on the
+flag of the second branch) is in the new logic. It cannot be seen: the flag
+is read only in slot cycles 2 and 7, and every input of the innovation holds
+from cycle 1 to cycle 7, so a flag reloaded in every cycle equals the one
+loaded in cycle 1 at both reads. A shadow flag in a scratch copy, compared at
+every read over the 11 bench runs, found 0 differences in 278,568 reads (51,655
+cycles where it differed from the real flag). Sign-off's own proof of the
+mutant ran out of time, and no proof of ours was run.
 ``tests/xcheck/run.sh partition`` passes on its netlist. The partition's
 unit benches passed at 1, 2 and 3 multipliers. Equivalence, gate-level
 simulation and the formal proof were not run on it.

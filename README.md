@@ -42,7 +42,7 @@ clock-tree stage's timing report.
 | Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
 | Bench | every run passes | 11 of 11 runs pass at both levels | `signoff --only lock,design,bench`, 778618d |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, 778618d |
-| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw 96.7% and 65% at 9c78e10, and 65% (13 of 20) on the draw of the lane change: **missed**, one survivor in the lane change's new logic without a test (signoff/pending) | `signoff --only mutants`, 9c78e10 and runs/2026-12-24-wire-values-and-whole-signoff.rst |
+| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw 96.7% and 65% at 9c78e10, and 65% (13 of 20) on the draw of the lane change: **missed**, one survivor in the lane change's new logic that no input can tell apart (signoff/pending) | `signoff --only mutants`, 9c78e10 and runs/2026-12-24-wire-values-and-whole-signoff.rst |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,718 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | 07b517b |
 | Top size | limit 39,000 cells | 19,715 synthesized | 07b517b |
@@ -68,8 +68,7 @@ Open, in the order the design needs them: a clock tree that keeps its
 skew through global route (the tree of 98b90cb drifts by about 1 ns between
 lanes there, and a non-default rule on Metal4 and Metal5 cured it but
 stopped the incremental router); the remaining 0.48 ns in the partition
-(`covariance_result`, `gain_sum`) and a test for the lane change's surviving
-mutant; the partition's detailed route, antennas, ECO and finish on the new
+(`covariance_result`, `gain_sum`); the partition's detailed route, antennas, ECO and finish on the new
 values, then the top on its final views; the top's placement on the new
 estimates (-1.423 ns, global route overflowing by 65) and its RTL changes,
 tried but not taken; the partition's cell count and utilization; the top's
