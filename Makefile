@@ -104,10 +104,13 @@ partition: partition-views
 ci-partition: partition-global
 
 # top: floorplan, placement, clock tree and routing around the four partitions, on
-# the partition's early views
-PARTITION_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typ.lib $(PARTITION)_fast.lib,$(P)/early_views/$(view))
+# the partition's final views, which sign-off reads. PARTITION_VIEW_DIR=early_views
+# builds the top on the clock-tree stage's views while the partition routes, for
+# trials only, because their antenna values and obstructions differ from the final.
+PARTITION_VIEW_DIR ?= views
+PARTITION_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typ.lib $(PARTITION)_fast.lib,$(P)/$(PARTITION_VIEW_DIR)/$(view))
 TOP_ENV = $(call stage_env,$(TOP)) THREADS=$(TOP_THREADS) SDC=constraints/$(TOP)_func.sdc \
-  PARTITION_LEF=$(P)/early_views/$(PARTITION).lef PARTITION_LIB=$(P)/early_views/$(PARTITION)_slow.lib
+  PARTITION_LEF=$(P)/$(PARTITION_VIEW_DIR)/$(PARTITION).lef PARTITION_LIB=$(P)/$(PARTITION_VIEW_DIR)/$(PARTITION)_slow.lib
 
 $(T)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(T)/synth/$(TOP).v $(P)/synth/$(PARTITION).v $(PARTITION_VIEWS) constraints/$(TOP)_func.sdc
 	$(TOP_ENV) NETLIST=$(T)/synth/$(TOP).v $(OPENROAD) flow/floorplan.tcl -log $(T)/floorplan.log

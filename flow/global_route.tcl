@@ -90,13 +90,28 @@ set_wire_values $flow_dir/wire_rc_$design.tcl
 estimate_parasitics -global_routing
 report_corners grouted_before_repair
 
+# Repair setup on the routed wires, and reroute only the nets that the repair
+# changed. The repair times its new nets on the Steiner estimate, and a rerouted
+# net can take a detour, so it runs again on a fresh estimate while setup misses.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -skip_last_gasp
+  legalize
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_setup.rpt
+  estimate_parasitics -global_routing
+  set slack [expr {1e9 * [sta::worst_slack_cmd max]}]
+  puts [format "grouted: setup round %d, worst setup slack %.3f ns" $round $slack]
+  if {$slack >= 0} break
+}
+puts "grouted: setup repaired in [stage_time]"
+
 # Repair hold again on the routed wires, and reroute only what legalizing the new
 # cells moved. A call of repair_timing ends after its first pass once it takes an
 # insertion back, and its own estimate of the nets that it changed drifts from the
 # routes, so it runs again on a fresh estimate while it adds cells and misses the margin.
 for {set round 1} {$round <= 3} {incr round} {
-  set added [repair_hold]
   global_route -start_incremental
+  set added [repair_hold]
   legalize
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
   estimate_parasitics -global_routing
