@@ -48,3 +48,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# The partition's own ports, which the top's bench cannot drive. The top offers a readback
+# only when the last one is done, so a request offered while another is in progress is
+# tried here alone.
+[[extra_bench]]
+top = "mlsd_partition_tb"
+files = ["tb/partition/mlsd_partition_tb.sv"]
+plusargs = ["+test=partition_readback +seed=12"]
+timescale = "1ns/1ps"

@@ -26,6 +26,7 @@ OP_READ_EITHER = 0x12
 OP_TAPS_KEPT = 0x13
 OP_READBACK = 0x14
 OP_WAIT = 0x15
+OP_CONFIG = 0x16
 OP_RESET = 0x20
 OP_REGRST_WRITE = 0x21
 OP_DRAIN = 0x30
@@ -340,6 +341,117 @@ class Case:
         expected = sum(len(bits) for segment in self.segments for bits in segment)
         print(f"  {len(self.samples)} samples, {expected} expected words in "
               f"{len(self.segments)} segments, {total} bytes")
+        return total
+
+
+class PartitionCase:
+    """Command stream of one partition-level run with the model's expectations.
+
+    The samples go through the block model, and the bench drives what partition 0
+    receives from the dispatch straight onto the partition's ports.
+    """
+
+    def __init__(self, name, watchdog, partition=0):
+        self.name = name
+        self.watchdog = watchdog
+        self.partition = partition
+        self.model = mlsd_model.Mlsd()
+        self.commands = []
+        self.observations = []
+        self.words = [[] for _ in range(mlsd_model.LOCAL_CHANNELS)]
+        self.taps = []
+        self.dispatched = 0
+        self.released = 0
+        self.quiet = True
+
+    # Stimulus
+
+    def send(self, words, gap_percent=0, max_gap=0):
+        for word in words:
+            assert (word >> 24) & 3 == self.partition, f"{self.name}: channel of another partition"
+            self.model.sample(word)
+        received = self.model.dispatched[self.partition]
+        for local_channel, restart, y_i, y_q in received[self.dispatched:]:
+            self.observations.append((local_channel << 33) | (int(restart) << 32)
+                                     | ((y_q & 0xFFFF) << 16) | (y_i & 0xFFFF))
+        count = len(received) - self.dispatched
+        self.dispatched = len(received)
+        outputs = self.model.partition_outputs[self.partition]
+        for local_channel, bits in outputs[self.released:]:
+            self.words[local_channel].append(bits)
+        self.released = len(outputs)
+        if count:
+            self.quiet = False
+            self.commands.append((OP_SAMPLES << 56) | (max_gap << 40) | (gap_percent << 32) | count)
+
+    def idle(self, cycles):
+        self.commands.append((OP_IDLE << 56) | cycles)
+        if cycles >= SETTLE_CYCLES:
+            self.quiet = True
+
+    def bits(self, max_low=0, max_high=1):
+        self.commands.append((OP_BITS << 56) | (max_high << 32) | max_low)
+
+    def note(self, text):
+        data = text.encode("ascii")[:7].ljust(7, b"\0")
+        self.commands.append((OP_NOTE << 56) | int.from_bytes(data, "big"))
+
+    def config(self, noise_variance, process_noise, initial_variance, initial_tap):
+        assert self.quiet, f"{self.name}: settings changed while symbols may be in flight"
+        for address, value in ((NOISE_VARIANCE, noise_variance), (PROCESS_NOISE, process_noise),
+                               (INITIAL_VARIANCE, initial_variance), (INITIAL_TAP, initial_tap)):
+            self.model.write_register(address, value)
+        self.commands.append((OP_CONFIG << 56) | ((initial_variance & 0x7FFF) << 32)
+                             | ((process_noise & 0xFFFF) << 16) | (noise_variance & 0xFFFF))
+        self.commands.append(initial_tap & 0xFFFFFFFF)
+
+    # Readback
+
+    def best_taps(self, local_channel):
+        partition = self.model.partitions[self.partition]
+        assert partition.channels[local_channel].finished, f"channel {local_channel} has no symbol"
+        return partition.best_taps(local_channel)
+
+    def readback(self, first, second=None, delay=0):
+        """Request the first channel, then the second delay cycles after the first is taken."""
+        assert self.quiet, f"{self.name}: readback while the stored state may lag"
+        expected = [self.best_taps(first)]
+        word = (OP_READBACK << 56) | (delay << 24) | first
+        if second is not None:
+            expected.append(self.best_taps(second))
+            assert expected[0] != expected[1], f"channels {first} and {second} have the same taps"
+            word |= (1 << 16) | (second << 8)
+        self.commands.append(word)
+        for taps in expected:
+            self.taps += list(taps)
+
+    def end(self, timeout=20000):
+        self.commands.append((OP_END << 56) | timeout)
+
+    # Files
+
+    def write_files(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        commands = [(0x434D4453 << 32) | len(self.commands), self.watchdog] + self.commands
+        observations = [0x4F425356, len(self.observations)] + self.observations
+
+        table, entries = [], []
+        base = 2 + 2 * len(self.words)
+        for local_channel, bits in enumerate(self.words):
+            table += [base + len(entries), len(bits)]
+            entries += [(local_channel << 16) | word for word in bits]
+        words = [0x57524453, len(self.words)] + table + entries
+        taps = [0x54415053, len(self.taps) // 3] + self.taps
+
+        total = 0
+        for name, values, digits in (("commands", commands, 16), ("observations", observations, 10),
+                                     ("words", words, 8), ("taps", taps, 8)):
+            path = folder / f"{name}.hex"
+            path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+            total += path.stat().st_size
+            print(f"  {path.relative_to(HERE.parents[1])}: {len(values)} entries")
+        print(f"  {len(self.observations)} observations, {len(entries)} expected words, "
+              f"{len(self.taps) // 3} readbacks, {total} bytes")
         return total
 
 
@@ -781,6 +893,40 @@ def metrics():
     return case
 
 
+def partition_readback():
+    case = PartitionCase("partition_readback", watchdog=60000)
+    channels = [0, 4, 8, 12]
+    traffic = Traffic(channels + [20], 80, seed=1212)
+
+    # four channels with the output stalling now and then
+    case.note("traffic")
+    case.config(2048, 2, 64, 0x00000400)
+    case.bits(max_low=6, max_high=12)
+    case.send(traffic.round_robin(channels, 40), gap_percent=10, max_gap=5)
+    case.idle(SETTLE_CYCLES)
+
+    # a second request offered in the cycle after the first is taken, and later
+    case.note("pairs")
+    case.readback(0)
+    for first, second, delay in ((1, 2, 0), (3, 0, 0), (2, 1, 3), (0, 3, 12), (1, 3, 40)):
+        case.readback(first, second, delay)
+
+    # a restart of one channel and a new channel, then the pairs again
+    case.note("restart")
+    traffic.restart_next.add(8)
+    case.send(traffic.round_robin(channels + [20], 40), gap_percent=10, max_gap=5)
+    case.idle(SETTLE_CYCLES)
+    for first, second, delay in ((5, 2, 0), (2, 5, 0), (1, 0, 1), (3, 5, 20)):
+        case.readback(first, second, delay)
+    case.end()
+    return case
+
+
+PARTITION_RUNS = {
+    "partition_readback": partition_readback,
+}
+
+
 RUNS = {
     "workload": workload,
     "frame": frame,
@@ -796,12 +942,14 @@ RUNS = {
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench vectors under tests/cases.")
-    parser.add_argument("runs", nargs="*", help=f"runs to write (default all: {', '.join(RUNS)})")
+    parser.add_argument("runs", nargs="*",
+                        help=f"runs to write (default all: {', '.join([*RUNS, *PARTITION_RUNS])})")
     args = parser.parse_args(argv)
+    runs = {**RUNS, **PARTITION_RUNS}
     total = 0
-    for name in args.runs or RUNS:
+    for name in args.runs or runs:
         print(f"{name}:")
-        case = RUNS[name]()
+        case = runs[name]()
         total += case.write_files(HERE / name)
     print(f"{total} bytes written")
     return 0

@@ -42,7 +42,7 @@ clock-tree stage's timing report.
 | Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
 | Bench | every run passes | 11 of 11 runs pass at both levels | `signoff --only lock,design,bench`, 778618d |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, 778618d |
-| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw 96.7% and 65% at 9c78e10, and 65% (13 of 20) on the draw of the lane change: **missed**, one survivor in the lane change's new logic that no input can tell apart (signoff/pending) | `signoff --only mutants`, 9c78e10 and runs/2026-12-24-wire-values-and-whole-signoff.rst |
+| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw of the lane change 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65% | `signoff --only mutants`, 9c78e10 (top) and the lane change with the port bench (partition), runs/2026-12-24-setup-at-global-route.rst |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,718 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | 07b517b |
 | Top size | limit 39,000 cells | 19,715 synthesized | 07b517b |
