@@ -54,6 +54,6 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 # tried here alone.
 [[extra_bench]]
 top = "mlsd_partition_tb"
-files = ["tb/partition/mlsd_partition_tb.sv"]
+files = ["tb/mlsd_bench_pkg.sv", "tb/partition/mlsd_partition_tb.sv"]
 plusargs = ["+test=partition_readback +seed=12"]
 timescale = "1ns/1ps"

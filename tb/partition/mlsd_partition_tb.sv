@@ -5,6 +5,8 @@ module mlsd_partition_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import mlsd_bench_pkg::*;
+
   // Command codes
   localparam logic [7:0] OP_OBSERVATIONS = 8'h01;
   localparam logic [7:0] OP_IDLE = 8'h02;
@@ -113,27 +115,6 @@ module mlsd_partition_tb;
   logic [63:0] main_random = 64'h1;
   logic [63:0] bits_random = 64'h3;
   logic [63:0] scan_random = 64'h4;
-
-  function automatic logic [31:0] next_random(inout logic [63:0] state);
-    state ^= state << 13;
-    state ^= state >> 7;
-    state ^= state << 17;
-    return state[63:32];
-  endfunction
-
-  function automatic int random_range(inout logic [63:0] state, input int low, input int high);
-    longint span = longint'(high) - longint'(low) + 1;
-    if (span <= 1) return low;
-    return low + int'(longint'(next_random(state)) % span);
-  endfunction
-
-  function automatic logic [63:0] mix_seed(input string text, input int number, input int salt);
-    logic [63:0] hash = 64'hCBF29CE484222325;
-    for (int i = 0; i < text.len(); i++) hash = (hash ^ 64'(text[i])) * 64'h100000001B3;
-    hash = (hash ^ 64'(number)) * 64'h100000001B3;
-    hash = (hash ^ 64'(salt)) * 64'h100000001B3;
-    return (hash == 0) ? 64'h1 : hash;
-  endfunction
 
   // Clock on absolute edge times
   longint clk_cycles = 0;
@@ -393,16 +374,6 @@ module mlsd_partition_tb;
     $display("BENCH FAIL watchdog: run not finished after %0d clk cycles", watchdog_cycles);
     $finish;
   end
-
-  function automatic string note_text(input logic [55:0] packed_text);
-    string text = "";
-    logic [7:0] character;
-    for (int i = 6; i >= 0; i--) begin
-      character = packed_text[8 * i +: 8];
-      if (character != 0) text = {text, $sformatf("%c", character)};
-    end
-    return text;
-  endfunction
 
   // Command interpreter
   initial begin : main
