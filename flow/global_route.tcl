@@ -95,7 +95,7 @@ report_corners grouted_before_repair
 # net can take a detour, so it runs again on a fresh estimate while setup misses.
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal
   legalize
   global_route -end_incremental -congestion_report_file $report_dir/congestion_setup.rpt
   estimate_parasitics -global_routing
