@@ -48,10 +48,12 @@ set wire_resistance 5.07e-3
 set wire_capacitance 1.86e-4
 
 # Each level's routes carry this many times the capacitance that the Steiner
-# estimate above gives, summed over every routed net at the slow corner (routes of
-# 36ed03c). Its routes detour round congestion and run closer together than the
-# test block's, so every estimate before global route takes the level's factor.
-array set wire_capacitance_factor {mlsd_partition 1.46 mlsd 1.36}
+# estimate above gives, summed over every routed net at the slow corner. Its routes
+# detour round congestion and run closer together than the test block's, so every
+# estimate before global route takes the level's factor. The partition's comes from
+# its route on the lane change (1.46 on the more crowded routes of 36ed03c), and
+# the top's from the routes of 36ed03c.
+array set wire_capacitance_factor {mlsd_partition 1.27 mlsd 1.36}
 
 # placement
 set density_margin 0.03

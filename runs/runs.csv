@@ -54,3 +54,11 @@ place-L1,lane change on b7033bd flow at 5 threads,mlsd_partition,placed,65254,10
 cts-L1,lane change on b7033bd flow,mlsd_partition,clock tree,65254,103059,-0.579,-30.434,0.040,not routed,not routed,1532587,2026-12-24-wire-values-and-whole-signoff.rst
 grt-L1,lane change on b7033bd flow (fitted wire values; after two hold rounds),mlsd_partition,global route,65254,,-0.476,-22.330,0.050,0,not routed,,2026-12-24-wire-values-and-whole-signoff.rst
 place-T6,911cdcb flow (Steiner factor 1.36) on the frozen RTL at 4 threads (global route overflowed by 65),mlsd,placed,19715,32103,-1.423,-140.639,,65,not routed,568270,2026-12-24-wire-values-and-whole-signoff.rst
+route-L1,637c9ae flow: grt-L1 routed at 11 threads (0 markers in 5505 s); extracted on drouted.odb before antenna repair,mlsd_partition,extracted drouted,65254,,-0.009,-0.009,0.036,0,0 markers,,2026-12-24-setup-at-global-route.rst
+grt-L2,93670a6 flow (setup rounds at global route) on cts-L1,mlsd_partition,global route,65254,,-0.014,-0.014,0.050,0,not routed,,2026-12-24-setup-at-global-route.rst
+grt-L3,794606b flow (setup rounds without buffer removal) on cts-L1,mlsd_partition,global route,65254,,-0.043,-0.137,0.050,0,not routed,,2026-12-24-setup-at-global-route.rst
+place-T7,637c9ae flow on the frozen top RTL with the lane change's early views at 4 threads,mlsd,placed,19715,32170,-0.842,-228.306,,not routed,not routed,576366,2026-12-24-setup-at-global-route.rst
+cts-T7,637c9ae flow on place-T7,mlsd,clock tree,19715,32845,-1.809,-421.425,0.040,not routed,not routed,608778,2026-12-24-setup-at-global-route.rst
+grt-T7,637c9ae flow on cts-T7 (detailed route stopped after 3 passes),mlsd,global route,19715,,-0.521,-70.126,0.051,0,not routed,,2026-12-24-setup-at-global-route.rst
+grt-T8,794606b flow on cts-T7 (early views),mlsd,global route,19715,,-0.030,-0.048,0.051,0,not routed,,2026-12-24-setup-at-global-route.rst
+route-L2,93670a6 flow: grt-L2 routed at 10 threads (0 markers in 5550 s); extracted on drouted.odb before antenna repair,mlsd_partition,extracted drouted,65254,,0.377,0.000,0.021,0,0 markers,,2026-12-24-setup-at-global-route.rst
