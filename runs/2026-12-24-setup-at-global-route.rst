@@ -259,6 +259,121 @@ obstructions differ from the early ones (``mlsd:macros``), so the top's
 stages now read the final views unless ``PARTITION_VIEW_DIR=early_views``
 is given (93670a6).
 
+Antennas, ECO and finish of the partition
+-----------------------------------------
+
+.. image:: images/partition_final_lane_change.jpg
+   :width: 300
+   :alt: The partition with the lane change, final database
+
+The route of the repaired partition went on with make (``-o`` on its
+global-route and detailed-route databases, since the flow files changed
+after 93670a6): the antenna stage found 124 nets and left none after two
+rounds (1,220 s, no markers); the ECO found the one slew miss and 37 hold
+endpoints under the margin, added one buffer and 37 delay cells, rerouted
+76 nets and left no markers and no antenna nets (559 s); finish and the
+three views followed. The final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, final
+     - Figure
+   * - setup, slow (flow's extraction)
+     - +0.255 ns
+   * - hold, slow / fast
+     - +0.212 / +0.050 ns
+   * - cells, cell area
+     - 103,542, 1,537,653 um2 (58.9% of the rows)
+   * - insertion delay (``scripts/clock_report.tcl``, extracted, slow)
+     - 1.759 to 2.376 ns, skew 0.616 ns
+   * - SRAM clock pins against their output registers
+     - 0.143 to 0.314 ns earlier
+
+Whole sign-off of the partition
+-------------------------------
+
+``signoff run signoff/mlsd_partition.toml -j 6`` on that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, structure, placement, bench, crossings, equiv,
+       coverage, grid, macros, parasitics, corners, exceptions,
+       constrained, sdc, routing, power, lvs, gatesim, mutants
+     - pass
+   * - drc
+     - pass (2,870 s; the kit's SRAMs are black boxes, density not checked)
+   * - ir
+     - pass, 0.219% (2.63 mV) at 126.1 mW
+   * - slack, clocks, electrical, antenna
+     - every figure within its limit (setup +0.409 ns, hold +0.077 ns,
+       clock latency 2.639 ns, skew 0.545 ns, clock slew 131.0 ps at
+       typical); each failed only on its stale pending row, which asked to
+       be removed
+   * - rtl
+     - 759 of 7,488 registers' next states differ from the RTL
+   * - size
+     - open: 65,244 cells against 54,000
+   * - record
+     - open: runs/signoff.csv has no row yet
+
+The verdict was SIGNOFF FAIL. The four stale rows were removed from
+signoff/pending, and those items were run again alone (see Not run).
+
+The registers that differ are the reciprocal's multiplier stages and what
+it feeds (``reciprocal_q``, every lane's ``gain_innovation`` and
+``gain_gain``, lane 3's multiplier operands). The check finds three of the
+reciprocal's registers only in the RTL (``seed_stage[29]``, ``seed_stage[44]``
+and ``u_refine.a_stage[14]``). The final netlist of 36ed03c lacks the same
+three registers, and its whole run of the last record passed this item.
+Listing the three under ``[[retimed]]``, in a configuration outside the
+repository, gave the same 759 registers, so they are not the whole cause.
+The item stands open in signoff/pending, and equiv and gatesim pass on the
+same netlist.
+
+Top on the partition's final views
+----------------------------------
+
+With the finished partition's views, the top (frozen RTL, flow of 9de5cab)
+placed at -0.948 ns (62.5% of the rows). The clock-tree stage put the four
+partition clock pins at 1.286 to 1.292 ns after the port, the top's own
+sinks at 2.945 to 3.709 ns and the partitions' flops at 2.935 to 3.555 ns,
+0.774 ns of skew over every sink on the estimate. Global route had no
+overflow and read -0.699 ns before its repair and +0.002 ns after two
+setup rounds, hold +0.248 / +0.052 ns. Its detailed route started at 9
+threads; see Not run.
+
+Matched-filter multipliers and the RTL match
+--------------------------------------------
+
+Sign-off's ``rtl`` item on the top of 36ed03c found ``product[24]`` of the
+four matched-filter multipliers unmatched, with ``sum_stage[16]`` only in
+the RTL. At 13 by 12 bits no Booth row reaches column 24, CORRECTION puts
+a 1 there, and with four tree levels no carry reaches it in the sum row, so
+that register's D input is the constant 1. A SAT proof on the multiplier
+alone and a simulation of all 2^25 operand pairs agree, and synthesis says
+so::
+
+  Setting constant 1-bit at position 16 on $flatten\u_matched_filter.\u_outer_i.$driver$sum_stage ($dff)
+
+Sign-off reads the RTL without removing constant registers, so its copy
+starts from a free value. No stage bit is constant at the partition's widths
+(16x16, 17x16, 16x18). Two fixes were written in working copies and not
+taken, since each costs more than the check it clears:
+
+* registering only the parity of the top column at every width, which
+  passes the benches and a register-by-register proof at 13x12 but removes
+  one flop from each of the partition's multipliers, so the routed
+  partition would have to be built again;
+* registering only the bits that an elaboration-time function finds not
+  constant, which leaves the partition's synthesized netlist byte for byte
+  as it is and passes the same checks, but adds 95 lines and a second code
+  path (the 16x16 product proof of this version did not finish in 10
+  minutes).
+
 Partition mutants
 -----------------
 
@@ -285,4 +400,17 @@ and passes on both, but carries the same race.
 Not run
 -------
 
-PENDING
+* The top's detailed route on the final views was still running at the
+  end of this record (9 threads, 21,331 markers after its third pass), and
+  nothing after it: antennas, ECO, finish, the top's clock report, flat
+  timing, the margin table and the top's correlation.
+* A second whole run after the stale rows were removed. Run again alone
+  (``--only antenna,slack,clocks,electrical,size,record``), antenna, slack,
+  clocks and electrical pass and size and record are open (SIGNOFF
+  PARTIAL); with ``rtl`` open in signoff/pending, a whole run would read
+  SIGNOFF OPEN at best, which was not run.
+* No route has been made with the partition's new Steiner factor of 1.27.
+* ``make signoff`` as one target, and runs/signoff.csv.
+* The top's detailed route on the early views (the trial of 794606b) was
+  stopped at 4,799 markers after its seventh pass, to free cores for the
+  route on the final views.

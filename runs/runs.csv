@@ -62,3 +62,8 @@ cts-T7,637c9ae flow on place-T7,mlsd,clock tree,19715,32845,-1.809,-421.425,0.04
 grt-T7,637c9ae flow on cts-T7 (detailed route stopped after 3 passes),mlsd,global route,19715,,-0.521,-70.126,0.051,0,not routed,,2026-12-24-setup-at-global-route.rst
 grt-T8,794606b flow on cts-T7 (early views),mlsd,global route,19715,,-0.030,-0.048,0.051,0,not routed,,2026-12-24-setup-at-global-route.rst
 route-L2,93670a6 flow: grt-L2 routed at 10 threads (0 markers in 5550 s); extracted on drouted.odb before antenna repair,mlsd_partition,extracted drouted,65254,,0.377,0.000,0.021,0,0 markers,,2026-12-24-setup-at-global-route.rst
+final-L2,9de5cab flow: antennas (0 nets after 2 rounds in 1220 s) and ECO (1 buffer and 37 hold cells; 76 nets rerouted in 559 s) on route-L2,mlsd_partition,final,65254,103542,0.255,0.000,0.050,0,0 markers; 0 antenna nets,1537653,2026-12-24-setup-at-global-route.rst
+signoff-P6,whole signoff run on final-L2 (-j 6): DRC and LVS clean; IR 0.219% at 126.1 mW; rtl 759 registers differ; size open,mlsd_partition,signoff,65254,103542,0.409,,0.077,0,0 (DRC and LVS clean),1537653,2026-12-24-setup-at-global-route.rst
+place-T9,9de5cab flow on the frozen top RTL with the partition's final views of final-L2 at 4 threads,mlsd,placed,19715,32276,-0.948,-164.135,,not routed,not routed,576288,2026-12-24-setup-at-global-route.rst
+cts-T9,9de5cab flow on place-T9 (skew 0.774 ns over every sink on the estimate),mlsd,clock tree,19715,32997,-1.455,-219.858,0.038,not routed,not routed,610333,2026-12-24-setup-at-global-route.rst
+grt-T9,9de5cab flow on cts-T9 (-0.699 ns before the setup rounds),mlsd,global route,19715,,0.002,0.000,0.052,0,not routed,,2026-12-24-setup-at-global-route.rst
