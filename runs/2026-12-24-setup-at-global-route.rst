@@ -401,8 +401,8 @@ Not run
 -------
 
 * The top's detailed route on the final views was still running at the
-  end of this record (9 threads, 21,331 markers after its third pass), and
-  nothing after it: antennas, ECO, finish, the top's clock report, flat
+  end of this record (9 threads, 2,984 markers after 75 minutes, falling by
+  about a quarter a pass), and nothing after it: antennas, ECO, finish, the top's clock report, flat
   timing, the margin table and the top's correlation.
 * A second whole run after the stale rows were removed. Run again alone
   (``--only antenna,slack,clocks,electrical,size,record``), antenna, slack,
