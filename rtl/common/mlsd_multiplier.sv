@@ -2,7 +2,9 @@
 
 module mlsd_multiplier #(
   parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 16
+  parameter int B_WIDTH = 16,
+  parameter logic [A_WIDTH-1:0] A_ONES = '0,
+  parameter logic [B_WIDTH-1:0] B_ONES = '0
 ) (
   input  logic                              clk,
   input  logic signed [A_WIDTH-1:0]         a,
@@ -44,13 +46,91 @@ module mlsd_multiplier #(
   localparam int LEVELS = tree_levels();
   localparam logic [WIDTH-1:0] CORRECTION = correction();
 
+  typedef struct packed {
+    logic [ROWS-1:0][WIDTH-1:0] known;
+    logic [ROWS-1:0][WIDTH-1:0] value;
+  } row_constants_t;
+
+  // Follow the constant bits of the rows through the tree that the generate loop below
+  // builds. A bit is known when every pair of operands gives it the same value.
+  function automatic row_constants_t final_constants();
+    row_constants_t rows;
+    row_constants_t next;
+    int count;
+    int triples;
+
+    // Mark the partial products and negate bits variable
+    rows.known = '1;
+    rows.value = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      rows.known[group] = ~(WIDTH'({PARTIAL{1'b1}}) << (2 * group));
+      rows.known[GROUPS][2*group] = 1'b0;
+    end
+    rows.value[GROUPS+1] = CORRECTION;
+
+    // Reduce as the carry-save levels do
+    count = ROWS;
+    for (int level = 1; level <= LEVELS; level++) begin
+      triples = count / 3;
+      next.known = '1;
+      next.value = '0;
+      for (int group = 0; group < triples; group++) begin
+        logic [WIDTH-1:0] first_known = rows.known[3*group];
+        logic [WIDTH-1:0] second_known = rows.known[3*group+1];
+        logic [WIDTH-1:0] third_known = rows.known[3*group+2];
+        logic [WIDTH-1:0] first = rows.value[3*group];
+        logic [WIDTH-1:0] second = rows.value[3*group+1];
+        logic [WIDTH-1:0] third = rows.value[3*group+2];
+        logic [WIDTH-1:0] sum_known = first_known & second_known & third_known;
+        logic [WIDTH-1:0] carry_known = (first_known & second_known & ~(first ^ second))
+                                        | (first_known & third_known & ~(first ^ third))
+                                        | (second_known & third_known & ~(second ^ third));
+        logic [WIDTH-1:0] carry = (first & second) | (first & third) | (second & third);
+
+        next.known[2*group] = sum_known;
+        next.value[2*group] = (first ^ second ^ third) & sum_known;
+        next.known[2*group+1] = (carry_known << 1) | WIDTH'(1);
+        next.value[2*group+1] = (carry & carry_known) << 1;
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        next.known[2*triples+rest] = rows.known[3*triples+rest];
+        next.value[2*triples+rest] = rows.value[3*triples+rest];
+      end
+      rows = next;
+      count = 2 * triples + count % 3;
+    end
+    return rows;
+  endfunction
+
+  localparam row_constants_t CONSTANTS = final_constants();
+  localparam logic [WIDTH-1:0] SUM_KNOWN = CONSTANTS.known[0];
+  localparam logic [WIDTH-1:0] SUM_VALUE = CONSTANTS.value[0];
+  localparam logic [WIDTH-1:0] CARRY_KNOWN = CONSTANTS.known[1];
+  localparam logic [WIDTH-1:0] CARRY_VALUE = CONSTANTS.value[1];
+
   logic signed [A_WIDTH-1:0] a_stage;
   logic signed [B_WIDTH-1:0] b_stage;
 
-  // Capture operands
-  always_ff @(posedge clk) begin
-    a_stage <= a;
-    b_stage <= b;
+  // Capture operands, but tie the bits that the caller declares always one. A register
+  // there would start from an unknown value that synthesis, which removes it, does not keep.
+  for (genvar index = 0; index < A_WIDTH; index++) begin : g_a_bit
+    if (A_ONES[index]) begin : g_one
+      assign a_stage[index] = 1'b1;
+    end else begin : g_stored
+      always_ff @(posedge clk) begin
+        a_stage[index] <= a[index];
+      end
+    end
+  end
+
+  for (genvar index = 0; index < B_WIDTH; index++) begin : g_b_bit
+    if (B_ONES[index]) begin : g_one
+      assign b_stage[index] = 1'b1;
+    end else begin : g_stored
+      always_ff @(posedge clk) begin
+        b_stage[index] <= b[index];
+      end
+    end
   end
 
   // Form the partial products, then reduce them to two rows with carry-save adders
@@ -120,9 +200,28 @@ module mlsd_multiplier #(
 
   assign low_total = {1'b0, g_level[LEVELS].rows[0][LOW-1:0]} + {1'b0, g_level[LEVELS].rows[1][LOW-1:0]};
 
+  // Register only the bits of the two rows that can vary. At some widths the sign
+  // correction leaves a column constant, and a register there would keep a free start
+  // value that synthesis does not.
+  for (genvar column = LOW; column < WIDTH; column++) begin : g_column
+    if (SUM_KNOWN[column]) begin : g_sum_constant
+      assign sum_stage[column-LOW] = SUM_VALUE[column];
+    end else begin : g_sum
+      always_ff @(posedge clk) begin
+        sum_stage[column-LOW] <= g_level[LEVELS].rows[0][column];
+      end
+    end
+
+    if (CARRY_KNOWN[column]) begin : g_carry_constant
+      assign carry_stage[column-LOW] = CARRY_VALUE[column];
+    end else begin : g_carry
+      always_ff @(posedge clk) begin
+        carry_stage[column-LOW] <= g_level[LEVELS].rows[1][column];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    sum_stage <= g_level[LEVELS].rows[0][WIDTH-1:LOW];
-    carry_stage <= g_level[LEVELS].rows[1][WIDTH-1:LOW];
     low_stage <= low_total[LOW-1:0];
     low_carry <= low_total[LOW];
   end

@@ -38,14 +38,22 @@ module mlsd_partition_reciprocal
   assign mantissa = leading[4] ? divisor[16:1] : divisor[15:0] << (4'd15 - leading[3:0]);
   assign seed = SEED_TABLE[mantissa[14:9]];
 
+  // Stage only the low 14 bits, because every seed lies in [2^14, 2^15)
+  for (genvar stage = 0; stage < 3; stage++) begin : g_seed_top
+    assign seed_stage[stage][14] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    seed_stage <= {seed_stage[1:0], seed};
+    seed_stage[0][13:0] <= seed[13:0];
+    seed_stage[1][13:0] <= seed_stage[0][13:0];
+    seed_stage[2][13:0] <= seed_stage[1][13:0];
   end
 
   // t = m r0
   mlsd_multiplier #(
     .A_WIDTH(17),
-    .B_WIDTH(16)
+    .B_WIDTH(16),
+    .B_ONES (16'h4000)
   ) u_estimate (
     .clk    (clk),
     .a      ({1'b0, mantissa}),
@@ -63,7 +71,8 @@ module mlsd_partition_reciprocal
   // r = min((r0 u) >> 15, 32767)
   mlsd_multiplier #(
     .A_WIDTH(16),
-    .B_WIDTH(18)
+    .B_WIDTH(18),
+    .A_ONES (16'h4000)
   ) u_refine (
     .clk    (clk),
     .a      ({1'b0, seed_stage[2]}),
