@@ -67,3 +67,4 @@ signoff-P6,whole signoff run on final-L2 (-j 6): DRC and LVS clean; IR 0.219% at
 place-T9,9de5cab flow on the frozen top RTL with the partition's final views of final-L2 at 4 threads,mlsd,placed,19715,32276,-0.948,-164.135,,not routed,not routed,576288,2026-12-24-setup-at-global-route.rst
 cts-T9,9de5cab flow on place-T9 (skew 0.774 ns over every sink on the estimate),mlsd,clock tree,19715,32997,-1.455,-219.858,0.038,not routed,not routed,610333,2026-12-24-setup-at-global-route.rst
 grt-T9,9de5cab flow on cts-T9 (-0.699 ns before the setup rounds),mlsd,global route,19715,,0.002,0.000,0.052,0,not routed,,2026-12-24-setup-at-global-route.rst
+signoff-P10,whole signoff run on final-L2 with the RTL of 9e06e2e (-j 6 with the top's detailed route beside): SIGNOFF OPEN; open size and rtl (685 registers); runs/signoff.csv recorded,mlsd_partition,signoff,65254,103542,0.409,,0.077,0,0 (DRC and LVS clean),1537653,2026-12-25-top-route-and-rtl-match.rst
