@@ -234,3 +234,14 @@ proc partition_clock_path {lib} {
   }
   return $path
 }
+
+# Count the nets that break an antenna rule on the routed wires.
+proc antenna_nets {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set text [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $text -> count]} {
+    stage_error "no antenna count in the check's output"
+  }
+  return $count
+}

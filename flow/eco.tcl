@@ -129,11 +129,17 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 filler_placement $fill_cells
 global_connect
-utl::teeStringBegin
-check_antennas -report_file $report_dir/eco_antennas.rpt
-set text [utl::teeStringEnd]
-if {![regexp {Found (\d+) net violations} $text -> antennas]} {
-  stage_error "no antenna count in the check's output"
+
+# Repair antennas that the new cells' wires break, as the antenna stage does.
+set antennas [antenna_nets $report_dir/eco_antennas.rpt]
+for {set round 1} {$antennas && $round <= 3} {incr round} {
+  puts "eco: round $round of antenna repair on $antennas nets"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set antennas [antenna_nets $report_dir/eco_antennas.rpt]
 }
 set violations [detailed_route_num_drvs]
 

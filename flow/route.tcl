@@ -14,19 +14,9 @@ read_db $build_dir/drouted.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Count the antennas on the finished wires, and repair them with diodes in up to
-# three rounds. Each round takes the fill out to make room, puts it back, and lets
-# the router finish the nets that the diodes joined.
-proc antenna_nets {report} {
-  utl::teeStringBegin
-  check_antennas -report_file $report
-  set text [utl::teeStringEnd]
-  if {![regexp {Found (\d+) net violations} $text -> count]} {
-    stage_error "no antenna count in the check's output"
-  }
-  return $count
-}
-
+# Repair the antennas on the finished wires with diodes in up to three rounds. Each
+# round takes the fill out to make room, puts it back, and lets the router finish
+# the nets that the diodes joined.
 set antennas [antenna_nets $report_dir/routed_antennas.rpt]
 for {set round 1} {$antennas && $round <= 3} {incr round} {
   puts "routed: round $round of antenna repair on $antennas nets"
