@@ -68,3 +68,6 @@ place-T9,9de5cab flow on the frozen top RTL with the partition's final views of 
 cts-T9,9de5cab flow on place-T9 (skew 0.774 ns over every sink on the estimate),mlsd,clock tree,19715,32997,-1.455,-219.858,0.038,not routed,not routed,610333,2026-12-24-setup-at-global-route.rst
 grt-T9,9de5cab flow on cts-T9 (-0.699 ns before the setup rounds),mlsd,global route,19715,,0.002,0.000,0.052,0,not routed,,2026-12-24-setup-at-global-route.rst
 signoff-P10,whole signoff run on final-L2 with the RTL of 9e06e2e (-j 6 with the top's detailed route beside): SIGNOFF OPEN; open size and rtl (685 registers); runs/signoff.csv recorded,mlsd_partition,signoff,65254,103542,0.409,,0.077,0,0 (DRC and LVS clean),1537653,2026-12-25-top-route-and-rtl-match.rst
+route-T10,9de5cab flow at 11 threads on grt-T9 (final views),mlsd,detailed route,19715,,,,,0,0 markers in 16908 s,,2026-12-25-top-route-and-rtl-match.rst
+final-T10,9de5cab flow: antennas (25 nets to 0 in one round; 202 s) and ECO (2 slew buffers and 20 hold cells; 43 nets rerouted; 1 antenna net left) on route-T10,mlsd,final,19715,34168,0.097,0.000,0.051,0,0 markers; 1 antenna net,617781,2026-12-25-top-route-and-rtl-match.rst
+signoff-T10,signoff run on final-T10 without drc (-j 10): 25 passed; antenna (1 net) and parasitics (tie_net_731) failed; lvs failed only on its stale pending row,mlsd,signoff,19715,34168,0.153,,0.071,0,LVS clean; DRC not run,617781,2026-12-25-top-route-and-rtl-match.rst

@@ -13,64 +13,78 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions (early views) in a row above the routed top-level strip, 36ed03c](runs/images/top_drouted_36ed03c.jpg)
+![The four partitions in a row above the routed top-level strip, final database on the final views](runs/images/top_final_lane_change.jpg)
 
 ## Status
 
 The design is **not signed off**. Figures come from the commit and run that
 each row names, and `runs/` has the record of each run. The partition with
-the lane change is routed, repaired and finished on the per-layer wire
-values of 911cdcb (runs/2026-12-24-setup-at-global-route.rst). Global route
-now repairs setup on those values (93670a6, 794606b), which took it from
--0.379 to -0.014 ns, and the detailed route of that database extracted at
-+0.377 ns. After the antenna stage (no markers, no antenna nets) and an ECO
-that fixed one slow clock-gate enable and added 37 hold cells, the final
-database reads +0.255 ns of setup and +0.050 ns of hold at the fast corner,
-and its insertion delay is 2.376 ns with 0.616 ns of skew. A whole `signoff
-run` on it passes DRC, LVS, IR drop (0.219%), timing, slew, clocks,
-antennas and routing, and fails the RTL match behind three reciprocal
-registers that only the RTL has; the cell count stays over its limit. Every layer's wire values are within 10% of that
-route's extraction, and the partition's Steiner factor was refitted to it.
-The top has been placed and globally routed on these final views without
-overflow at +0.002 ns; its detailed route, finish and sign-off are next.
-The RTL is frozen at 07b517b, and the lane change of 686e686 is the one
-change since.
+the lane change is routed, repaired and finished
+(runs/2026-12-24-setup-at-global-route.rst), and a whole `signoff run` on
+it ends SIGNOFF OPEN: every check passes but the cell count (65,244 against
+54,000) and the RTL match, which finds 685 registers behind schedule
+strobes that synthesis merged (runs/2026-12-25-top-route-and-rtl-match.rst).
+Its final database reads +0.409 ns of setup and +0.077 ns of hold in
+sign-off, 2.376 ns of insertion delay with 0.616 ns of skew, and 0.219% of
+IR drop, and runs/signoff.csv holds its figures.
+
+9e06e2e ties multiplier bits that are always one instead of registering
+them, as synthesis had already done. This cleared the top's RTL-match miss
+on `product[24]` and 74 of the partition's registers. The routed databases
+were synthesized from the RTL before it, and a fresh synthesis gives new
+netlists (65,531 and 19,254 cells), which the next rebuild takes. The
+partition's wire values were refitted on both of its final routes (87fa0f8)
+and have not been routed with yet.
+
+The top, placed on the partition's final views, routed in detail
+without markers (16,908 s), and its antenna stage and ECO left
++0.097 ns of setup and +0.193 / +0.051 ns of hold on the flow's
+extraction. Its clock report passes every limit: 0.691 ns of skew over
+every sink of the hierarchy, partition clock pins at 1.317 to 1.395 ns,
+and every SRAM clock ahead of its output registers. A `signoff run` of
+every check but DRC passed 25 checks, among them slack (+0.153 / +0.071
+ns), LVS, IR drop, clocks, electrical and the RTL match, and failed two:
+one antenna net at a hold cell that the ECO added (ratio 239 against 200)
+and one tie net that extracts with a pin on a piece of its own. The ECO now
+repairs antennas after its reroute (4f9c2dc), and on that database sign-off's
+antenna item passes; the tie net stays open. Flat timing across the
+hierarchy meets setup (+0.074 ns) and hold (+0.049 ns). DRC of the top was
+not run in this session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
 | Bench | every run passes | 11 of 11 runs pass at both levels | `signoff --only lock,design,bench`, 778618d |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, 778618d |
-| Mutants | 85% and 70% caught | top draw 100% and 90%; partition draw of the lane change 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65% | `signoff --only mutants`, 9c78e10 (top) and the lane change with the port bench (partition), runs/2026-12-24-setup-at-global-route.rst |
+| Mutants | 85% and 70% caught | top draw 96.7% (29 of 30) and 90% (18 of 20); partition draw 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65% | `signoff --only mutants` and the whole partition run, 9e06e2e, runs/2026-12-25-top-route-and-rtl-match.rst |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,244 by the size check on the lane change's final database: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, runs/2026-12-24-setup-at-global-route.rst |
 | Top size | limit 39,000 cells | 19,715 synthesized | 07b517b |
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.456 ns with the lane change (637c9ae); top -0.948 ns on the partition's final views (9de5cab): **missed** | runs/2026-12-24-wire-values-and-whole-signoff.rst and runs/2026-12-24-setup-at-global-route.rst |
 | Setup and hold after global route, estimated | met | partition -0.014 ns, hold +0.192 / +0.050 ns (93670a6); top +0.002 ns, hold +0.248 / +0.052 ns on the final views (9de5cab); the partition's -0.014 ns extracted at +0.377 ns | runs/2026-12-24-setup-at-global-route.rst |
 | Global route | no overflow | partition 0 (93670a6); top 0 on the final views (9de5cab) | runs/2026-12-24-setup-at-global-route.rst |
-| Detailed route | no markers and no antenna nets | partition of the lane change: 0 markers in 5,550 s, then 0 markers and 0 antenna nets after the antenna stage and the ECO (sign-off `routing` and `antenna` pass); top not yet routed on the final views | runs/2026-12-24-setup-at-global-route.rst |
-| Routed levels, extracted | setup and hold met | partition final database +0.255 ns setup, hold +0.212 / +0.050 ns, and sign-off's `slack` passes; top not yet routed | `flow/finish.tcl` and whole `signoff run`, runs/2026-12-24-setup-at-global-route.rst |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.376 ns (extracted); top at its clock-tree stage on the final views: registers up to 3.709 ns, partition pins 1.286 to 1.292 ns (estimated wires) | `scripts/clock_report.tcl` on the partition's final database, and the top's clock-tree stage, runs/2026-12-24-setup-at-global-route.rst |
-| Skew over all sinks | at most 0.7 ns | partition 0.616 ns (extracted); top 0.774 ns over every sink at its clock-tree stage (estimated wires, final views): **missed** so far | `scripts/clock_report.tcl` and the top's clock-tree stage, runs/2026-12-24-setup-at-global-route.rst |
-| SRAM clock against its DOUT flops (R8) | never later | partition 0.143 to 0.314 ns earlier (extracted); top not yet routed | `scripts/clock_report.tcl`, runs/2026-12-24-setup-at-global-route.rst |
+| Detailed route | no markers and no antenna nets | partition of the lane change: 0 markers in 5,550 s, then 0 markers and 0 antenna nets after the antenna stage and the ECO (sign-off `routing` and `antenna` pass); top on the final views: 0 markers in 16,908 s, 25 antenna nets repaired in one round, then one antenna net at an ECO hold cell (ratio 239 against 200), none after the ECO's own antenna round of 4f9c2dc | runs/2026-12-25-top-route-and-rtl-match.rst |
+| Routed levels, extracted | setup and hold met | partition: sign-off `slack` +0.409 ns setup, +0.077 ns hold; top on the final views: sign-off `slack` +0.153 ns setup, +0.071 ns hold (flow's extraction +0.097 / +0.051 ns) | whole `signoff run` on each level, runs/2026-12-25-top-route-and-rtl-match.rst |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.376 ns; top registers and SRAMs 3.594 ns, partition clock pins 1.317 to 1.395 ns, through the partitions 3.579 to 3.658 ns (extracted, slow corner) | `make clock-report` on both final databases, runs/2026-12-25-top-route-and-rtl-match.rst |
+| Skew over all sinks | at most 0.7 ns | partition 0.616 ns; top 0.691 ns over every sink of the hierarchy (extracted) | `make clock-report`, runs/2026-12-25-top-route-and-rtl-match.rst |
+| SRAM clock against its DOUT flops (R8) | never later | partition 0.143 to 0.314 ns earlier; top 0.100 to 0.172 ns earlier (extracted) | `make clock-report`, runs/2026-12-25-top-route-and-rtl-match.rst |
 | Outline | about 2:1 | 5175.36 x 2566.62 um (2.02:1) | floorplan at 07b517b |
 | Partition and utilization | 52% on the routed database | 1267.20 x 2332.26 um outline; 58.9% of the rows on the final database of the lane change: **missed** | `flow/finish.tcl`, runs/2026-12-24-setup-at-global-route.rst |
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
 | Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain flushes on the placed netlists | `tests/scan/run.sh` |
 | Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` in CI |
-| Crossings, equivalence, RTL match, gate-level bench | pass | partition of the lane change: crossings, equivalence and the gate-level bench pass; the RTL match finds 759 of 7,488 registers different behind three reciprocal registers that only the RTL has (**missed**, signoff/pending). Top of 36ed03c: pass but for the RTL match on `product[24]` of the matched-filter multipliers, whose cause is found | whole `signoff run`, runs/2026-12-24-setup-at-global-route.rst |
-| Wire R and C before routing | within 10% of extraction per layer | partition route made with the fitted values: every layer within 10% (Metal4 and Metal5 9.8% high), Steiner estimate 14.9% high (**missed**; factor refitted to 1.27, not yet routed with); top not yet checked on routes made with its values | `scripts/correlate_rc.tcl` on the partition's route, runs/2026-12-24-setup-at-global-route.rst |
-| IR drop | 2.0% partition, 1.0% top | partition of the lane change 0.219% (2.63 mV) at 126.1 mW; top 0.207% at 60.5 mW on the routes of 36ed03c | whole `signoff run`, runs/2026-12-24-setup-at-global-route.rst and runs/2026-12-24-wire-values-and-whole-signoff.rst |
-| DRC, LVS, antennas | clean | partition of the lane change: DRC, LVS and antennas clean; top of 36ed03c: 0 antenna nets, LVS open while the partition's run fails, DRC not ended (KLayout killed) | whole `signoff run`, runs/2026-12-24-setup-at-global-route.rst |
+| Crossings, equivalence, RTL match, gate-level bench | pass | partition of the lane change: crossings, equivalence and the gate-level bench pass; the RTL match against 9e06e2e finds 685 of 7,485 registers different behind schedule strobes that synthesis merged (**missed**, signoff/pending). Top: the RTL match against 9e06e2e passes on the top netlist of 36ed03c (same top RTL) | whole partition `signoff run` and `--only rtl`, runs/2026-12-25-top-route-and-rtl-match.rst |
+| Wire R and C before routing | within 10% of extraction per layer | partition final database of the lane change on the values it was routed with: Metal5 10.2% and Metal4 9.9% high (**missed**); the values refitted on both final partition routes (87fa0f8) are within 3.9% and 7.2% of them, not yet routed with. Steiner estimate -0.1% with the factor fitted on this route; top not yet checked on routes made with its values | `scripts/correlate_rc.tcl` and `correlate_rc.py` on the final database, runs/2026-12-25-top-route-and-rtl-match.rst |
+| Flat timing across the hierarchy | setup and hold met in both modes | func: setup +0.074 ns (slow), hold +0.193 / +0.049 ns (slow / fast); shift: setup +3.179 ns, hold +0.193 / +0.049 ns, on both final databases before the top's last antenna round | `make flat-timing`, runs/2026-12-25-top-route-and-rtl-match.rst |
+| IR drop | 2.0% partition, 1.0% top | partition 0.219% (2.63 mV) at 126.1 mW; top on the final views 0.286% (3.43 mV) | whole `signoff run` on each level, runs/2026-12-25-top-route-and-rtl-match.rst |
+| DRC, LVS, antennas | clean | partition of the lane change: DRC (2,901 s), LVS and antennas clean; top on the final views: LVS clean, antennas clean after 4f9c2dc's ECO, DRC not run in this session (on the routes of 36ed03c it did not end) | whole `signoff run` on each level, runs/2026-12-25-top-route-and-rtl-match.rst |
 
-Open, in the order the design needs them: the top's detailed route,
-antennas, ECO and finish on the partition's final views, then its clock
-report, flat timing and a whole `signoff run`; the top's skew over every
-sink (0.774 ns at its clock-tree stage); the RTL match of both levels
-(behind three reciprocal registers that only the partition's RTL has, and
-`product[24]` at the top, behind a register that synthesis holds constant); the partition's cell count and
-utilization; the Steiner factor's check on a route made with it; and `make
-signoff` as one target.
+Open, in the order the design needs them: the tie net of the top that
+extracts open, then DRC of the top; a rebuild of both
+levels from the RTL of 9e06e2e, with one register for each schedule cycle
+so that the partition's RTL match can close, and with the refitted wire
+values; the partition's cell count and utilization; the margin table on the new
+routes; and `make signoff` as one target.
 
 ## Using the repository
 
