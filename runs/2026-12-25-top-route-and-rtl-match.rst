@@ -215,5 +215,31 @@ Not run
   9,919 s).
 * A rebuild of either level from the RTL of 9e06e2e or on the refitted
   partition wire values.
-* The margin table on these routes, unless noted in runs.csv.
 * ``make signoff`` as one target.
+
+Margin table
+------------
+
+``make margin-table`` on the same databases (slow corner; the top before
+the ECO's antenna round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, stage
+     - Stage WNS, ns
+     - Largest loss to extraction, ns
+     - Endpoints that meet at the stage and miss after
+   * - partition, placed / clock tree / global route
+     - -0.090 / -0.389 / +0.024
+     - 2.945 / 1.885 / 0.623
+     - 0 / 0 / 0
+   * - top, placed / clock tree / global route
+     - -0.948 / -1.748 / +0.002
+     - 2.276 / 2.105 / 2.014
+     - 0 / 0 / 0
+
+The largest losses are at single endpoints (a lane clock gate's enable
+timed on ideal clocks at the partition's placement, and at the top an SRAM
+data input at placement and a scan input of the sample registers after); over 99.9% of endpoints they are 1.468, 0.827 and
+0.580 ns in the partition and 1.905, 1.201 and 0.634 ns at the top.

@@ -83,8 +83,9 @@ Open, in the order the design needs them: the tie net of the top that
 extracts open, then DRC of the top; a rebuild of both
 levels from the RTL of 9e06e2e, with one register for each schedule cycle
 so that the partition's RTL match can close, and with the refitted wire
-values; the partition's cell count and utilization; the margin table on the new
-routes; and `make signoff` as one target.
+values; the partition's cell count and utilization; setup at placement and clock
+tree within the margins of the margin table; and `make signoff` as one
+target.
 
 ## Using the repository
 
