@@ -172,8 +172,8 @@ bench, coverage and mutants, whose inputs did not change) passed, with the
 antenna item clean, slack +0.153 / +0.071 ns and IR drop 0.286%, and
 parasitics still failing on ``tie_net_731``. The LVS item of that run could
 not find the partition's own sign-off report in the copied build folder and
-stopped with an error, so LVS of the new ECO's layout rests on a second run
-(see Not run).
+stopped with an error. Run again alone with that report in place, it
+passed (366 s).
 
 Flat timing
 -----------
