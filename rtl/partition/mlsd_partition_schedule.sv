@@ -68,112 +68,78 @@ module mlsd_partition_schedule
     end
   end
 
-  // Decode the events of the next cycle
-  logic [OPERATIONS-1:0] issue_next;
-  logic [PAIRS-1:0] complete_next;
-  logic [ENTRIES-1:0] entry_write_next;
-  logic [TAP_TERMS-1:0] tap_prepare_next;
-  logic [TAP_TERMS-1:0] tap_write_next;
-  logic [COVARIANCE_TERMS-1:0] covariance_prepare_next;
-  logic [COVARIANCE_TERMS-1:0] covariance_update_next;
-  logic [LANES-1:0] reciprocal_select_next;
-  logic [LANES-1:0] reciprocal_capture_next;
-  logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_a_next;
-  logic [LANE_MULTIPLIERS-1:0][SOURCES-1:0] select_b_next;
-  logic [PAIRS-1:0] complete_early_next;
-  logic [MAX_COMBINERS-1:0] combine_negate_next;
+  // Register the cycle once, one flop a cycle, and decode every strobe from it
+  logic [PHASES-1:0] phase_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      phase_q <= '0;
+    else
+      phase_q <= phase;
+  end
+
+  // Decode the events of this cycle
+  logic [OPERATIONS-1:0] issue;
+  logic [PAIRS-1:0] complete;
+  logic [PAIRS-1:0] complete_early;
 
   for (genvar operation = 0; operation < OPERATIONS; operation++) begin : g_operation
     localparam int CYCLE = issue_cycle(LANE_MULTIPLIERS, operation);
-    assign issue_next[operation] = phase[CYCLE];
+    assign issue[operation] = phase_q[CYCLE];
   end
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     localparam int CYCLE = pair_complete_cycle(LANE_MULTIPLIERS, pair);
-    assign complete_next[pair] = phase[CYCLE];
-    assign complete_early_next[pair] = phase[CYCLE-1];
+    assign complete[pair] = phase_q[CYCLE];
+    assign complete_early[pair] = phase_q[CYCLE-1];
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     localparam int CYCLE = entry_write_cycle(LANE_MULTIPLIERS, entry);
-    assign entry_write_next[entry] = phase[CYCLE];
+    assign entry_write[entry] = phase_q[CYCLE];
   end
 
   // The lanes register the tap and covariance strobes once more, so these run a cycle ahead
   for (genvar term = 0; term < TAP_TERMS; term++) begin : g_tap
     localparam int CYCLE = tap_write_cycle(LANE_MULTIPLIERS, term);
-    assign tap_prepare_next[term] = phase[CYCLE-3];
-    assign tap_write_next[term] = phase[CYCLE-1];
+    assign tap_prepare_early[term] = phase_q[CYCLE-3];
+    assign tap_write_early[term] = phase_q[CYCLE-1];
   end
 
   for (genvar term = 0; term < COVARIANCE_TERMS; term++) begin : g_covariance
     localparam int CYCLE = covariance_update_cycle(LANE_MULTIPLIERS, term);
-    assign covariance_prepare_next[term] = phase[CYCLE-3];
-    assign covariance_update_next[term] = phase[CYCLE-1];
+    assign covariance_prepare_early[term] = phase_q[CYCLE-3];
+    assign covariance_update_early[term] = phase_q[CYCLE-1];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int ENTER = reciprocal_enter_cycle(LANE_MULTIPLIERS, lane);
     localparam int READY = reciprocal_ready_cycle(LANE_MULTIPLIERS, lane);
-    assign reciprocal_select_next[lane] = phase[ENTER];
-    assign reciprocal_capture_next[lane] = phase[READY];
+    assign reciprocal_select[lane] = phase_q[ENTER];
+    assign reciprocal_capture[lane] = phase_q[READY];
   end
 
   for (genvar multiplier = 0; multiplier < LANE_MULTIPLIERS; multiplier++) begin : g_multiplier
     for (genvar source = 0; source < SOURCES; source++) begin : g_source
       localparam logic [OPERATIONS-1:0] MASK_A = operation_mask(multiplier, source, 1'b0);
       localparam logic [OPERATIONS-1:0] MASK_B = operation_mask(multiplier, source, 1'b1);
-      assign select_a_next[multiplier][source] = |(issue_next & MASK_A);
-      assign select_b_next[multiplier][source] = |(issue_next & MASK_B);
+      assign select_a[multiplier][source] = |(issue & MASK_A);
+      assign select_b[multiplier][source] = |(issue & MASK_B);
     end
   end
 
   for (genvar combiner = 0; combiner < MAX_COMBINERS; combiner++) begin : g_combiner
     localparam logic [PAIRS-1:0] NEGATIVE_MASK = pair_mask(combiner, 1'b1);
-    assign combine_negate_next[combiner] = |(complete_early_next & NEGATIVE_MASK);
+    assign combine_negate_early[combiner] = |(complete_early & NEGATIVE_MASK);
   end
 
-  // Register the strobes
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      square_enable <= '0;
-      compare_enable <= 1'b0;
-      exchange_enable <= 1'b0;
-      exchange_early <= 1'b0;
-      gain_early <= 1'b0;
-      divisor_enable <= 1'b0;
-      normalize_enable <= 1'b0;
-      traceback_start <= 1'b0;
-      reciprocal_select <= '0;
-      reciprocal_capture <= '0;
-      select_a <= '0;
-      select_b <= '0;
-      combine_negate_early <= '0;
-      entry_write <= '0;
-      tap_prepare_early <= '0;
-      tap_write_early <= '0;
-      covariance_prepare_early <= '0;
-      covariance_update_early <= '0;
-    end else begin
-      square_enable <= complete_next[1:0];
-      compare_enable <= phase[COMPARE];
-      exchange_enable <= phase[EXCHANGE];
-      exchange_early <= phase[EXCHANGE-1];
-      gain_early <= phase[GAIN-1];
-      divisor_enable <= phase[DIVISOR];
-      normalize_enable <= phase[NORMALIZE];
-      traceback_start <= phase[TRACEBACK];
-      reciprocal_select <= reciprocal_select_next;
-      reciprocal_capture <= reciprocal_capture_next;
-      select_a <= select_a_next;
-      select_b <= select_b_next;
-      combine_negate_early <= combine_negate_next;
-      entry_write <= entry_write_next;
-      tap_prepare_early <= tap_prepare_next;
-      tap_write_early <= tap_write_next;
-      covariance_prepare_early <= covariance_prepare_next;
-      covariance_update_early <= covariance_update_next;
-    end
-  end
+  assign square_enable = complete[1:0];
+  assign compare_enable = phase_q[COMPARE];
+  assign exchange_enable = phase_q[EXCHANGE];
+  assign exchange_early = phase_q[EXCHANGE-1];
+  assign gain_early = phase_q[GAIN-1];
+  assign divisor_enable = phase_q[DIVISOR];
+  assign normalize_enable = phase_q[NORMALIZE];
+  assign traceback_start = phase_q[TRACEBACK];
 
 endmodule
