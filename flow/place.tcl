@@ -35,6 +35,10 @@ proc split_groups {entries limit span} {
 # since all pins of an SRAM share its origin. Cells and nets get different names, since a Verilog netlist may
 # not use one name for both. The kit's flops all have a reset pin, so every flop without reset
 # ties it high.
+#
+# Each tied SRAM pin gets a tie of its own. A shared tie net along an SRAM's pin row was
+# routed with Metal2 jogs that end on the middle of another pin's wire, and extraction
+# then left one pin on a piece of its own, although the layout connects it.
 set ties 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -46,17 +50,25 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm $output] getNet]
   if {$net eq "NULL"} continue
   set loads {}
+  set groups {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
       }
-      lappend loads [list $x $y $iterm]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend groups [list [list $x $y $iterm]]
+      } else {
+        lappend loads [list $x $y $iterm]
+      }
     }
   }
-  if {[llength [$net getBTerms]] || ![llength $loads]} continue
-  foreach group [split_groups $loads $max_fanout [expr {round($tie_span * $dbu)}]] {
+  if {[llength [$net getBTerms]] || (![llength $loads] && ![llength $groups])} continue
+  if {[llength $loads]} {
+    lappend groups {*}[split_groups $loads $max_fanout [expr {round($tie_span * $dbu)}]]
+  }
+  foreach group $groups {
     set x 0
     set y 0
     foreach load $group {
