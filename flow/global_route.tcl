@@ -93,9 +93,13 @@ report_corners grouted_before_repair
 # Repair setup on the routed wires, and reroute only the nets that the repair
 # changed. The repair times its new nets on the Steiner estimate, and a rerouted
 # net can take a detour, so it runs again on a fresh estimate while setup misses.
+set setup_options {-setup -skip_last_gasp -skip_buffer_removal}
+if {!$route_setup_buffering($design)} {
+  lappend setup_options -skip_buffering
+}
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal
+  repair_timing {*}$setup_options
   legalize
   global_route -end_incremental -congestion_report_file $report_dir/congestion_setup.rpt
   estimate_parasitics -global_routing

@@ -114,12 +114,24 @@ set setup_repair_passes 4
 # Metal3 keeps only 0.05, because every connection between the lanes and the south
 # band turns east-west at the side channels' mouths, where 0.15 overflowed. The
 # top's strip carries its east-west buses over the history memories on Metal3
-# and Metal5, so those keep less in reserve there.
+# and Metal5, so those keep nothing in reserve there. Its vertical wiring keeps
+# to Metal2 unless pushed: 0.5 there moves some of it to Metal4 and cuts the
+# router's markers after its first two passes from 42,825 and 22,691 to 38,008
+# and 17,626, while 0.2 on Metal3 overflows.
 array set layer_adjustments {
   mlsd_partition {Metal2 0.3 Metal3 0.05 Metal4 0.0 Metal5 0.0}
-  mlsd {Metal2 0.2 Metal3 0.0 Metal4 0.05 Metal5 0.0}
+  mlsd {Metal2 0.5 Metal3 0.0 Metal4 0.1 Metal5 0.0}
 }
 set congestion_iterations 30
+
+# Buffering in the setup rounds at global route. In the partition of de19f0f it strung
+# up to 54 rebuffer cells in series on survivor-exchange paths, which the repair read at
+# -0.195 ns and the rerouted estimate at -2.490 ns. Sizing, pin swaps and cloning alone
+# reached -0.239 ns there.
+array set route_setup_buffering {
+  mlsd_partition 0
+  mlsd 1
+}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set split_buffer sg13g2_buf_4
