@@ -25,16 +25,22 @@ module mlsd_dispatch (
     logic [3:0]  credit;
 
     // The credit counts queue entries and observations still in the filter, so an
-    // observation is started only when its queue entry is certain.
+    // observation is started only when its queue entry is certain. The space flag
+    // is registered from the next credit, so that the sample pop, which reads all
+    // four flags beside the history memories, starts from a flop.
+    logic [3:0] credit_next;
+
+    assign credit_next = credit + 4'(observation_issue[p]) - 4'(pop);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credit <= 4'd0;
+        partition_space[p] <= 1'b1;
       end else begin
-        credit <= credit + 4'(observation_issue[p]) - 4'(pop);
+        credit <= credit_next;
+        partition_space[p] <= credit_next < 4'd8;
       end
     end
-
-    assign partition_space[p] = (credit < 4'd8);
 
     // queue
     assign push = observation_valid && (observation_channel[1:0] == 2'(p));
