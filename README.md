@@ -18,48 +18,50 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 The design is **not signed off**. Figures come from the commit and run that
-each row names, and `runs/` has the record of each run. The partition with
-the lane change is routed, repaired and finished
-(runs/2026-12-24-setup-at-global-route.rst), and a whole `signoff run` on
-it ends SIGNOFF OPEN: every check passes but the cell count (65,244 against
-54,000) and the RTL match, which finds 685 registers behind schedule
-strobes that synthesis merged (runs/2026-12-25-top-route-and-rtl-match.rst).
-Its final database reads +0.409 ns of setup and +0.077 ns of hold in
-sign-off, 2.376 ns of insertion delay with 0.616 ns of skew, and 0.219% of
-IR drop, and runs/signoff.csv holds its figures.
+each row names, and `runs/` has the record of each run.
 
-9e06e2e ties multiplier bits that are always one instead of registering
-them, as synthesis had already done. This cleared the top's RTL-match miss
-on `product[24]` and 74 of the partition's registers. The routed databases
-were synthesized from the RTL before it, and a fresh synthesis gives new
-netlists (65,531 and 19,254 cells), which the next rebuild takes. The
-partition's wire values were refitted on both of its final routes (87fa0f8)
-and have not been routed with yet.
+The latest work (runs/2026-12-25-schedule-and-rebuild.rst) rebuilds the
+partition from a new synthesis. de19f0f registers the schedule's cycle
+once and decodes every strobe from it, so that synthesis no longer merges
+strobe registers. On the placed partition of that RTL, sign-off's RTL
+match finds no register that differs, where it found 685 on the earlier
+netlist. 6e6ebb3 gives each tied SRAM pin a tie cell of its own, because a
+shared tie net at the top extracted with one pin on a piece of its own,
+and 13d7411 leaves buffering out of the partition's setup rounds at global
+route, where it had strung up to 54 buffers in series.
+The rebuilt partition placed at -0.132 ns and reached -0.239 ns after
+global route with no overflow, but its detailed route converged much more
+slowly than the previous one (9,881 markers after nine passes, against 39)
+and had not finished when the session ended, so it has no final database
+or sign-off run yet.
 
-The top, placed on the partition's final views, routed in detail
-without markers (16,908 s), and its antenna stage and ECO left
-+0.097 ns of setup and +0.193 / +0.051 ns of hold on the flow's
-extraction. Its clock report passes every limit: 0.691 ns of skew over
-every sink of the hierarchy, partition clock pins at 1.317 to 1.395 ns,
-and every SRAM clock ahead of its output registers. A `signoff run` of
-every check but DRC passed 25 checks, among them slack (+0.153 / +0.071
-ns), LVS, IR drop, clocks, electrical and the RTL match, and failed two:
-one antenna net at a hold cell that the ECO added (ratio 239 against 200)
-and one tie net that extracts with a pin on a piece of its own. The ECO now
-repairs antennas after its reroute (4f9c2dc), and on that database sign-off's
-antenna item passes; the tie net stays open. Flat timing across the
-hierarchy meets setup (+0.074 ns) and hold (+0.049 ns). DRC of the top was
-not run in this session.
+The other figures below come from the earlier route of both levels (the
+lane change, runs/2026-12-25-top-route-and-rtl-match.rst). On that
+partition a whole `signoff run` ended SIGNOFF OPEN, with every check passing
+but the cell count and the RTL match (+0.409 ns of setup, +0.077 ns of
+hold, 0.219% IR drop). The top on its final views routed without markers
+and passed 25 sign-off checks; its DRC, run alone in this session, is
+clean, and the tie net that extracts open is the one check that it still
+fails. A stricter antenna deck than the kit's flags five gates of that top
+layout, one at a ratio of 245 against 200 under a history SRAM.
+
+The top has not been built on the new netlists. A trial on the new
+partition's clock-tree views placed at -3.98 ns and overflowed global route
+by 29 at the east end of the history SRAMs: the sample queue's pop closed a
+loop each cycle through the four dispatch queues' credit registers, spread
+along the strip. 51d1456 registers each queue's space flag from its
+next credit, which gives the same flag in every cycle, and the same trial
+then routed globally with no overflow at -1.016 ns.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
-| Bench | every run passes | 11 of 11 runs pass at both levels | `signoff --only lock,design,bench`, 778618d |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, 778618d |
-| Mutants | 85% and 70% caught | top draw 96.7% (29 of 30) and 90% (18 of 20); partition draw 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65% | `signoff --only mutants` and the whole partition run, 9e06e2e, runs/2026-12-25-top-route-and-rtl-match.rst |
+| Bench | every run passes | every run passes at both levels (14 items for the partition, 15 for the top) | `signoff --only lock,design,bench`, de19f0f (partition) and 51d1456 (top) |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, 51d1456 (top) and de19f0f (partition) |
+| Mutants | 85% and 70% caught | top draw 96.7% (29 of 30) and 85% (17 of 20); partition draw 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65%. Four survivors of the top draw still need better tests (runs/2026-12-25-schedule-and-rebuild.rst) | `signoff --only mutants`, 51d1456 (top) and de19f0f (partition) |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,244 by the size check on the lane change's final database: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, runs/2026-12-24-setup-at-global-route.rst |
-| Top size | limit 39,000 cells | 19,715 synthesized | 07b517b |
+| Top size | limit 39,000 cells | 19,549 synthesized | 51d1456 |
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.456 ns with the lane change (637c9ae); top -0.948 ns on the partition's final views (9de5cab): **missed** | runs/2026-12-24-wire-values-and-whole-signoff.rst and runs/2026-12-24-setup-at-global-route.rst |
 | Setup and hold after global route, estimated | met | partition -0.014 ns, hold +0.192 / +0.050 ns (93670a6); top +0.002 ns, hold +0.248 / +0.052 ns on the final views (9de5cab); the partition's -0.014 ns extracted at +0.377 ns | runs/2026-12-24-setup-at-global-route.rst |
 | Global route | no overflow | partition 0 (93670a6); top 0 on the final views (9de5cab) | runs/2026-12-24-setup-at-global-route.rst |
@@ -73,19 +75,20 @@ not run in this session.
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
 | Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain flushes on the placed netlists | `tests/scan/run.sh` |
 | Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` in CI |
-| Crossings, equivalence, RTL match, gate-level bench | pass | partition of the lane change: crossings, equivalence and the gate-level bench pass; the RTL match against 9e06e2e finds 685 of 7,485 registers different behind schedule strobes that synthesis merged (**missed**, signoff/pending). Top: the RTL match against 9e06e2e passes on the top netlist of 36ed03c (same top RTL) | whole partition `signoff run` and `--only rtl`, runs/2026-12-25-top-route-and-rtl-match.rst |
+| Crossings, equivalence, RTL match, gate-level bench | pass | partition of the lane change: crossings, equivalence and the gate-level bench pass. RTL match against de19f0f on the placed partition of that RTL: 0 registers differ (4 of 23,311 compare points, `divisor_floor[15]` of each lane, rest on random cycles); the lane change's netlist had 685 of 7,485 different. Top: the RTL match against 9e06e2e passes on the top netlist of 36ed03c (same top RTL) | `signoff run --only rtl`, runs/2026-12-25-schedule-and-rebuild.rst |
 | Wire R and C before routing | within 10% of extraction per layer | partition final database of the lane change on the values it was routed with: Metal5 10.2% and Metal4 9.9% high (**missed**); the values refitted on both final partition routes (87fa0f8) are within 3.9% and 7.2% of them, not yet routed with. Steiner estimate -0.1% with the factor fitted on this route; top not yet checked on routes made with its values | `scripts/correlate_rc.tcl` and `correlate_rc.py` on the final database, runs/2026-12-25-top-route-and-rtl-match.rst |
 | Flat timing across the hierarchy | setup and hold met in both modes | func: setup +0.074 ns (slow), hold +0.193 / +0.049 ns (slow / fast); shift: setup +3.179 ns, hold +0.193 / +0.049 ns, on both final databases before the top's last antenna round | `make flat-timing`, runs/2026-12-25-top-route-and-rtl-match.rst |
 | IR drop | 2.0% partition, 1.0% top | partition 0.219% (2.63 mV) at 126.1 mW; top on the final views 0.286% (3.43 mV) | whole `signoff run` on each level, runs/2026-12-25-top-route-and-rtl-match.rst |
-| DRC, LVS, antennas | clean | partition of the lane change: DRC (2,901 s), LVS and antennas clean; top on the final views: LVS clean, antennas clean after 4f9c2dc's ECO, DRC not run in this session (on the routes of 36ed03c it did not end) | whole `signoff run` on each level, runs/2026-12-25-top-route-and-rtl-match.rst |
+| DRC, LVS, antennas | clean | partition of the lane change: DRC (2,901 s), LVS and antennas clean; top on the final views: DRC clean (0 markers, 862 rules, 1,736 s, partitions and SRAMs as black boxes, density not checked), LVS clean, antennas clean after 4f9c2dc's ECO. A stricter copy of the kit's antenna deck flags five gates of that top GDS at ratios of 200.5 to 245.2 against 200 (**open**) | `signoff run --only drc` and the stricter deck, runs/2026-12-25-schedule-and-rebuild.rst |
 
-Open, in the order the design needs them: the tie net of the top that
-extracts open, then DRC of the top; a rebuild of both
-levels from the RTL of 9e06e2e, with one register for each schedule cycle
-so that the partition's RTL match can close, and with the refitted wire
-values; the partition's cell count and utilization; setup at placement and clock
-tree within the margins of the margin table; and `make signoff` as one
-target.
+Open, in the order the design needs them: the cause of the rebuilt
+partition's slow detailed route, and its route, final database and whole
+sign-off run; the top's placement on the new netlist (the filter's
+broadcast into the four dispatch queues), then its route, which also
+checks the tie change against the open extraction; the five gates of the
+stricter antenna deck; the partition's cell count and utilization; setup
+at placement and clock tree within the margins of the margin table; and
+`make signoff` as one target.
 
 ## Using the repository
 
