@@ -134,9 +134,8 @@ which had ended with no markers in 5,550 s:
      - 9,881
 
 Each pass took 15 to 25 minutes. With the tie cells grouped as before
-6e6ebb3 (2,874 tie cells instead of 3,414), the first pass stood at
-68,579 markers at 80% of its work against 69,428, so the tie cells are not
-the cause; the lane change's stood at 53,322 there. The route was still
+6e6ebb3 (2,874 tie cells instead of 3,414), the first pass ended at
+106,902 markers against 107,441, so the tie cells are not the cause. The route was still
 running when this record was written, and the session ended before it
 could finish, so the partition has no new final database, views or
 sign-off run. What makes this netlist harder to route is not yet known.
