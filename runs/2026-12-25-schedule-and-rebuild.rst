@@ -90,7 +90,9 @@ The partition was synthesized from de19f0f (65,530 cells) and taken
 through the flow of 13d7411 at 5 threads, with the detailed route at 10.
 Placement ended at -0.132 ns (the lane change: -0.090 ns), the clock tree
 at -0.408 ns (-0.389 ns), and global route with no overflow at -0.239 ns
-after the setup rounds and +0.050 ns of hold.
+after the setup rounds and +0.050 ns of hold. The stage's report after
+the antenna diodes and fill reads -0.282 ns of setup and +0.029 ns of hold
+at the fast corner.
 
 .. image:: images/partition_placed_schedule.jpg
    :width: 300

@@ -29,8 +29,9 @@ netlist. 6e6ebb3 gives each tied SRAM pin a tie cell of its own, because a
 shared tie net at the top extracted with one pin on a piece of its own,
 and 13d7411 leaves buffering out of the partition's setup rounds at global
 route, where it had strung up to 54 buffers in series.
-The rebuilt partition placed at -0.132 ns and reached -0.239 ns after
-global route with no overflow, but its detailed route converged much more
+The rebuilt partition placed at -0.132 ns and reached -0.239 ns in the
+setup rounds of global route, with no overflow (-0.282 ns after diodes
+and fill), but its detailed route converged much more
 slowly than the previous one (9,881 markers after nine passes, against 39)
 and had not finished when the session ended, so it has no final database
 or sign-off run yet.
@@ -62,9 +63,9 @@ then routed globally with no overflow at -1.016 ns.
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,244 by the size check on the lane change's final database: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, runs/2026-12-24-setup-at-global-route.rst |
 | Top size | limit 39,000 cells | 19,549 synthesized | 51d1456 |
-| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.456 ns with the lane change (637c9ae); top -0.948 ns on the partition's final views (9de5cab): **missed** | runs/2026-12-24-wire-values-and-whole-signoff.rst and runs/2026-12-24-setup-at-global-route.rst |
-| Setup and hold after global route, estimated | met | partition -0.014 ns, hold +0.192 / +0.050 ns (93670a6); top +0.002 ns, hold +0.248 / +0.052 ns on the final views (9de5cab); the partition's -0.014 ns extracted at +0.377 ns | runs/2026-12-24-setup-at-global-route.rst |
-| Global route | no overflow | partition 0 (93670a6); top 0 on the final views (9de5cab) | runs/2026-12-24-setup-at-global-route.rst |
+| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.132 ns from de19f0f (13d7411 flow; the lane change -0.456 ns); top -0.948 ns on the partition's final views (9de5cab), and -3.00 ns in a trial of the 51d1456 netlist on the new partition's clock-tree views: **missed** at the top | runs/2026-12-25-schedule-and-rebuild.rst and runs/2026-12-24-setup-at-global-route.rst |
+| Setup and hold after global route, estimated | met | partition -0.282 ns after diodes and fill, hold +0.218 / +0.029 ns (de19f0f, 13d7411 flow: **missed**; the lane change -0.014 ns, which extracted at +0.377 ns); top +0.002 ns, hold +0.248 / +0.052 ns on the final views (9de5cab), and -1.016 ns in the 51d1456 trial on clock-tree views | runs/2026-12-25-schedule-and-rebuild.rst and runs/2026-12-24-setup-at-global-route.rst |
+| Global route | no overflow | partition 0 (de19f0f, 13d7411 flow); top 0 on the final views (9de5cab), 29 in a trial of the de19f0f netlist and 0 with 51d1456 (clock-tree views) | runs/2026-12-25-schedule-and-rebuild.rst |
 | Detailed route | no markers and no antenna nets | partition of the lane change: 0 markers in 5,550 s, then 0 markers and 0 antenna nets after the antenna stage and the ECO (sign-off `routing` and `antenna` pass); top on the final views: 0 markers in 16,908 s, 25 antenna nets repaired in one round, then one antenna net at an ECO hold cell (ratio 239 against 200), none after the ECO's own antenna round of 4f9c2dc | runs/2026-12-25-top-route-and-rtl-match.rst |
 | Routed levels, extracted | setup and hold met | partition: sign-off `slack` +0.409 ns setup, +0.077 ns hold; top on the final views: sign-off `slack` +0.153 ns setup, +0.071 ns hold (flow's extraction +0.097 / +0.051 ns) | whole `signoff run` on each level, runs/2026-12-25-top-route-and-rtl-match.rst |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.376 ns; top registers and SRAMs 3.594 ns, partition clock pins 1.317 to 1.395 ns, through the partitions 3.579 to 3.658 ns (extracted, slow corner) | `make clock-report` on both final databases, runs/2026-12-25-top-route-and-rtl-match.rst |
