@@ -137,17 +137,20 @@ which had ended with no markers in 5,550 s:
 
 Each pass took 15 to 25 minutes. With the tie cells grouped as before
 6e6ebb3 (2,874 tie cells instead of 3,414), the first pass ended at
-106,902 markers against 107,441, so the tie cells are not the cause. The route was still
-running when this record was written, and the session ended before it
-could finish, so the partition has no new final database, views or
-sign-off run. What makes this netlist harder to route is not yet known. Its cells carry
-as many pins in each 10 um square as before (median 12, 99th percentile
-29, most 42 against 40), but global route gave 5.8% more wire (10.11 m
-against 9.56 m) and more than twice the Metal5 use (6.90% against 3.03%),
-where the router must pass between the grid's straps.
-The new netlist, the refitted wire values of 87fa0f8 (which move the
-timing-driven placement) and the repair without buffering all changed at
-once.
+106,902 markers against 107,441, so the tie cells are not the cause.
+
+The route was still running when this record was written, and the session
+ended before it could finish, so the partition has no new final database,
+views or sign-off run. What makes this netlist harder to route is not yet
+known. Its cells carry as many pins in each 10 um square as before (median
+12, 99th percentile 29, most 42 against 40), but global placement ended
+with 4.9% more wire (7.15 m of half-perimeter against 6.82 m), global
+route gave 5.8% more (10.11 m against 9.56 m) and more than twice the
+Metal5 use (6.90% against 3.03%), where the router must pass between the
+grid's straps. The placement differs from the lane change's only by the
+netlist and the tie cells, since the placer times on the Steiner estimate,
+which the refitted layer values of 87fa0f8 do not change; the repair
+without buffering and those layer values act from global route on.
 
 Top: DRC and a stricter antenna deck
 ------------------------------------
