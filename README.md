@@ -83,8 +83,8 @@ then routed globally with no overflow at -1.016 ns.
 | DRC, LVS, antennas | clean | partition of the lane change: DRC (2,901 s), LVS and antennas clean; top on the final views: DRC clean (0 markers, 862 rules, 1,736 s, partitions and SRAMs as black boxes, density not checked), LVS clean, antennas clean after 4f9c2dc's ECO. A stricter copy of the kit's antenna deck flags five gates of that top GDS at ratios of 200.5 to 245.2 against 200 (**open**) | `signoff run --only drc` and the stricter deck, runs/2026-12-25-schedule-and-rebuild.rst |
 
 Open, in the order the design needs them: the cause of the rebuilt
-partition's slow detailed route, and its route, final database and whole
-sign-off run; the top's placement on the new netlist (the filter's
+partition's slow detailed route (its placement has 4.9% more wire than the
+lane change's), and its route, final database and whole sign-off run; the top's placement on the new netlist (the filter's
 broadcast into the four dispatch queues), then its route, which also
 checks the tie change against the open extraction; the five gates of the
 stricter antenna deck; the partition's cell count and utilization; setup
