@@ -300,7 +300,7 @@ survive and still need better tests:
    * - 106
      - ``divisor_enable`` inverted as the enable of ``divisor_floor`` (line 502)
    * - 110
-     - ``completes`` stuck at 1 in ``sample_pop`` (``mlsd_history.sv`` line 59), so a first sample waits for queue space
+     - ``completes`` stuck at 1 in ``sample_pop`` (``mlsd_history.sv`` line 59), so a first sample waits for queue space. This changes only the cycles in which ``sample_ready`` is low, which the interface leaves to the block (doc/interface.rst, Links), so a test would have to fix a timing that the specification does not give
    * - 112
      - ``innovation_second`` inverted (``mlsd_partition_lane.sv`` line 312)
 
