@@ -114,6 +114,8 @@ which had ended with no markers in 5,550 s:
      - 6
      - 7
      - 8
+     - 9
+     - 10
    * - lane change (93670a6 flow)
      - 84,069
      - 57,097
@@ -124,6 +126,8 @@ which had ended with no markers in 5,550 s:
      - 218
      - 80
      - 39
+     - 39
+     - 6
    * - de19f0f, 13d7411 flow
      - 107,441
      - 82,890
@@ -134,8 +138,10 @@ which had ended with no markers in 5,550 s:
      - 13,618
      - 11,918
      - 9,881
+     - 7,866
+     - 4,592
 
-Each pass took 15 to 25 minutes. With the tie cells grouped as before
+Each pass took 15 to 35 minutes. With the tie cells grouped as before
 6e6ebb3 (2,874 tie cells instead of 3,414), the first pass ended at
 106,902 markers against 107,441, so the tie cells are not the cause.
 

@@ -74,7 +74,7 @@ signoff-T10,signoff run on final-T10 without drc (-j 10): 25 passed; antenna (1 
 place-P11,de19f0f RTL with the 6e6ebb3 flow at 5 threads (3414 tie cells),mlsd_partition,placed,65530,99713,-0.132,-0.766,,not routed,not routed,1421575,2026-12-25-schedule-and-rebuild.rst
 cts-P11,6e6ebb3 flow on place-P11,mlsd_partition,clock tree,65530,101311,-0.408,-13.193,0.031,not routed,not routed,1491241,2026-12-25-schedule-and-rebuild.rst
 grt-P11,13d7411 flow on cts-P11 (setup rounds without buffering: -0.633/-0.286/-0.239 ns; with buffering they read -2.490/-2.639/-2.283 ns),mlsd_partition,global route,65530,,-0.282,-3.283,0.029,0,not routed,,2026-12-25-schedule-and-rebuild.rst
-route-P11,13d7411 flow: grt-P11 at 10 threads; 9881 markers after nine passes (107441 at the first); still running at the session's end,mlsd_partition,detailed route,65530,,,,,0,not finished,,2026-12-25-schedule-and-rebuild.rst
+route-P11,13d7411 flow: grt-P11 at 10 threads; 4592 markers after eleven passes (107441 at the first); still running at the session's end,mlsd_partition,detailed route,65530,,,,,0,not finished,,2026-12-25-schedule-and-rebuild.rst
 place-T11,13d7411 flow on the de19f0f top netlist with the early views of cts-P11 at 4 threads,mlsd,placed,19254,31615,-3.983,-3604.197,,not routed,not routed,554575,2026-12-25-schedule-and-rebuild.rst
 cts-T11,13d7411 flow on place-T11 (global route then overflowed by 29 at the history SRAMs' east end),mlsd,clock tree,19254,32427,-4.315,-3641.635,0.035,29,not routed,589524,2026-12-25-schedule-and-rebuild.rst
 grt-T12,51d1456 top netlist (space flag registered) with the early views of cts-P11 at 4 threads (placed -2.998 ns; clock tree -3.363 ns),mlsd,global route,19549,,-1.016,-368.439,0.051,0,not routed,,2026-12-25-schedule-and-rebuild.rst

@@ -32,7 +32,7 @@ route, where it had strung up to 54 buffers in series.
 The rebuilt partition placed at -0.132 ns and reached -0.239 ns in the
 setup rounds of global route, with no overflow (-0.282 ns after diodes
 and fill), but its detailed route converged much more
-slowly than the previous one (9,881 markers after nine passes, against 39)
+slowly than the previous one (4,592 markers after eleven passes, against 6)
 and had not finished when the session ended, so it has no final database
 or sign-off run yet.
 
