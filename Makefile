@@ -127,7 +127,7 @@ top-place: $(T)/placed.odb
 top: top-place
 
 # clock tree, routing and finish, partition first, then the top on its routed views
-BACKEND_STAGES := cts grouted drouted routed eco final
+BACKEND_STAGES := cts grouted drouted routed eco eco2 final
 ROUTE_THREADS ?= 6
 .PHONY: $(foreach stage,$(BACKEND_STAGES),partition-$(stage) top-$(stage)) clock-report clock-report-bad
 CLOCK_REPORT = $(call stage_env,$(1)) ODB=$(2) SDC=constraints/$(1)_func.sdc $(if $(filter $(TOP),$(1)),PARTITION_LIB=$(P)/views/$(PARTITION)_slow.lib) \
@@ -151,9 +151,16 @@ $(P)/routed.spef: flow/extract.tcl $(FLOW_COMMON) $(P)/routed.odb
 $(P)/eco.odb: flow/eco.tcl flow/wire_rc_$(PARTITION).tcl $(FLOW_COMMON) $(P)/routed.odb $(P)/routed.spef
 	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl -log $(P)/eco.log
 
-# The final database comes from the ECO's. FINAL_FROM=routed builds it from the
-# antenna stage's database instead, for a sign-off run ahead of the ECO.
-FINAL_FROM ?= eco
+$(P)/eco.spef: flow/extract.tcl $(FLOW_COMMON) $(P)/eco.odb
+	$(PARTITION_ENV) EXTRACT_FROM=eco $(OPENROAD) flow/extract.tcl -log $(P)/extract_eco.log
+
+$(P)/eco2.odb: flow/eco.tcl flow/wire_rc_$(PARTITION).tcl $(FLOW_COMMON) $(P)/eco.odb $(P)/eco.spef
+	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(OPENROAD) flow/eco.tcl -log $(P)/eco2.log
+
+# The final database comes from the second ECO round, which repairs on the first
+# round's extracted wires. FINAL_FROM=routed builds it from the antenna stage's
+# database instead, for a sign-off run ahead of the ECO.
+FINAL_FROM ?= eco2
 
 $(P)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(P)/$(FINAL_FROM).odb
 	$(PARTITION_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/finish.tcl -log $(P)/final.log
@@ -175,6 +182,12 @@ $(T)/routed.spef: flow/extract.tcl $(FLOW_COMMON) $(T)/routed.odb
 
 $(T)/eco.odb: flow/eco.tcl flow/wire_rc_$(TOP).tcl $(FLOW_COMMON) $(T)/routed.odb $(T)/routed.spef
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl -log $(T)/eco.log
+
+$(T)/eco.spef: flow/extract.tcl $(FLOW_COMMON) $(T)/eco.odb
+	$(TOP_ENV) EXTRACT_FROM=eco $(OPENROAD) flow/extract.tcl -log $(T)/extract_eco.log
+
+$(T)/eco2.odb: flow/eco.tcl flow/wire_rc_$(TOP).tcl $(FLOW_COMMON) $(T)/eco.odb $(T)/eco.spef
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(OPENROAD) flow/eco.tcl -log $(T)/eco2.log
 
 $(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/$(FINAL_FROM).odb $(P)/final.odb
 	$(TOP_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/finish.tcl -log $(T)/final.log

@@ -7,8 +7,13 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 }
 set_thread_count $route_threads
 
+# The first round starts from the routed database, and a second from the first's
+# result once extracted.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+
 read_corners $design
-read_db $build_dir/routed.odb
+read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
@@ -23,11 +28,11 @@ set_propagated_clock [all_clocks]
 set_repair_rules
 set_wire_values $flow_dir/wire_rc_$design.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/routed_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
 }
-report_timing_summary eco_routed
-report_corners eco_routed
-puts "eco: timed in [stage_time]"
+report_timing_summary ${eco_to}_before
+report_corners ${eco_to}_before
+puts "eco: $eco_from timed in [stage_time]"
 
 proc violation_count {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
@@ -41,11 +46,83 @@ proc violation_count {} {
 }
 
 set before [violation_count]
-puts "eco: $before slew, capacitance or fanout misses and failing checks on the routed database"
-if {!$before} {
+puts "eco: $before slew, capacitance or fanout misses and failing checks on the $eco_from database"
+
+# Register clock pins that the tree builder left on a net that also drives its
+# buffers. Such a net spans its children's clusters, up to 670 um in the partition
+# of 9720f58, so its edge is slow at the pin, and the pin is clocked a buffer ahead
+# of its neighbours. The buffers that an earlier round added below do not count.
+proc tree_node {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^sg13g2_buf_\d+$} $master] || $master in {sg13g2_slgcp_1 sg13g2_lgcp_1}}]
+}
+
+proc upper_clock_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set children {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[string match clkbuf_eco_* [$inst getName]]} {
+        continue
+      } elseif {[tree_node $inst]} {
+        lappend children $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $children] && [llength $pins]} {
+      lappend found [list $net $children $pins]
+    }
+  }
+  return $found
+}
+
+# Register clock pins farther from their net's driver than the tree's repeater
+# spacing. Lane 3's transfer_tap[43] of 9720f58 stood 680 um from its leaf
+# buffer, beside the tap memory that it stores to, and read 245 ps of slew at the
+# typical corner.
+proc far_clock_pins {} {
+  global cts_buffer_distance
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [tree_node $inst]} continue
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance > $cts_buffer_distance} {
+        lappend found [list $iterm $driver $distance]
+      }
+    }
+  }
+  return $found
+}
+
+set upper_pins [upper_clock_pins]
+set upper_count 0
+foreach entry $upper_pins {
+  incr upper_count [llength [lindex $entry 2]]
+}
+set far_count [llength [far_clock_pins]]
+puts "eco: $upper_count register clock pins on nets that drive the tree's buffers, $far_count farther than $cts_buffer_distance um from their driver"
+if {!$before && !$upper_count && !$far_count} {
   filler_placement $fill_cells
   global_connect
-  write_db $build_dir/eco.odb
+  write_db $build_dir/$eco_to.odb
   puts "eco: nothing to repair, done in [stage_time]"
   exit
 }
@@ -71,12 +148,108 @@ foreach net [$block getNets] {
   set net_before([$net getName]) [net_pins $net]
 }
 
-# Repair slew, capacitance and fanout, then hold with the delay cells, then setup.
 global_route -start_incremental
+
+# Move each such pin to the nearest net that one of the net's own buffers drives,
+# where that net has room under the fanout limit. Pins left over share a new
+# buffer of their own beside them, on the same net.
+proc net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+if {$eco_clock_buffer ni $clock_cells} {
+  stage_error "$eco_clock_buffer is not among the kit's clock cells"
+}
+
+# A clock buffer at x y fed from a net, returning the new net that it drives.
+proc add_clock_buffer {name input x y} {
+  global eco_clock_buffer
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+set moved 0
+set added 0
+foreach entry $upper_pins {
+  lassign $entry net children pins
+  set left {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] - x y
+    set best {}
+    foreach child $children {
+      if {![regexp {^sg13g2_buf_\d+$} [[$child getMaster] getName]]} continue
+      set output [[$child findITerm X] getNet]
+      if {$output eq "NULL" || [net_loads $output] >= $max_fanout} continue
+      lassign [$child getLocation] child_x child_y
+      set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $output]
+      }
+    }
+    if {$best eq ""} {
+      lappend left $pin
+      continue
+    }
+    $pin disconnect
+    $pin connect [lindex $best 1]
+    incr moved
+  }
+  if {![llength $left]} continue
+
+  incr added
+  lassign [[lindex $left 0] getAvgXY] - x y
+  set leaf [add_clock_buffer eco_${eco_to}_$added $net $x $y]
+  foreach pin $left {
+    $pin disconnect
+    $pin connect $leaf
+    incr moved
+  }
+}
+puts "eco: $moved register clock pins moved to leaf nets, $added clock buffers added"
+
+# Give each far pin a buffer of its own beside it, fed from its driver, so that the
+# long wire ends on one buffer's input rather than on a register. A pin more than
+# twice the spacing away gets further buffers spread evenly towards the driver.
+set far_buffers 0
+set far_pins [far_clock_pins]
+foreach entry $far_pins {
+  lassign $entry pin driver distance
+  set count [expr {max(1, int(ceil($distance / $cts_buffer_distance)) - 1)}]
+  lassign [$driver getAvgXY] - driver_x driver_y
+  lassign [$pin getAvgXY] - x y
+  set net [$pin getNet]
+  for {set step 1} {$step <= $count} {incr step} {
+    incr far_buffers
+    set fraction [expr {$step / double($count)}]
+    set net [add_clock_buffer eco_${eco_to}_far_$far_buffers $net \
+      [expr {$driver_x + ($x - $driver_x) * $fraction}] [expr {$driver_y + ($y - $driver_y) * $fraction}]]
+  }
+  $pin disconnect
+  $pin connect $net
+}
+puts "eco: [llength $far_pins] far register clock pins take $far_buffers clock buffers"
+
+# Repair slew, capacitance and fanout, then hold with the delay cells, then setup.
 repair_design
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+# Let setup repair size a scan flop up to its stronger twin, which synthesis and
+# placement never use. Lane 2's covariance[62] of 9720f58 drove 0.125 pF at drive 1,
+# with 0.88 ns from clock to output.
+unset_dont_use [get_lib_cells -quiet {*/sg13g2_sdfrbp_2 */sg13g2_sdfrbpq_2}]
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 
 # Lock the untouched cells while legalizing, so that only new and resized ones move.
@@ -123,36 +296,36 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_to.rpt
 
 # Route the touched nets, fill the rows again and check the antennas.
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 filler_placement $fill_cells
 global_connect
 
 # Repair antennas that the new cells' wires break, as the antenna stage does.
-set antennas [antenna_nets $report_dir/eco_antennas.rpt]
+set antennas [antenna_nets $report_dir/${eco_to}_antennas.rpt]
 for {set round 1} {$antennas && $round <= 3} {incr round} {
   puts "eco: round $round of antenna repair on $antennas nets"
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set antennas [antenna_nets $report_dir/eco_antennas.rpt]
+  detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set antennas [antenna_nets $report_dir/${eco_to}_antennas.rpt]
 }
 set violations [detailed_route_num_drvs]
 
-set report [open $report_dir/eco.rpt w]
+set report [open $report_dir/$eco_to.rpt w]
 puts $report "misses before      $before"
 puts $report "nets rerouted      [dict size $touched]"
 puts $report "router violations  $violations"
 puts $report "antenna nets       $antennas"
 puts $report "run time s         [expr {[clock seconds] - $stage_start}]"
 close $report
-puts [exec cat $report_dir/eco.rpt]
+puts [exec cat $report_dir/$eco_to.rpt]
 
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_to.odb
 if {$violations || $antennas} {
   puts "eco: WARNING $violations router violations and $antennas antenna nets left after the repair"
 }

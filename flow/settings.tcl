@@ -82,6 +82,11 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffer_distance 400.0
 set cts_cluster_diameter 100.0
 
+# A register clock pin that the ECO moves off an upper net of the tree and finds
+# no leaf net with room for, or that stands far from its driver, gets a buffer of
+# this cell.
+set eco_clock_buffer sg13g2_buf_8
+
 # The partitions' clock trunk, at the top, runs this far south of their clock pins,
 # in um. It carries no sinks, so its repeaters stand up to 700 um apart rather than
 # the tree's 400, which brings the pins in at 1.8 ns rather than 2.3 ns.
