@@ -7,6 +7,18 @@ source $::env(TECH_DIR)/cells.tcl
 
 set design $::env(DESIGN)
 set wire_capacitance [expr {$wire_capacitance * $wire_capacitance_factor($design)}]
+
+# Take the mean resistance of the estimate's layers where the level asks for it.
+if {$design in $layer_resistance_levels} {
+  source $flow_dir/wire_rc_$design.tcl
+  set total 0.0
+  foreach {layer resistance capacitance} $wire_layer_rc {
+    if {$layer in $estimate_layers} {
+      set total [expr {$total + $resistance}]
+    }
+  }
+  set wire_resistance [expr {$total / [llength $estimate_layers]}]
+}
 set clock_wire_capacitance $wire_capacitance
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports

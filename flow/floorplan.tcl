@@ -116,21 +116,14 @@ proc top_die {partition_width partition_height} {
 
 if {$design eq $partition} {
   # A partition and its channel span a whole number of strap pitches, so that the
-  # top's straps land on every partition's supply pins. Of those widths, take the
-  # one that brings the top's die closest to 2:1.
-  set best {}
-  for {set pitches 10} {$pitches < 60} {incr pitches} {
-    set die_width [expr {$pitches * $topmetal1_pitch - $partition_channel}]
-    set core_width [expr {$die_width - 2 * $partition_margin_x}]
-    if {$core_width < $two_port_width + 2 * $macro_halo} continue
-    lassign [partition_die $core_width] die_width die_height
-    lassign [top_die $die_width $die_height] top_width top_height
-    set error [expr {abs($top_width / $top_height - 2.0)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $die_width $die_height $top_width $top_height]
-    }
+  # top's straps land on every partition's supply pins.
+  set die_width [expr {$partition_pitches * $topmetal1_pitch - $partition_channel}]
+  set core_width [expr {$die_width - 2 * $partition_margin_x}]
+  if {$core_width < $two_port_width + 2 * $macro_halo} {
+    stage_error "a partition of $partition_pitches pitches has no room for its SRAMs"
   }
-  lassign $best error die_width die_height top_width top_height
+  lassign [partition_die $core_width] die_width die_height
+  lassign [top_die $die_width $die_height] top_width top_height
   set core_lx $partition_margin_x
   set core_ly $partition_margin_y
   set core_ux [expr {$die_width - $partition_margin_x}]

@@ -17,7 +17,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set free_area [expr {$free_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
 }
-set density [expr {min(0.95, $area / $free_area + $density_margin)}]
+set density [expr {min(0.95, max($least_density($design), $area / $free_area + $density_margin))}]
 puts [format "global: %d cells at %.1f%% of the rows, density %.2f" $count [expr {100.0 * $area / $free_area}] $density]
 
 # Keep cells out of the rows beside the covariance and decision memories while the

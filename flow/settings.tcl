@@ -8,9 +8,17 @@ set utilization 0.52
 # Cell area grows from synthesis to the routed database by scan, repair, the clock
 # tree, hold buffers and diodes, so the cores are sized for the grown area. The
 # factors are the measured growth from synthesis to the clock tree (1.69 in the
-# partition of de19f0f, 1.58 at the top) with a little room for routing's repairs. The partition's earlier 1.55 left 57% of its
-# rows filled after the clock tree, and its detailed route did not converge.
-array set area_growth {mlsd_partition 1.75 mlsd 1.62}
+# partition of de19f0f, 1.95 at the top of e1b47fc) with a little room for routing's
+# repairs. The partition's earlier 1.55 left 57% of its rows filled after the clock
+# tree, and its detailed route did not converge. The top's grows more, because its
+# repair buffers about 5,000 nets of its 5.3 mm strip for wire length and fanout.
+array set area_growth {mlsd_partition 1.75 mlsd 2.0}
+
+# A partition and its channel span this many TopMetal1 strap pitches (1344 um).
+# Of 10 to 59 pitches, 28 brings the top's die closest to 2:1 at a top growth of
+# 1.62. The top's growth of 2.0 would take 29, for a partition of another shape,
+# and 28 leaves the die at 1.90:1.
+set partition_pitches 28
 set macro_halo 10.0
 set partition_channel 28.8
 set partition_margin 1.92
@@ -48,6 +56,14 @@ set synchronizer_first_stage *first_stage*
 set wire_resistance 5.07e-3
 set wire_capacitance 1.86e-4
 
+# The top's estimate takes the mean resistance of its estimate layers in
+# flow/wire_rc_mlsd.tcl instead, a tenth of the value above. The fitted value holds
+# the vias of the test block's short nets, and the top's nets run for millimetres
+# across the strip. On the top's placement of e1b47fc the fitted value read
+# -2.431 ns (a register file output into partition 0), where the layers' value
+# read -0.642 ns, and repair had added 9,274 buffers.
+set layer_resistance_levels {mlsd}
+
 # Each level's routes carry this many times the capacitance that the Steiner
 # estimate above gives, summed over every routed net at the slow corner. Its routes
 # detour round congestion and run closer together than the test block's, so every
@@ -58,6 +74,12 @@ array set wire_capacitance_factor {mlsd_partition 1.27 mlsd 1.36}
 
 # placement
 set density_margin 0.03
+
+# The top's placer aims at this density at least. At the rows' own fill (0.41)
+# it spread every unit along the whole 5.3 mm strip (the matched filter from 519
+# to 5,077 um), and 1,332 nets crossed the strip's busiest column, where global
+# route overflowed by 342.
+array set least_density {mlsd_partition 0.0 mlsd 0.6}
 set port_buffer sg13g2_buf_4
 set max_wire_length 400
 set repair_slew 0.5
