@@ -406,6 +406,44 @@ foreach inst $sram_insts {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set target_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
+
+  # Delay an SRAM on a buffer of its own towards its registers, one delay buffer at a
+  # time, while it stays the margin ahead of the first. The top's output buffer
+  # landed 0.40 ns ahead of its registers, which took the skew over the hierarchy's
+  # sinks to 0.99 ns.
+  set driver [[tree_driver $target] getInst]
+  while {[string match clkbuf_sram_* [$driver getName]]} {
+    incr sram_buffers
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clkbuf_sram_$sram_buffers]
+    set delayed [odb::dbNet_create $block clknet_sram_$sram_buffers]
+    [$delay findITerm A] connect $target
+    [$delay findITerm X] connect $delayed
+    [$delay findITerm VDD] connect [$block findNet VDD]
+    [$delay findITerm VSS] connect [$block findNet VSS]
+    $delay setLocation {*}[$driver getLocation]
+    $delay setPlacementStatus PLACED
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $delayed
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set delayed_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
+    if {$delayed_arrival > $first - $sram_clock_lead} {
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $target
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      break
+    }
+    set target $delayed
+    set target_arrival $delayed_arrival
+    set driver $delay
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set target_slew [tcl::mathfunc::max {*}[lmap pin $sram_pins {get_property $pin slew_max}]]
   lappend sram_report [format "%-36s on %-28s at %.3f ns, slew %.3f ns, first of its %d registers at %.3f ns" \
     $name [$target getName] $target_arrival $target_slew [llength $registers] $first]

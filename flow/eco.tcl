@@ -241,6 +241,45 @@ foreach entry $far_pins {
 }
 puts "eco: [llength $far_pins] far register clock pins take $far_buffers clock buffers"
 
+# Split each clock net that drives more than the fanout limit. The tree builder gave
+# the register clock's root sixteen buffers at the top of 99cf051. The loads, in
+# order along the longer side of their spread, form equal groups of at most eight,
+# and each group gets a buffer at its centre, so every load gains the same buffer.
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $max_fanout} continue
+  set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+  if {$groups > $max_fanout} {
+    stage_error "clock net [$net getName] has [llength $loads] loads, too many to split once"
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathfunc::round [::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]] / [llength $group]}]
+    set y [expr {[tcl::mathfunc::round [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group]}]
+    incr split_buffers
+    set output [add_clock_buffer eco_${eco_to}_split_$split_buffers $net $x $y]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+puts "eco: $split_buffers clock buffers split nets over the fanout limit"
+
 # Repair slew, capacitance and fanout, then hold with the delay cells, then setup.
 repair_design
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
