@@ -257,3 +257,21 @@ proc antenna_nets {report} {
   }
   return $count
 }
+
+# A buffer named clkbuf_NAME at x y, fed from a net, driving a new net clknet_NAME,
+# marked as a clock net if asked. Returns the buffer and its net.
+proc insert_clock_buffer {master name input x y {clock 0}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  if {$clock} {
+    $output setSigType CLOCK
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output]
+}

@@ -292,6 +292,14 @@ foreach pin [get_pins -hierarchical */CLK] {
   dict set register_clock [get_full_name $pin] $pin
 }
 
+# A clock buffer for an SRAM's pins at x y, fed from a net. Returns the buffer and
+# the net that it drives.
+proc add_sram_buffer {master input x y} {
+  global sram_buffers
+  incr sram_buffers
+  return [insert_clock_buffer $master sram_$sram_buffers $input $x $y]
+}
+
 set sram_report {}
 set sram_buffers 0
 # Take the SRAMs in name order, so that each run hangs them alike.
@@ -368,16 +376,8 @@ foreach inst $sram_insts {
       }
     }
     if {$arrival <= $first - 2 * $sram_clock_lead - $sram_buffer_delay && [net_loads $net] < $max_fanout} {
-      incr sram_buffers
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_sram_$sram_buffers]
-      set target [odb::dbNet_create $block clknet_sram_$sram_buffers]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $target
-      [$buffer findITerm VDD] connect [$block findNet VDD]
-      [$buffer findITerm VSS] connect [$block findNet VSS]
       lassign [[lindex $pins 0] getAvgXY] found x y
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
+      lassign [add_sram_buffer $cts_root_buffer $net $x $y] buffer target
       foreach pin $pins {
         $pin connect $target
       }
@@ -413,15 +413,7 @@ foreach inst $sram_insts {
   # sinks to 0.99 ns.
   set driver [[tree_driver $target] getInst]
   while {[string match clkbuf_sram_* [$driver getName]]} {
-    incr sram_buffers
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clkbuf_sram_$sram_buffers]
-    set delayed [odb::dbNet_create $block clknet_sram_$sram_buffers]
-    [$delay findITerm A] connect $target
-    [$delay findITerm X] connect $delayed
-    [$delay findITerm VDD] connect [$block findNet VDD]
-    [$delay findITerm VSS] connect [$block findNet VSS]
-    $delay setLocation {*}[$driver getLocation]
-    $delay setPlacementStatus PLACED
+    lassign [add_sram_buffer $clock_delay_buffer $target {*}[$driver getLocation]] delay delayed
     foreach pin $pins {
       $pin disconnect
       $pin connect $delayed

@@ -167,19 +167,9 @@ if {$eco_clock_buffer ni $clock_cells} {
 
 # A clock buffer at x y fed from a net, returning the new net that it drives.
 proc add_clock_buffer {name input x y} {
-  global eco_clock_buffer
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] clkbuf_$name]
-  set output [odb::dbNet_create $block clknet_$name]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $output
+  return [lindex [insert_clock_buffer $::eco_clock_buffer $name $input $x $y 1] 1]
 }
+
 set moved 0
 set added 0
 foreach entry $upper_pins {

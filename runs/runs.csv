@@ -87,3 +87,8 @@ place-T14,e1b47fc top netlist on the early views of grt-P14's clock tree at 4 th
 route-P14,9720f58 flow on grt-P14 at 12 threads (0 markers in 4207 s; antenna stage and ECO clean),mlsd_partition,detailed route,65530,,,,,0,0,,2026-12-25-strip-registers-and-partition-area.rst
 signoff-P14,whole signoff run on the final database of route-P14 (SIGNOFF FAIL: slack and clocks and record fail; size open),mlsd_partition,signoff,65530,106540,-0.102,-0.193,0.078,0,0 (DRC clean),1571947,2026-12-25-strip-registers-and-partition-area.rst
 eco-P14b,second ECO on route-P14 with a setup margin of 0.3 ns (not kept; signoff slack -0.114 ns),mlsd_partition,signoff,65530,,-0.114,,,0,,,2026-12-25-strip-registers-and-partition-area.rst
+eco-P15,e53632d flow (two ECO rounds) on route-P14's antenna-stage database (flop sizing; 70 clock pins moved and 6 far pins buffered; 213 and 25 nets rerouted),mlsd_partition,signoff,65530,106559,0.108,0.000,0.078,0,0 (DRC clean),1572386,2026-12-25-eco-rounds-and-strip-density.rst
+place-T15a,99cf051 strip for 2.0 with the fitted wire resistance at density 0.41 (not kept),mlsd,placed,21347,41333,-2.431,-93.898,,not routed,not routed,700988,2026-12-25-eco-rounds-and-strip-density.rst
+grt-T15b,99cf051 strip for 2.0 with the layers' resistance at density 0.41 (placed -0.323 ns; clock tree -0.376 ns; not kept),mlsd,global route,21347,42470,-0.376,-4.550,0.047,342,not routed,713085,2026-12-25-eco-rounds-and-strip-density.rst
+route-T15c,99cf051 at density 0.60 on the views of the ECO of 9720f58 (placed +0.026 ns; clock tree +0.092 ns; 0 markers in 5266 s; hierarchy skew 0.993 ns),mlsd,final,21347,34068,0.092,0.000,0.052,0,0,599683,2026-12-25-eco-rounds-and-strip-density.rst
+route-T15d,flow of this record from the floorplan on eco-P15's views (placed +0.313 ns; clock tree +0.180 ns; global route +0.010 ns; 0 markers in 5123 s; fanout split in the ECO),mlsd,signoff,21347,34123,0.067,0.000,0.071,0,0 (DRC clean),603112,2026-12-25-eco-rounds-and-strip-density.rst

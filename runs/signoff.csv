@@ -1,4 +1,21 @@
 name,figure,value
+mlsd,bench_cycles,42889
+mlsd,bench_msym_per_s,17.502
+mlsd,bench_msym_per_s_frame,17.502
+mlsd,bench_ready_low_max,19
+mlsd,cell_area_um2,603176
+mlsd,core_area_um2,1.49572e+07
+mlsd,die_area_um2,1.51353e+07
+mlsd,excepted_endpoints,2346
+mlsd,exceptions,24
+mlsd,hold_slack_ns,0.070971
+mlsd,max_delays_ns,17.142
+mlsd,period_ns,7.142
+mlsd,power_mw,604.895
+mlsd,setup_slack_ns,0.066807
+mlsd,synth_cells,21347
+mlsd,timed_endpoints,20200
+mlsd,wire_length_um,3.14237e+06
 mlsd_partition,bench_cycles,42889
 mlsd_partition,bench_msym_per_s,17.502
 mlsd_partition,bench_msym_per_s_frame,17.502

@@ -13,83 +13,67 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions in a row above the routed top-level strip, final database on the final views](runs/images/top_final_lane_change.jpg)
+![The four partitions in a row above the routed top-level strip, final database of 3a77aa3](runs/images/top_final_strip_density.jpg)
 
 ## Status
 
 The design is **not signed off**. Figures come from the commit and run that
 each row names, and `runs/` has the record of each run.
 
-The latest work (runs/2026-12-25-strip-registers-and-partition-area.rst)
-rebuilds the partition in a larger core and registers the top's strip
-crossings. The partition's detailed route had not converged because its
-core was sized for a cell growth of 1.55 from synthesis, while the cells
-grow 1.69 times to the clock tree since the schedule change of de19f0f.
-9720f58 sizes the core for 1.75. The partition is now 1315.20 x 2498.58 um
-and 50.6% of its rows are filled after placement, and its detailed route
-ended without markers after 4,207 s.
-A whole `signoff run` on its final database passes 25 checks, DRC, LVS,
-antennas, IR drop and the RTL match among them, and fails on setup
-(-0.102 ns on 3 endpoints in lane 2, whose covariance register the placer
-left 1.2 mm from the logic that reads it), on the clock slew of one flop
-(162 ps against 150 at the typical corner) and on the figures recorded
-from the earlier route, with the cell count pending.
+The latest work (runs/2026-12-25-eco-rounds-and-strip-density.rst) closes
+the partition's timing and rebuilds the top. Two ECO rounds on the
+partition's routed database of 9720f58 (flow of e53632d) size a scan flop
+that drove a 1.2 mm wire at drive 1, move register clock pins off the
+tree's upper nets and give far ones a buffer of their own. A whole
+`signoff run` on the partition now ends SIGNOFF OPEN: 27 checks pass, and
+only the cell count (65,520 against 54,000) stays pending. Its figures are
+recorded in runs/signoff.csv.
 
-At the top, 47471c0 and e1b47fc add a decode stage ahead of the sample
-history's decision, register the broadcast into each dispatch queue and the
-pop that comes back, put a two-entry register slice on each partition's
-decided words, and give the channel-enable lookup a stage of its own. The
-plan's changed sections were reviewed again (T1 to T4 in the review table).
-A trial of the new top on the partition's clock-tree views placed at
--0.068 ns, against -3.0 ns with the old netlist, but its global route
-overflowed by 171 at the ends of the SRAMs in the strip. The top has not
-been routed on the new netlists, so its figures below still come from the
-earlier route of both levels (the lane change,
-runs/2026-12-25-top-route-and-rtl-match.rst), where the top on its final
-views passed 25 sign-off checks and failed on a tie net that extracts open,
-and a stricter antenna deck than the kit's flagged five gates, one at a
-ratio of 245 under a history SRAM. 0c0db97 adds diodes at the top's SRAM
-inputs for that gate.
+The top's strip is sized for a cell growth of 2.0 with the partition's
+width fixed at 28 strap pitches, its estimate before global route takes
+the layers' own wire resistance, and its placer aims at a density of at
+least 0.6. The strip's global route went from an overflow of 342 to none,
+and the top routed without markers in 5,123 s. A whole `signoff run` on the top's final database ends SIGNOFF OPEN: 29 checks pass, DRC, LVS, antennas, setup (+0.067 ns) and hold (+0.071 ns) among them, and the check of levels stays open because the partition's run is OPEN rather than PASS. Its figures are recorded in runs/signoff.csv.
+
+The top-level skew over every sink of the hierarchy is 0.795 ns against
+0.7, because the partition's own sinks span 0.65 ns and one of its
+registers is a buffer later than the rest since the ECO. `make signoff`
+has not run as one target.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
-| Bench | every run passes | every run passes at both levels (14 items for the partition, 15 for the top) | `signoff --only lock,design,bench`, de19f0f (partition) and e1b47fc (top) |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | `signoff --only coverage`, e1b47fc (top) and de19f0f (partition) |
+| Bench | every run passes | every run passes at both levels (14 items for the partition, 15 for the top) | whole `signoff run` on each level, e53632d (partition) and 3a77aa3 (top) |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | whole `signoff run` on each level |
 | Mutants | 85% and 70% caught | top draw 100% (30 of 30) and 100% (20 of 20, with 109 set aside by sign-off's rule as changing only unused reads); partition draw 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65% | `signoff --only mutants`, e1b47fc (top) and de19f0f (partition) |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
-| Partition size | limit 54,000 cells | 65,520 by the size check on the final database of 9720f58: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, runs/2026-12-25-strip-registers-and-partition-area.rst |
+| Partition size | limit 54,000 cells | 65,520 by the size check on the final database of e53632d: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, runs/2026-12-25-eco-rounds-and-strip-density.rst |
 | Top size | limit 39,000 cells | 21,347 synthesized | e1b47fc |
-| Placed setup slack, slow corner | no worse than -0.36 ns | partition -1.020 ns in the core for 1.75 (9720f58; -0.132 ns in the core for 1.55): **missed**; top -0.068 ns in a trial of the e1b47fc netlist on the partition's clock-tree views (-3.00 ns with 51d1456) | runs/2026-12-25-strip-registers-and-partition-area.rst |
-| Setup and hold after global route, estimated | met | partition -0.490 ns, hold +0.210 / +0.050 ns (9720f58: **missed**; the lane change -0.014 ns, which extracted at +0.377 ns); top +0.002 ns, hold +0.248 / +0.052 ns on the final views of the lane change (9de5cab); the e1b47fc trial read -0.444 ns after its clock tree and overflowed | runs/2026-12-25-strip-registers-and-partition-area.rst and runs/2026-12-24-setup-at-global-route.rst |
-| Global route | no overflow | partition 0 (9720f58); top 0 on the final views of the lane change (9de5cab), 171 in the e1b47fc trial on clock-tree views: **open** | runs/2026-12-25-strip-registers-and-partition-area.rst |
-| Detailed route | no markers and no antenna nets | partition in the core for 1.75 (9720f58): 0 markers in 4,207 s, then 0 antenna nets after the antenna stage and the ECO (sign-off `routing` and `antenna` pass); top on the final views of the lane change: 0 markers in 16,908 s, no antenna nets after 4f9c2dc's ECO; the top is not yet routed on the new netlists | runs/2026-12-25-strip-registers-and-partition-area.rst and runs/2026-12-25-top-route-and-rtl-match.rst |
-| Routed levels, extracted | setup and hold met | partition (9720f58): sign-off `slack` -0.102 ns setup on 3 endpoints (**missed**), hold +0.246 / +0.078 ns (slow / fast); top on the final views of the lane change: +0.153 ns setup, +0.071 ns hold | whole `signoff run` on each level, runs/2026-12-25-strip-registers-and-partition-area.rst and runs/2026-12-25-top-route-and-rtl-match.rst |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.376 ns; top registers and SRAMs 3.594 ns, partition clock pins 1.317 to 1.395 ns, through the partitions 3.579 to 3.658 ns (extracted, slow corner) | `make clock-report` on both final databases, runs/2026-12-25-top-route-and-rtl-match.rst |
-| Skew over all sinks | at most 0.7 ns | partition 0.616 ns; top 0.691 ns over every sink of the hierarchy (extracted) | `make clock-report`, runs/2026-12-25-top-route-and-rtl-match.rst |
-| SRAM clock against its DOUT flops (R8) | never later | partition 0.143 to 0.314 ns earlier; top 0.100 to 0.172 ns earlier (extracted) | `make clock-report`, runs/2026-12-25-top-route-and-rtl-match.rst |
-| Outline | about 2:1 | 5367.36 x 2774.52 um (1.93:1) | floorplan at e1b47fc |
-| Partition and utilization | 52% on the routed database | 1315.20 x 2498.58 um outline; 53.4% of the rows on the final database of 9720f58 (58.9% on the lane change in the smaller core) | `flow/finish.tcl`, runs/2026-12-25-strip-registers-and-partition-area.rst |
+| Placed setup slack, slow corner | no worse than -0.36 ns | partition -1.020 ns (9720f58): **missed**; top +0.313 ns | runs/2026-12-25-strip-registers-and-partition-area.rst, runs/2026-12-25-eco-rounds-and-strip-density.rst |
+| Setup and hold after global route, estimated | met | partition -0.490 ns, hold +0.210 / +0.050 ns (9720f58: **missed**); top +0.010 ns, hold +0.050 ns (fast) | the same records |
+| Global route | no overflow | partition 0 (9720f58); top 0 (3a77aa3, 342 before the density change) | runs/2026-12-25-eco-rounds-and-strip-density.rst |
+| Detailed route | no markers and no antenna nets | partition: 0 markers in 4,207 s (9720f58), 0 antenna nets after the antenna stage and both ECO rounds; top: 0 markers in 5,123 s, 0 antenna nets after the antenna stage and both ECO rounds | runs/2026-12-25-strip-registers-and-partition-area.rst, runs/2026-12-25-eco-rounds-and-strip-density.rst |
+| Routed levels, extracted | setup and hold met | partition: sign-off setup +0.108 ns, hold +0.244 / +0.078 ns (slow / fast); top: sign-off setup +0.067 ns, hold +0.150 / +0.071 ns (slow / fast) | whole `signoff run` on each level |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.596 ns; top registers and SRAMs 3.594 ns, partition clock pins 1.416 to 1.477 ns, through the partitions 3.888 to 3.949 ns (extracted, slow corner) | `make clock-report` on both final databases |
+| Skew over all sinks | at most 0.7 ns | partition 0.647 ns; top 0.795 ns over every sink of the hierarchy: **missed** | `make clock-report` |
+| SRAM clock against its DOUT flops (R8) | never later | partition 0.062 to 0.171 ns earlier; top 0.032 to 0.118 ns earlier (extracted) | `make clock-report` |
+| Outline | about 2:1 | 5367.36 x 2819.88 um (1.90:1), strip 298.62 um high | floorplan at 99cf051 |
+| Partition and utilization | 52% on the routed database | 1315.20 x 2498.58 um outline; 53.5% of the rows on the final database of e53632d | `flow/finish.tcl` |
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
-| Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain flushes on the placed netlists | `tests/scan/run.sh` |
+| Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain of the partition's final netlist flushes (e53632d); every one of the 20 chains of the top's final netlist, with the partitions inside, flushes | `tests/scan/run.sh` |
 | Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` in CI |
-| Crossings, equivalence, RTL match, gate-level bench | pass | partition of the lane change: crossings, equivalence and the gate-level bench pass. RTL match against de19f0f on the placed partition of that RTL: 0 registers differ (4 of 23,311 compare points, `divisor_floor[15]` of each lane, rest on random cycles); the lane change's netlist had 685 of 7,485 different. Top: the RTL match against 9e06e2e passes on the top netlist of 36ed03c (same top RTL) | `signoff run --only rtl`, runs/2026-12-25-schedule-and-rebuild.rst |
-| Wire R and C before routing | within 10% of extraction per layer | partition final database of the lane change on the values it was routed with: Metal5 10.2% and Metal4 9.9% high (**missed**); the values refitted on both final partition routes (87fa0f8) are within 3.9% and 7.2% of them, not yet routed with. Steiner estimate -0.1% with the factor fitted on this route; top not yet checked on routes made with its values | `scripts/correlate_rc.tcl` and `correlate_rc.py` on the final database, runs/2026-12-25-top-route-and-rtl-match.rst |
-| Flat timing across the hierarchy | setup and hold met in both modes | func: setup +0.074 ns (slow), hold +0.193 / +0.049 ns (slow / fast); shift: setup +3.179 ns, hold +0.193 / +0.049 ns, on both final databases before the top's last antenna round | `make flat-timing`, runs/2026-12-25-top-route-and-rtl-match.rst |
-| IR drop | 2.0% partition, 1.0% top | partition 0.211% (VDD, 2.53 mV) and 0.178% (VSS) at 135.3 mW (9720f58); top on the final views of the lane change 0.286% (3.43 mV) | whole `signoff run` on each level, runs/2026-12-25-strip-registers-and-partition-area.rst and runs/2026-12-25-top-route-and-rtl-match.rst |
-| DRC, LVS, antennas | clean | partition of 9720f58: DRC (0 markers, 862 rules, 1,756 s), LVS and antennas clean, clock slew 162 ps against 150 at the typical corner on one flop (**missed**, sign-off `clocks`); top on the final views: DRC clean (0 markers, 862 rules, 1,736 s, partitions and SRAMs as black boxes, density not checked), LVS clean, antennas clean after 4f9c2dc's ECO. A stricter copy of the kit's antenna deck flags five gates of that top GDS at ratios of 200.5 to 245.2 against 200 (**open**) | `signoff run --only drc` and the stricter deck, runs/2026-12-25-schedule-and-rebuild.rst |
+| Crossings, equivalence, RTL match, gate-level bench | pass | pass at both levels on their final databases | whole `signoff run` on each level |
+| Wire R and C before routing | within 10% of extraction per layer | partition within 5.5% (Metal4), top within 3.0% (Metal4 2.6%); Steiner estimates within 0.1% and 3.0% | `make correlate-rc` on both final databases |
+| Flat timing across the hierarchy | setup and hold met in both modes | func: setup -0.044 ns at the slow corner on the partitions' covariance path (**missed**; sign-off's own run on the partition reads +0.108 ns on that path), hold +0.119 / +0.036 ns (slow / fast); shift: setup +2.176 ns, hold +0.119 / +0.036 ns | `make flat-timing` |
+| IR drop | 2.0% partition, 1.0% top | partition 0.212% (VDD, 2.55 mV) and 0.178% (VSS) at 135.6 mW; top 0.175% (VDD, 2.09 mV) and 0.171% (VSS) at 604.9 mW, 547 mW of it in the SRAMs and partitions | whole `signoff run` on each level |
+| DRC, LVS, antennas | clean | partition: DRC clean (862 rules, 2,202 s), LVS and antennas clean, clock slew 96.5 ps (limit 150); top: DRC clean (862 rules, 2,425 s, partitions and SRAMs as black boxes), LVS and antennas clean, clock slew 69.7 ps. The stricter antenna deck had not finished on this GDS when the run was recorded | whole `signoff run` on each level, and the stricter antenna deck on the top's GDS |
 
-Open, in the order the design needs them: the partition's setup on lane
-2's covariance path and the clock slew of one flop, then its record; the
-top's strip, whose cells grow 1.95 times from synthesis against the 1.62
-it is sized for (a larger strip changes the partition's width unless that
-is fixed); the top's
-global route on the new netlist (overflow at the SRAMs' ends in the strip),
-then its route on the partition's final views, which also checks the tie
-change against the open extraction and the diodes at its SRAM inputs
-against the stricter antenna deck; the partition's cell count; setup at
-placement and clock tree within the margins of the margin table; and
-`make signoff` as one target.
+Open, in the order the design needs them: the skew over the hierarchy's
+sinks (feed the ECO's far-pin buffers from the parent of the leaf net,
+then the partition's views and the top's clock tree again); flat setup on the partitions' covariance path, which the project's timing reads 0.15 ns worse than sign-off's; the stricter antenna deck on the top's GDS; the
+partition's cell count; setup at placement and clock tree within the
+margins of the margin table; `make signoff` as one target; and the RTL
+freeze.
 
 ## Using the repository
 
