@@ -275,3 +275,102 @@ proc insert_clock_buffer {master name input x y {clock 0}} {
   $buffer setPlacementStatus PLACED
   return [list $buffer $output]
 }
+
+# Clock tree walks shared by the tree and ECO stages
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# Late arrival of a rising clk at a pin, in ns.
+proc late_arrival {pin} {
+  set found ""
+  dict for {key time} [clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    if {[lindex $key 0] ne "clk"} continue
+    if {$found eq "" || $time > $found} { set found $time }
+  }
+  return [expr {$found eq "" ? "" : 1e9 * $found}]
+}
+
+proc sta_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}}]
+}
+
+# Walk the tree below a net and widen each group's arrival window by its sinks. A
+# group is the partitions, a clock gate's sinks, or the free clock's. Returns the
+# groups below the net and notes those below each load.
+proc collect_sinks {net group} {
+  global partition partition_insertion sink_windows load_groups
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
+    if {[is_buffer $inst] || [is_clock_gate $inst]} {
+      if {[$inst findITerm $output] eq "NULL" || [[$inst findITerm $output] getNet] eq "NULL"} continue
+      set child_group [expr {[is_clock_gate $inst] ? [$inst getName] : $group}]
+      set groups [collect_sinks [[$inst findITerm $output] getNet] $child_group]
+    } else {
+      set pin [get_pins -quiet "[sta_name [$inst getName]]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      set arrival [late_arrival $pin]
+      if {$arrival eq ""} continue
+      if {[[$inst getMaster] getName] eq $partition} {
+        set groups partitions
+        set low [expr {$arrival + $partition_insertion(min)}]
+        set high [expr {$arrival + $partition_insertion(max)}]
+      } else {
+        set groups $group
+        set low $arrival
+        set high $arrival
+      }
+      if {[dict exists $sink_windows $groups]} {
+        lassign [dict get $sink_windows $groups] other_low other_high
+        set low [expr {min($low, $other_low)}]
+        set high [expr {max($high, $other_high)}]
+      }
+      dict set sink_windows $groups [list $low $high]
+    }
+    dict set load_groups $iterm $groups
+    set below [lsort -unique [concat $below $groups]]
+  }
+  return $below
+}
+
+# The highest loads with one group below them, where a delay moves that group alone.
+proc group_roots {net} {
+  global load_groups
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {![dict exists $load_groups $iterm]} continue
+    set groups [dict get $load_groups $iterm]
+    if {[llength $groups] == 1} {
+      dict lappend roots $groups $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
+    dict for {group pins} [group_roots [[$inst findITerm $output] getNet]] {
+      dict lappend roots $group {*}$pins
+    }
+  }
+  return $roots
+}

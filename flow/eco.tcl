@@ -15,6 +15,7 @@ set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 read_corners $design
 read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Take the fill out ahead of the timing, since any later edit of the database
@@ -112,14 +113,73 @@ proc far_clock_pins {} {
   return $found
 }
 
+# Centre the top's groups of sinks on the partitions' window again, on the extracted
+# wires, by whole delay buffers at each group's roots, as the tree stage did on its
+# estimate. Routed, the top of 3a77aa3 clocked its own registers 0.15 to 0.2 ns
+# earlier against the partitions' clock pins than that estimate, and the skew over
+# the hierarchy's sinks came to 0.795 ns. A group that is late loses only delay
+# buffers that sit right at its roots.
+set shifts {}
+set trunk_root [$block findNet clknet_trunk_root]
+if {[info exists ::env(PARTITION_LIB)] && $trunk_root ne "NULL"} {
+  set path [partition_clock_path $::env(PARTITION_LIB)]
+  if {![llength $path]} {
+    stage_error "the partition view has no clock tree path on its clock"
+  }
+  lassign $path partition_insertion(min) partition_insertion(max)
+  set sink_windows {}
+  set load_groups {}
+  collect_sinks $trunk_root free
+  set roots [group_roots $trunk_root]
+  if {![dict exists $sink_windows partitions]} {
+    stage_error "no partition clock pin below clknet_trunk_root"
+  }
+  lassign [dict get $sink_windows partitions] low high
+  set centre [expr {($low + $high) / 2}]
+  puts [format "eco: %-40s %.3f to %.3f ns" partitions $low $high]
+  dict for {group window} $sink_windows {
+    if {$group eq "partitions"} continue
+    set count [expr {round(($centre - ([lindex $window 0] + [lindex $window 1]) / 2) / $clock_delay_step)}]
+    puts [format "eco: %-40s %.3f to %.3f ns at %d roots, %+d delay buffers" \
+      $group {*}$window [llength [dict get $roots $group]] $count]
+    if {$count} {
+      dict set shifts $group $count
+    }
+  }
+}
+
+# Gates that an input port drives, on nets without a diode. Neither level's router
+# sees the wire beyond the port. The stricter antenna deck read a ratio of 278 on a
+# gate of partition 1 in the top of 3a77aa3, whose diode in the strip joined the net
+# only through a higher metal, so each such gate gets a diode beside it.
+set port_loads {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $antenna_diode} {
+      set loads {}
+      break
+    }
+    if {[$iterm isInputSignal] && ![$master isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads]} {
+    lappend port_loads [list $net $loads]
+  }
+}
+
 set upper_pins [upper_clock_pins]
 set upper_count 0
 foreach entry $upper_pins {
   incr upper_count [llength [lindex $entry 2]]
 }
 set far_count [llength [far_clock_pins]]
-puts "eco: $upper_count register clock pins on nets that drive the tree's buffers, $far_count farther than $cts_buffer_distance um from their driver"
-if {!$before && !$upper_count && !$far_count} {
+puts "eco: $upper_count register clock pins on nets that drive the tree's buffers, $far_count farther than $cts_buffer_distance um from their driver, [llength $port_loads] input ports without a diode"
+if {!$before && !$upper_count && !$far_count && ![dict size $shifts] && ![llength $port_loads]} {
   filler_placement $fill_cells
   global_connect
   write_db $build_dir/$eco_to.odb
@@ -153,14 +213,6 @@ global_route -start_incremental
 # Move each such pin to the nearest net that one of the net's own buffers drives,
 # where that net has room under the fanout limit. Pins left over share a new
 # buffer of their own beside them, on the same net.
-proc net_loads {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
-}
-
 if {$eco_clock_buffer ni $clock_cells} {
   stage_error "$eco_clock_buffer is not among the kit's clock cells"
 }
@@ -209,17 +261,35 @@ foreach entry $upper_pins {
 }
 puts "eco: $moved register clock pins moved to leaf nets, $added clock buffers added"
 
-# Give each far pin a buffer of its own beside it, fed from its driver, so that the
-# long wire ends on one buffer's input rather than on a register. A pin more than
-# twice the spacing away gets further buffers spread evenly towards the driver.
+# Give each far pin a buffer of its own beside it, so that the long wire ends on one
+# buffer's input rather than on a register. Where the pin's driver is a tree buffer
+# whose own driver stands within three repeater spacings, the new buffer is fed
+# from that buffer's input and takes its place in the tree. Fed from the pin's own
+# net, one level lower, lane 3's transfer_tap[43] of e53632d came 0.12 ns after
+# the partition's next register. Other pins get buffers spread evenly from their
+# driver, one for each spacing after the first.
 set far_buffers 0
 set far_pins [far_clock_pins]
 foreach entry $far_pins {
   lassign $entry pin driver distance
-  set count [expr {max(1, int(ceil($distance / $cts_buffer_distance)) - 1)}]
-  lassign [$driver getAvgXY] - driver_x driver_y
-  lassign [$pin getAvgXY] - x y
   set net [$pin getNet]
+  lassign [$pin getAvgXY] - x y
+  set count [expr {max(1, int(ceil($distance / $cts_buffer_distance)) - 1)}]
+  set upper [$driver getInst]
+  if {[is_buffer $upper] && [[$upper findITerm A] getNet] ne "NULL"} {
+    set upper_net [[$upper findITerm A] getNet]
+    set upper_driver [tree_driver $upper_net]
+    if {$upper_driver ne ""} {
+      lassign [$upper_driver getAvgXY] - upper_x upper_y
+      set upper_distance [expr {(abs($x - $upper_x) + abs($y - $upper_y)) / double($dbu)}]
+      if {$upper_distance <= 3 * $cts_buffer_distance} {
+        set net $upper_net
+        set driver $upper_driver
+        set count 1
+      }
+    }
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
   for {set step 1} {$step <= $count} {incr step} {
     incr far_buffers
     set fraction [expr {$step / double($count)}]
@@ -230,6 +300,32 @@ foreach entry $far_pins {
   $pin connect $net
 }
 puts "eco: [llength $far_pins] far register clock pins take $far_buffers clock buffers"
+
+# Move the groups by the delay buffers found above.
+set delay_buffers 0
+dict for {group count} $shifts {
+  foreach iterm [dict get $roots $group] {
+    lassign [[$iterm getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      incr delay_buffers
+      lassign [insert_clock_buffer $clock_delay_buffer eco_${eco_to}_delay_$delay_buffers [$iterm getNet] $x $y 1] - output
+      $iterm disconnect
+      $iterm connect $output
+    }
+    for {set step 0} {$step > $count} {incr step -1} {
+      set output [$iterm getNet]
+      set delay [[tree_driver $output] getInst]
+      if {![string match clkbuf_*delay_* [$delay getName]] || [net_loads $output] > 1} break
+      set input [[$delay findITerm A] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      $iterm connect $input
+      incr delay_buffers
+    }
+  }
+}
+puts "eco: $delay_buffers delay buffers added or taken out at the groups' roots"
 
 # Split each clock net that drives more than the fanout limit. The tree builder gave
 # the register clock's root sixteen buffers at the top of 99cf051. The loads, in
@@ -270,6 +366,21 @@ foreach net [$block getNets] {
 }
 puts "eco: $split_buffers clock buffers split nets over the fanout limit"
 
+# Put the diodes beside the input ports' gates.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set port_diodes 0
+foreach entry $port_loads {
+  lassign $entry net loads
+  foreach load $loads {
+    lassign [$load getAvgXY] - x y
+    set diode [odb::dbInst_create $block $diode_master eco_${eco_to}_port_diode_[incr port_diodes]]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {int($x)}] [expr {int($y)}]
+    $diode setPlacementStatus PLACED
+  }
+}
+puts "eco: $port_diodes diodes beside the gates of [llength $port_loads] input ports"
+
 # Repair slew, capacitance and fanout, then hold with the delay cells, then setup.
 repair_design
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
@@ -279,7 +390,8 @@ set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 # placement never use. Lane 2's covariance[62] of 9720f58 drove 0.125 pF at drive 1,
 # with 0.88 ns from clock to output.
 unset_dont_use [get_lib_cells -quiet {*/sg13g2_sdfrbp_2 */sg13g2_sdfrbpq_2}]
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+set setup_margin [expr {$eco_from eq "routed" ? 0.0 : $eco_setup_margin}]
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 
 # Lock the untouched cells while legalizing, so that only new and resized ones move.
 set locked {}

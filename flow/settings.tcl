@@ -136,6 +136,11 @@ set hold_buffer_percent 20
 set setup_repair_tns 20
 set setup_repair_passes 4
 
+# The second ECO round repairs setup to this margin, in ns. The partition's first
+# round of this record estimated +0.028 ns after its repair and read -0.036 ns
+# once its touched nets were routed and extracted.
+set eco_setup_margin 0.05
+
 # Global route, antennas and fill. Metal2 and Metal3 keep room for pin access.
 # In the partition, 0.3 on Metal2 moves a sixth of its wiring to Metal4 and cuts
 # the detailed router's first-pass markers by 22%, and 0.5 overflows Metal4. Its
