@@ -47,6 +47,11 @@ Each partition's ports are registered at both ends. Of the 7.142 ns period,
 south edge and its share of skew, and 40% is the partition's, for the port
 buffer, the wire to the register and setup.
 
+Every timing figure of the block, in the flow and in sign-off, uses the
+cell Liberty of the installed kit, revision 0.1.4. The copy in the
+OpenROAD flow's platform (revision 0.1.3) is up to 7% faster per cell, so
+timing read with it looks better than the block is.
+
 Clocks and resets
 -----------------
 

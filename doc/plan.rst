@@ -759,7 +759,10 @@ Insertion delay at the slow corner is at most 5.1 ns from ``clk`` to every
 register and SRAM clock pin and at most 2.7 ns from a partition's clock pin,
 and the skew over all of them is at most 0.7 ns. The top's budget to the
 partition clock pins is 2.4 ns, and the top's own sinks are delayed to match
-the partitions' registers. Each SRAM clock pin is driven from the same
+the partitions' registers. The clock-tree stage matches them on estimated
+wires, and the first ECO round matches them again on the extracted ones,
+with whole delay buffers of about 0.1 ns at the root of each group of
+sinks. Each SRAM clock pin is driven from the same
 branch as its DOUT registers and never arrives after them. The tree uses
 only the kit's clock buffers and inverters above the weakest drive, with at
 most 8 loads a driver.

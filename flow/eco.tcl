@@ -172,6 +172,32 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Registers that stay within the repair's margin on the extracted wires in a later
+# round, where every path that they launch has room to spare. Each gets its clock
+# one buffer later. Lane 2's gain_overflow[7] of this record missed by 0.008 ns
+# after two rounds of repair, behind gates that come in one drive only, while its
+# own paths kept 0.7 ns. With only the missing registers moved, the repair's pin
+# swaps on their shared logic took gain_overflow[9] from +0.010 to -0.035 ns.
+set late_registers {}
+if {$eco_from ne "routed"} {
+  # Note the endpoints first, since a later search frees the paths of this one.
+  set missed {}
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
+    lappend missed [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach entry $missed {
+    lassign $entry endpoint slack
+    set cell [file dirname $endpoint]
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {[file tail $endpoint] ne "D" || ![llength $clock_pin]} continue
+    set launched [find_timing_paths -from $clock_pin -path_delay max]
+    set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : $useful_skew_room}]
+    if {$room < $useful_skew_room} continue
+    lappend late_registers [sta::sta_to_db_inst [get_cells $cell]]
+    puts [format "eco: %s has %.3f ns and launches with %.3f ns" $cell $slack $room]
+  }
+}
+
 set upper_pins [upper_clock_pins]
 set upper_count 0
 foreach entry $upper_pins {
@@ -179,7 +205,7 @@ foreach entry $upper_pins {
 }
 set far_count [llength [far_clock_pins]]
 puts "eco: $upper_count register clock pins on nets that drive the tree's buffers, $far_count farther than $cts_buffer_distance um from their driver, [llength $port_loads] input ports without a diode"
-if {!$before && !$upper_count && !$far_count && ![dict size $shifts] && ![llength $port_loads]} {
+if {!$before && !$upper_count && !$far_count && ![dict size $shifts] && ![llength $port_loads] && ![llength $late_registers]} {
   filler_placement $fill_cells
   global_connect
   write_db $build_dir/$eco_to.odb
@@ -326,6 +352,17 @@ dict for {group count} $shifts {
   }
 }
 puts "eco: $delay_buffers delay buffers added or taken out at the groups' roots"
+
+# Clock the late registers through a buffer beside each.
+set late_buffers 0
+foreach inst $late_registers {
+  set pin [$inst findITerm CLK]
+  lassign [$pin getAvgXY] - x y
+  set net [add_clock_buffer eco_${eco_to}_late_[incr late_buffers] [$pin getNet] $x $y]
+  $pin disconnect
+  $pin connect $net
+}
+puts "eco: $late_buffers registers clocked a buffer later"
 
 # Split each clock net that drives more than the fanout limit. The tree builder gave
 # the register clock's root sixteen buffers at the top of 99cf051. The loads, in

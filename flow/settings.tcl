@@ -141,6 +141,10 @@ set setup_repair_passes 4
 # once its touched nets were routed and extracted.
 set eco_setup_margin 0.05
 
+# A register within that margin in the second ECO round is clocked a buffer later
+# only where every path that it launches has this much slack, in ns.
+set useful_skew_room 0.3
+
 # Global route, antennas and fill. Metal2 and Metal3 keep room for pin access.
 # In the partition, 0.3 on Metal2 moves a sixth of its wiring to Metal4 and cuts
 # the detailed router's first-pass markers by 22%, and 0.5 overflows Metal4. Its

@@ -7,6 +7,22 @@ synth = "build/mlsd_partition/synth/mlsd_partition.v"
 odb = "build/mlsd_partition/final.odb"
 gds = "build/mlsd_partition/final.gds"
 
+
+# Time with the installed kit's own cell Liberty (revision 0.1.4), as the flow
+# does. The default is the copy in the OpenROAD flow's platform (revision 0.1.3),
+# whose delays are up to 7% lower on the partition's covariance path.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
