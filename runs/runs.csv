@@ -92,3 +92,11 @@ place-T15a,99cf051 strip for 2.0 with the fitted wire resistance at density 0.41
 grt-T15b,99cf051 strip for 2.0 with the layers' resistance at density 0.41 (placed -0.323 ns; clock tree -0.376 ns; not kept),mlsd,global route,21347,42470,-0.376,-4.550,0.047,342,not routed,713085,2026-12-25-eco-rounds-and-strip-density.rst
 route-T15c,99cf051 at density 0.60 on the views of the ECO of 9720f58 (placed +0.026 ns; clock tree +0.092 ns; 0 markers in 5266 s; hierarchy skew 0.993 ns),mlsd,final,21347,34068,0.092,0.000,0.052,0,0,599683,2026-12-25-eco-rounds-and-strip-density.rst
 route-T15d,flow of this record from the floorplan on eco-P15's views (placed +0.313 ns; clock tree +0.180 ns; global route +0.010 ns; 0 markers in 5123 s; fanout split in the ECO),mlsd,signoff,21347,34123,0.067,0.000,0.071,0,0 (DRC clean),603112,2026-12-25-eco-rounds-and-strip-density.rst
+trial-T16a,bd282c8 ECO centring alone on route-T15d's routed database with eco-P15's views (first round only; hierarchy skew 0.707 ns; not kept),mlsd,eco,21347,,,,,0,0,,2026-12-26-hierarchy-skew-and-port-diodes.rst
+eco-P16a,bd282c8 flow on route-P14's antenna-stage database (far pins kept at their depth; 129 input diodes; 340 and 12 nets rerouted; not kept),mlsd_partition,final,65530,106689,-0.028,-0.043,0.050,0,0,1573081,2026-12-26-hierarchy-skew-and-port-diodes.rst
+eco-T16b,bd282c8 flow on route-T15d's routed database with eco-P16a's views (+1 delay buffer at the free clock's root; 98 input diodes; hierarchy skew 0.547 ns; not kept),mlsd,final,21347,34232,0.005,0.000,0.050,0,0,603918,2026-12-26-hierarchy-skew-and-port-diodes.rst
+eco-P16b,second round of eco-P16a again with a setup margin of 0.05 ns (sign-off with the kit's Liberty -0.008 ns; not kept),mlsd_partition,signoff,65530,106689,-0.008,-0.008,0.050,0,0,1573094,2026-12-26-hierarchy-skew-and-port-diodes.rst
+eco-P16c,second round of eco-P16a again with a setup margin of 0.1 ns (not kept),mlsd_partition,final,65530,106689,-0.008,-0.008,0.050,0,0,1573101,2026-12-26-hierarchy-skew-and-port-diodes.rst
+eco-P16d,second round of eco-P16a again with a margin of 0.05 ns and the two missing registers clocked a buffer later (not kept),mlsd_partition,final,65530,106691,-0.035,-0.035,0.050,0,0,1573128,2026-12-26-hierarchy-skew-and-port-diodes.rst
+eco-P16e,858a8b2 second round of eco-P16a with a margin of 0.05 ns and the four registers within it clocked a buffer later (15 nets rerouted; SIGNOFF OPEN with the kit's Liberty; hierarchy skew 0.547 ns),mlsd_partition,signoff,65530,106693,0.054,0.000,0.050,0,0 (DRC clean),1573176,2026-12-26-hierarchy-skew-and-port-diodes.rst
+eco-T16c,858a8b2 flow on route-T15d's routed database with eco-P16e's views (+1 delay buffer at the free clock's root; 98 input diodes; 239 and 36 nets rerouted; SIGNOFF OPEN with the kit's Liberty),mlsd,signoff,21347,34233,0.084,0.000,0.050,0,0 (DRC clean),603941,2026-12-26-hierarchy-skew-and-port-diodes.rst
