@@ -48,7 +48,7 @@ has not run as one target.
 |---|---|---|---|
 | Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
 | Bench | every run passes | every run passes at both levels (14 items for the partition, 15 for the top) | whole `signoff run` on each level, 858a8b2 |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | whole `signoff run` on each level |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | whole `signoff run` on each level, 858a8b2 |
 | Mutants | 85% and 70% caught | top draw 100% (30 of 30) and 100% (20 of 20, with 109 set aside by sign-off's rule as changing only unused reads); partition draw 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65% | `signoff --only mutants`, e1b47fc (top) and de19f0f (partition) |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
 | Partition size | limit 54,000 cells | 65,520 by the size check on the final database of 858a8b2: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, runs/2026-12-26-hierarchy-skew-and-port-diodes.rst |
