@@ -6,20 +6,8 @@ source $flow_dir/wire_rc.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 set design $::env(DESIGN)
-set wire_capacitance [expr {$wire_capacitance * $wire_capacitance_factor($design)}]
 
-# Take the mean resistance of the estimate's layers where the level asks for it.
-if {$design in $layer_resistance_levels} {
-  source $flow_dir/wire_rc_$design.tcl
-  set total 0.0
-  foreach {layer resistance capacitance} $wire_layer_rc {
-    if {$layer in $estimate_layers} {
-      set total [expr {$total + $resistance}]
-    }
-  }
-  set wire_resistance [expr {$total / [llength $estimate_layers]}]
-}
-set clock_wire_capacitance $wire_capacitance
+set estimate_rc [estimate_values $flow_dir/wire_rc_$design.tcl]
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -90,7 +78,12 @@ proc check_constraints {label} {
 proc set_repair_rules {} {
   global dont_use_cells min_routing_layer max_routing_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  set_wire_rc -resistance $::wire_resistance -capacitance $::wire_capacitance
+  lassign [dict get $::estimate_rc horizontal] h_resistance h_capacitance
+  lassign [dict get $::estimate_rc vertical] v_resistance v_capacitance
+  foreach kind {-signal -clock} {
+    set_wire_rc $kind -h_resistance $h_resistance -h_capacitance $h_capacitance \
+      -v_resistance $v_resistance -v_capacitance $v_capacitance
+  }
   foreach cell $dont_use_cells {
     set lib_cells [get_lib_cells -quiet */$cell]
     if {[llength $lib_cells]} {

@@ -7,7 +7,6 @@ read_corners $design
 read_db $build_dir/placed.odb
 read_constraints $::env(SDC)
 set_repair_rules
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 

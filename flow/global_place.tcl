@@ -170,14 +170,14 @@ foreach inst [$block getInsts] {
 }
 
 # Order each clock's flops in bands 40 um high, west to east and back, and cut the
-# order into chains of equal length.
+# order into chains of equal length. The band's sort comes last, as lsort is stable.
 set chain_report {}
 dict for {clock chains} $scan_chains($design) {
   if {![dict exists $flops_by_clock $clock]} {
     stage_error "no scan flops on $clock"
   }
   set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops_by_clock $clock]]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops_by_clock $clock]]] {
     lappend ordered [lindex $entry 2]
   }
   set total [llength $ordered]

@@ -9,7 +9,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_repair_rules
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_diode]

@@ -49,28 +49,9 @@ array set scan_chains {
 set scan_band 40.0
 set synchronizer_first_stage *first_stage*
 
-# Wire parasitics in kohm and pF per um of Steiner length, vias included, fitted to
-# the kit's OpenRCX rules on a routed test block (make fit-wire-rc) and raised 11%
-# for the slow corner, as the kit's maximum-RC rules stand 11 to 17% above nominal.
-# The technology LEF alone gives half this capacitance and a ninth of the resistance.
-set wire_resistance 5.07e-3
-set wire_capacitance 1.86e-4
-
-# The top's estimate takes the mean resistance of its estimate layers in
-# flow/wire_rc_mlsd.tcl instead, a tenth of the value above. The fitted value holds
-# the vias of the test block's short nets, and the top's nets run for millimetres
-# across the strip. On the top's placement of e1b47fc the fitted value read
-# -2.431 ns (a register file output into partition 0), where the layers' value
-# read -0.642 ns, and repair had added 9,274 buffers.
-set layer_resistance_levels {mlsd}
-
-# Each level's routes carry this many times the capacitance that the Steiner
-# estimate above gives, summed over every routed net at the slow corner. Its routes
-# detour round congestion and run closer together than the test block's, so every
-# estimate before global route takes the level's factor. The partition's comes from
-# its route on the lane change (1.46 on the more crowded routes of 36ed03c), and
-# the top's from the routes of 36ed03c.
-array set wire_capacitance_factor {mlsd_partition 1.27 mlsd 1.36}
+# Placement and the clock tree estimate each Steiner segment at the mean of the
+# level's estimate layers that run in its direction, from flow/wire_rc_LEVEL.tcl.
+array set layer_direction {Metal2 vertical Metal3 horizontal Metal4 vertical Metal5 horizontal}
 
 # placement
 set density_margin 0.03
@@ -90,11 +71,6 @@ set max_fanout 8
 set tie_span 40.0
 
 # clock tree and timing repair
-# Clock wires are estimated at the routing layers' own resistance (0.103 ohm a
-# square at the minimum width of 0.2 um), because the tree's long runs pass few
-# vias, and at the signals' capacitance.
-set clock_wire_resistance 5.15e-4
-set clock_wire_capacitance $wire_capacitance
 
 # The tree uses buffers only, so every net on it carries the clock upright.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

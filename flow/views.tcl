@@ -34,7 +34,6 @@ if {$source eq "final"} {
   read_spef $view_dir/${design}_$corner.spef
 } else {
   set_repair_rules
-  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
   estimate_parasitics -placement
 }
 

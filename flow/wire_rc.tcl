@@ -23,3 +23,28 @@ proc set_wire_values {file} {
     set_wire_rc -corner $wire_corner -clock -layers $estimate_layers
   }
 }
+
+# Average a wire file's estimate layers by direction, for the Steiner estimate that
+# placement and the clock tree use. Gives {horizontal {R C} vertical {R C}}.
+proc estimate_values {file} {
+  global layer_direction
+  source $file
+  set values {}
+  foreach direction {horizontal vertical} {
+    set resistance 0.0
+    set capacitance 0.0
+    set count 0
+    foreach {layer layer_resistance layer_capacitance} $wire_layer_rc {
+      if {$layer in $estimate_layers && $layer_direction($layer) eq $direction} {
+        set resistance [expr {$resistance + $layer_resistance}]
+        set capacitance [expr {$capacitance + $layer_capacitance}]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "no $direction estimate layer in $file"
+    }
+    dict set values $direction [list [expr {$resistance / $count}] [expr {$capacitance / $count}]]
+  }
+  return $values
+}

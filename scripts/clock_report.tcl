@@ -49,7 +49,6 @@ if {$routed} {
   puts "clock_report: extracted parasitics"
 } else {
   set_repair_rules
-  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
   puts "clock_report: WARNING the layout is not routed, so wires are estimated"
 }
 # Time the partition from its clock pin, as its timing views do. The SDC's clock
