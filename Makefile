@@ -128,7 +128,7 @@ top: top-place
 
 # clock tree, routing and finish, partition first, then the top on its routed views
 BACKEND_STAGES := cts grouted drouted routed eco eco2 final
-ROUTE_THREADS ?= 6
+ROUTE_THREADS ?= 10
 .PHONY: $(foreach stage,$(BACKEND_STAGES),partition-$(stage) top-$(stage)) clock-report clock-report-bad
 CLOCK_REPORT = $(call stage_env,$(1)) ODB=$(2) SDC=constraints/$(1)_func.sdc $(if $(filter $(TOP),$(1)),PARTITION_LIB=$(P)/views/$(PARTITION)_slow.lib) \
   $(OPENROAD) scripts/clock_report.tcl

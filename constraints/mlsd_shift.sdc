@@ -106,8 +106,10 @@ set_false_path -hold \
   -from [get_cells {u_register_front_end.held_*}] \
   -to [get_cells {u_register_file.access_*}]
 
-# The read data is held until the acknowledge has crossed back, at least two reg_clk
-# periods before it is captured, so one clk period bounds it.
+# The read data is loaded with the acknowledge and held while it is high. The front
+# end counts the acknowledge only after it has crossed and the clk side has been out
+# of reset for longer than that, so the data has stood for at least two reg_clk
+# periods when it is captured, and one clk period bounds it.
 set_max_delay -ignore_clock_latency 7.142 \
   -from [get_cells {u_register_file.read_data*}] \
   -to [get_cells {u_register_front_end.csr_rdata*}]

@@ -100,9 +100,9 @@ reason = "request and acknowledge of the four-phase handshake between reg_clk an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset_reg_clk.first_stage", "u_core_reset_reg_clk.second_stage"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer, and through a reg_clk one for the register front end"
 
 [[crossing]]
 scheme = "reset"
@@ -115,7 +115,7 @@ reason = "reg_rst_n is asserted asynchronously and released through the reg_clk 
 scheme = "qualified"
 from = ["u_register_file.read_data"]
 to = ["u_register_front_end.csr_rdata"]
-reason = "read data is held on the clk side while the acknowledge is high, and captured after the synchronized acknowledge rises"
+reason = "read data is held on the clk side while the acknowledge is high, and captured after the synchronized acknowledge rises with the clk side out of reset for longer than the acknowledge takes to cross"
 
 [[crossing]]
 scheme = "qualified"

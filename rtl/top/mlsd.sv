@@ -27,6 +27,7 @@ module mlsd (
   // resets
   logic core_rst_n;
   logic register_rst_n;
+  logic core_rst_n_reg_clk;
 
   mlsd_reset_synchronizer u_core_reset (
     .clk         (clk),
@@ -40,6 +41,14 @@ module mlsd (
     .test_mode   (test_mode),
     .rst_n       (reg_rst_n),
     .synced_rst_n(register_rst_n)
+  );
+
+  // rst_n released on reg_clk, for the register front end
+  mlsd_reset_synchronizer u_core_reset_reg_clk (
+    .clk         (reg_clk),
+    .test_mode   (test_mode),
+    .rst_n       (rst_n),
+    .synced_rst_n(core_rst_n_reg_clk)
   );
 
   // register port
@@ -65,6 +74,7 @@ module mlsd (
   mlsd_register_front_end u_register_front_end (
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
+    .core_rst_n     (core_rst_n_reg_clk),
     .csr_req        (csr_req),
     .csr_ack        (csr_ack),
     .csr_write      (csr_write),

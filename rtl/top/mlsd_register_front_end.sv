@@ -3,6 +3,7 @@
 module mlsd_register_front_end (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_rst_n,
   input  logic        csr_req,
   output logic        csr_ack,
   input  logic        csr_write,
@@ -19,7 +20,10 @@ module mlsd_register_front_end (
 
   logic request_pin;
   logic acknowledge_synced;
+  logic core_ready;
+  logic acknowledged;
   logic take;
+  logic capture;
 
   // pin register
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -41,6 +45,20 @@ module mlsd_register_front_end (
     .q    (acknowledge_synced)
   );
 
+  // A reset of the clk side alone clears an access that may already have been
+  // acknowledged, and the clk side runs it again if the request is still high. An
+  // acknowledge counts only once the clk side has been out of reset for longer than
+  // the acknowledge takes to cross, so no acknowledge from before the reset gets through.
+  always_ff @(posedge reg_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  assign acknowledged = acknowledge_synced && core_ready;
+
   // take a request
   assign take = request_pin && !request && !csr_ack && !acknowledge_synced;
 
@@ -61,7 +79,7 @@ module mlsd_register_front_end (
       csr_ack <= 1'b0;
     end else if (take) begin
       request <= 1'b1;
-    end else if (request && !csr_ack && acknowledge_synced) begin
+    end else if (request && !csr_ack && acknowledged) begin
       csr_ack <= 1'b1;
     end else if (csr_ack && !request_pin) begin
       request <= 1'b0;
@@ -70,9 +88,30 @@ module mlsd_register_front_end (
   end
 
   // capture read data while the clk side holds it
+  assign capture = request && !csr_ack && acknowledged;
+
   always_ff @(posedge reg_clk) begin
-    if (request && !csr_ack && acknowledge_synced) begin
+    if (capture) begin
       csr_rdata <= read_data;
+    end
+  end
+
+  // Check only once a reset has been seen, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+  logic [31:0] read_data_last;
+  logic [31:0] read_data_before;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) reset_seen <= 1'b1;
+  end
+
+  // Read data must stand unchanged over the two reg_clk edges before it is captured,
+  // as the constraints on this crossing assume.
+  always_ff @(posedge reg_clk) begin
+    read_data_last <= read_data;
+    read_data_before <= read_data_last;
+    if (reset_seen && capture) begin
+      read_data_stable: assert (read_data == read_data_last && read_data == read_data_before);
     end
   end
 
