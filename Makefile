@@ -225,10 +225,15 @@ check-layout: $(P)/placed.odb $(T)/placed.odb
 	$(call check_layout,$(TOP),$(T)/placed.odb) || status=1; \
 	exit $$status
 
-# The check must refuse a partition whose tap memory is flipped and one pin moved north.
+# The check must refuse a partition whose tap memory is flipped, one pin moved north
+# and its scan flops stitched in x order, and name each of the three.
 check-layout-bad: $(P)/placed.odb
 	$(call stage_env,$(PARTITION)) ODB=$(P)/placed.odb BAD_ODB=$(P)/placed_bad.odb $(OPENROAD) scripts/make_bad_layout.tcl
-	! $(call check_layout,$(PARTITION),$(P)/placed_bad.odb)
+	! $(call check_layout,$(PARTITION),$(P)/placed_bad.odb) > $(P)/placed_bad.txt
+	cat $(P)/placed_bad.txt
+	grep -q '^FAIL.*u_tap_memory' $(P)/placed_bad.txt
+	grep -q 'pin obs_valid is not on the south edge' $(P)/placed_bad.txt
+	grep -q '^FAIL.*scan links' $(P)/placed_bad.txt
 	@echo "check-layout-bad: the bad layout was refused as it should be"
 
 # Per-layer wire parasitics, fitted on a routed test block (one lane of the partition,

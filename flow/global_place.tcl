@@ -156,69 +156,71 @@ proc port_term {name} {
   return $bterm
 }
 
-set flops_by_clock [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_twins} continue
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
-  if {![dict exists $scan_chains($design) $clock]} {
-    stage_error "scan flop [$inst getName] is clocked from '$clock', which has no chain"
-  }
-  lassign [$inst getLocation] x y
-  set band [expr {int($y / ($scan_band * $dbu))}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  dict lappend flops_by_clock $clock [list $band $key $inst]
-}
-
 # Order each clock's flops in bands 40 um high, west to east and back, and cut the
 # order into chains of equal length. The band's sort comes last, as lsort is stable.
-set chain_report {}
-dict for {clock chains} $scan_chains($design) {
-  if {![dict exists $flops_by_clock $clock]} {
-    stage_error "no scan flops on $clock"
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops_by_clock $clock]]] {
-    lappend ordered [lindex $entry 2]
-  }
-  set total [llength $ordered]
-  set per_chain [expr {int(ceil(double($total) / [llength $chains]))}]
-  set first 0
-  foreach chain $chains {
-    set members [lrange $ordered $first [expr {$first + $per_chain - 1}]]
-    incr first $per_chain
-
-    # A chain may not end on a synchronizer's first stage.
-    set last [lindex $members end]
-    if {[string match $synchronizer_first_stage [$last getName]]} {
-      set members [lreplace $members end-1 end $last [lindex $members end-1]]
+proc stitch_scan_chains {} {
+  global block dbu design scan_chains scan_twins scan_band synchronizer_first_stage
+  set flops_by_clock [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_twins} continue
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    if {![dict exists $scan_chains($design) $clock]} {
+      stage_error "scan flop [$inst getName] is clocked from '$clock', which has no chain"
     }
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($scan_band * $dbu))}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    dict lappend flops_by_clock $clock [list $band $key $inst]
+  }
 
-    set previous [[port_term scan_in\[$chain\]] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block scan_in_$chain]
-      [port_term scan_in\[$chain\]] connect $previous
+  set chain_report {}
+  dict for {clock chains} $scan_chains($design) {
+    if {![dict exists $flops_by_clock $clock]} {
+      stage_error "no scan flops on $clock"
     }
-    foreach inst $members {
-      set scan_data [$inst findITerm SCD]
-      $scan_data disconnect
-      $scan_data connect $previous
-      set output [$inst findITerm Q]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-        $output connect $previous
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops_by_clock $clock]]] {
+      lappend ordered [lindex $entry 2]
+    }
+    set total [llength $ordered]
+    set per_chain [expr {int(ceil(double($total) / [llength $chains]))}]
+    set first 0
+    foreach chain $chains {
+      set members [lrange $ordered $first [expr {$first + $per_chain - 1}]]
+      incr first $per_chain
+
+      # A chain may not end on a synchronizer's first stage.
+      set last [lindex $members end]
+      if {[string match $synchronizer_first_stage [$last getName]]} {
+        set members [lreplace $members end-1 end $last [lindex $members end-1]]
       }
+
+      set previous [[port_term scan_in\[$chain\]] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_in_$chain]
+        [port_term scan_in\[$chain\]] connect $previous
+      }
+      foreach inst $members {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set output [$inst findITerm Q]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          $output connect $previous
+        }
+      }
+      set out_port [port_term scan_out\[$chain\]]
+      $out_port disconnect
+      $out_port connect $previous
+      lappend chain_report [format "chain %2d  %-8s %5d flops  ends on %s" $chain $clock [llength $members] [[lindex $members end] getName]]
     }
-    set out_port [port_term scan_out\[$chain\]]
-    $out_port disconnect
-    $out_port connect $previous
-    lappend chain_report [format "chain %2d  %-8s %5d flops  ends on %s" $chain $clock [llength $members] [[lindex $members end] getName]]
   }
+  return $chain_report
 }
-set report [open $report_dir/scan_chains.rpt w]
-puts $report [join $chain_report \n]
-close $report
-puts [join $chain_report \n]
+
+stitch_scan_chains
 
 # A stitched scan output may leave a tie cell driving nothing.
 foreach inst [$block getInsts] {
@@ -291,6 +293,14 @@ puts "global: [llength $held] SRAM output registers held at their pins"
 # on average, so the placer spreads the cells close to the utilization and widens
 # the cells in crowded regions.
 global_placement -timing_driven -routability_driven -density $density
+
+# Stitch the chains again on the flops' new places, since the placement above moves
+# them hundreds of um from where they were first ordered.
+set chain_report [stitch_scan_chains]
+set report [open $report_dir/scan_chains.rpt w]
+puts $report [join $chain_report \n]
+close $report
+puts [join $chain_report \n]
 foreach register $held {
   $register setPlacementStatus PLACED
 }

@@ -312,6 +312,52 @@ dict for {clock chains} $scan_chains($design) {
   }
 }
 
+# Measure the chain links, from each scan flop back through buffers to the flop
+# that feeds its scan input. Chains stitched band by band average about half a
+# band's height a link, and an order across the whole layout runs to hundreds of um.
+set links 0
+set link_total 0.0
+set longest {0.0 "" ""}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_twins} continue
+  set net [[$inst findITerm SCD] getNet]
+  set feeder ""
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {[[$driver getMaster] getName] in $scan_twins} { set feeder $driver }
+    break
+  }
+  if {$feeder eq ""} continue
+  lassign [$inst getLocation] x y
+  lassign [$feeder getLocation] feeder_x feeder_y
+  set length [um [expr {abs($x - $feeder_x) + abs($y - $feeder_y)}]]
+  incr links
+  set link_total [expr {$link_total + $length}]
+  if {$length > [lindex $longest 0]} {
+    set longest [list $length [$feeder getName] [$inst getName]]
+  }
+}
+if {!$links} {
+  fail "no scan link between two flops found"
+} else {
+  set mean_link [expr {$link_total / $links}]
+  set summary [format "%d scan links, %.1f mm in all, %.1f um mean, longest %.1f um (%s to %s)" \
+    $links [expr {$link_total / 1000}] $mean_link {*}$longest]
+  if {$mean_link > $scan_band} {
+    fail "$summary: the mean exceeds the $scan_band um band"
+  } else {
+    pass $summary
+  }
+}
+
 # Every SRAM output lands in a register within reach of its pin, buffers followed.
 set far 0
 set checked 0
