@@ -34,9 +34,9 @@ detailed_placement
 write_db $out_dir/placed.odb
 puts "fit: placed in [expr {[clock seconds] - $start}] s"
 
-# Route with the flow's layer adjustments, so that each layer is about as full as in
-# the flow's own blocks.
-foreach {layer adjustment} $layer_adjustments {
+# Route with the partition's layer adjustments, so that each layer is about as full
+# as in the partition, whose lane the block is.
+foreach {layer adjustment} $layer_adjustments(mlsd_partition) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route
