@@ -21,6 +21,8 @@ module mlsd_tb;
   localparam logic [7:0] OP_WAIT = 8'h15;
   localparam logic [7:0] OP_RESET = 8'h20;
   localparam logic [7:0] OP_REGRST_WRITE = 8'h21;
+  localparam logic [7:0] OP_RST_WRITE = 8'h22;
+  localparam logic [7:0] OP_RST_READ = 8'h23;
   localparam logic [7:0] OP_DRAIN = 8'h30;
   localparam logic [7:0] OP_MEASURE = 8'h31;
   localparam logic [7:0] OP_READY_WATCH = 8'h32;
@@ -345,6 +347,7 @@ module mlsd_tb;
     int second_bound;
     int second_floor;
     int delay;
+    int length;
   } csr_op_t;
 
   csr_op_t csr_queue[$];
@@ -352,7 +355,6 @@ module mlsd_tb;
   int background = 0;
   longint last_request_cycle = 0;
   longint last_ack_cycle = 0;
-  real rst_fall_time = -1000.0;
   bit have_readback = 1'b0;
   logic [31:0] kept_taps [3];
   int tap_floor [CHANNELS];
@@ -409,8 +411,6 @@ module mlsd_tb;
         return;
       end
       if (!csr_ack) fail($sformatf("csr_ack fell while csr_req was high, address %02h", address));
-      if (!write && csr_rdata != rdata)
-        fail($sformatf("csr_rdata changed while csr_ack was high, address %02h", address));
     end
     #(DRIVE_DELAY);
     if (!reg_rst_n) begin
@@ -571,6 +571,64 @@ module mlsd_tb;
                op.delay, op.address, ((value & op.mask) == (op.data & op.mask)) ? "the new" : "the old");
   endtask
 
+  // Access with rst_n pulsed a set number of clk cycles after its request rises
+  task automatic run_rst_access(input csr_op_t op);
+    bit write = (op.op == OP_RST_WRITE);
+    bit answered = 1'b0;
+    bit held = 1'b0;
+    bit aborted;
+    logic [31:0] value;
+    logic [31:0] result;
+    logic [31:0] expected;
+    string kind = write ? "write" : "read";
+    string order;
+    string verb = write ? "holds" : "returned";
+
+    // pulse rst_n at a random point of the chosen clk cycle
+    fork
+      csr_access(write, op.address, op.data, 1'b0, value, aborted);
+      begin
+        wait (csr_req);
+        #((real'(op.delay) + real'(random_range(host_random, 0, 999)) / 1000.0) * clk_period);
+        go_to_safe_time();
+        answered = csr_ack || !csr_req;
+        rst_n = 1'b0;
+        bits_held = 1'b0;
+        enter_segment(segment + 1);
+        #(real'(op.length) * clk_period);
+        go_to_safe_time();
+        held = csr_req;
+        rst_n = 1'b1;
+      end
+    join
+    order = !answered ? "after it" : held ? "before it, csr_req high past it" : "before it";
+    if (aborted) begin
+      fail($sformatf("%s of address %02h cut off with rst_n %0d clk cycles in", kind, op.address, op.delay));
+      return;
+    end
+
+    // read a write back
+    result = value;
+    if (write) begin
+      csr_access(1'b0, op.address, '0, 1'b1, result, aborted);
+      if (aborted) begin
+        fail($sformatf("read back after rst_n of address %02h cut off", op.address));
+        return;
+      end
+    end
+
+    // A read acknowledged after the reset was carried out after it and returns the reset
+    // value. A write acknowledged before it may be lost to it, unless csr_req was still high
+    // when it ended, which has the write carried out again.
+    expected = (write || answered) ? op.data : op.other;
+    if (result == expected || (write && answered && !held && result == op.other))
+      $display("rst_n for %0d clk cycles, %0d into a %s of address %02h: acknowledged %s, %s %08h",
+               op.length, op.delay, kind, op.address, order, verb, result);
+    else
+      fail($sformatf("rst_n for %0d clk cycles, %0d into a %s of address %02h acknowledged %s: expected %08h, got %08h",
+                     op.length, op.delay, kind, op.address, order, expected, result));
+  endtask
+
   task automatic run_csr_op(input csr_op_t op, input bit immediate);
     logic [31:0] value;
     bit aborted;
@@ -595,6 +653,7 @@ module mlsd_tb;
       end
       OP_READBACK: run_readback(op);
       OP_REGRST_WRITE: run_regrst_write(op);
+      OP_RST_WRITE, OP_RST_READ: run_rst_access(op);
       default: fail($sformatf("unknown register command %02h", op.op));
     endcase
   endtask
@@ -617,17 +676,24 @@ module mlsd_tb;
 
   // Register port monitor
   bit ack_before = 1'b0;
+  bit reading = 1'b0;
+  logic [31:0] rdata_before = '0;
 
   always @(posedge reg_clk) begin
     if (checks_on) begin
       if (!reg_rst_n && csr_ack) fail("csr_ack high while reg_rst_n is low");
-      if (csr_ack && !ack_before) begin
-        if (!csr_req) fail("csr_ack rose without a request");
-        if (!rst_n && $realtime - rst_fall_time > 3.0 * reg_period)
-          fail("csr_ack rose while rst_n was low");
-      end
+      if (csr_ack && !ack_before && !csr_req) fail("csr_ack rose without a request");
+      if (csr_ack && ack_before && reading && csr_rdata != rdata_before)
+        fail($sformatf("csr_rdata changed from %08h to %08h while csr_ack was high", rdata_before, csr_rdata));
     end
+    if (csr_ack && !ack_before) reading = !csr_write;
     ack_before = csr_ack;
+    rdata_before = csr_rdata;
+  end
+
+  // Check csr_ack as it rises; the reg_clk monitor sees a rise only one edge later.
+  always @(posedge csr_ack) begin
+    if (checks_on && !rst_n) fail("csr_ack rose while rst_n was low");
   end
 
   // Decode a register command starting at a command index
@@ -649,6 +715,7 @@ module mlsd_tb;
     op.second_bound = 0;
     op.second_floor = 0;
     op.delay = int'(command[47:40]);
+    op.length = 0;
     used = 1;
     case (op.op)
       OP_READ: begin
@@ -658,6 +725,11 @@ module mlsd_tb;
       OP_READ_EITHER, OP_REGRST_WRITE: begin
         op.other = extra[31:0];
         op.mask = extra[63:32];
+        used = 2;
+      end
+      OP_RST_WRITE, OP_RST_READ: begin
+        op.other = extra[31:0];
+        op.length = int'(extra[39:32]);
         used = 2;
       end
       OP_READBACK: begin
@@ -738,7 +810,6 @@ module mlsd_tb;
     // assert
     if (hit_clk) begin
       rst_n = 1'b0;
-      rst_fall_time = $realtime;
       bits_held = 1'b0;
       enter_segment(segment + 1);
       if (commands[index + used][63:56] == OP_SAMPLES && sample_next < sample_count) begin
@@ -842,7 +913,6 @@ module mlsd_tb;
     #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    rst_fall_time = $realtime;
     repeat (2) @(posedge clk);
     enter_segment(0);
     checks_on = 1'b1;
@@ -880,7 +950,8 @@ module mlsd_tb;
         end
         OP_NOTE: $display("step: %s at cycle %0d, %0d words checked",
                           note_text(command[55:0]), clk_cycles - run_start_cycle, words_taken);
-        OP_WRITE, OP_READ, OP_READ_EITHER, OP_TAPS_KEPT, OP_READBACK, OP_REGRST_WRITE: begin
+        OP_WRITE, OP_READ, OP_READ_EITHER, OP_TAPS_KEPT, OP_READBACK, OP_REGRST_WRITE, OP_RST_WRITE,
+        OP_RST_READ: begin
           op = decode_csr(index, used);
           csr_queue.push_back(op);
           if (!command[48]) wait_register_idle();

@@ -30,12 +30,16 @@ OP_WAIT = 0x15
 OP_CONFIG = 0x16
 OP_RESET = 0x20
 OP_REGRST_WRITE = 0x21
+OP_RST_WRITE = 0x22
+OP_RST_READ = 0x23
 OP_DRAIN = 0x30
 OP_MEASURE = 0x31
 OP_READY_WATCH = 0x32
 OP_END = 0x3F
 
 NO_WAIT = 1 << 48
+
+HEADER = "// Written by tests/cases/generate.py from the model; do not edit\n"
 
 # Register map
 IDENTIFICATION = 0x00
@@ -287,12 +291,7 @@ class Case:
             word |= 1 << (24 if during else 25)
         self.commands.append(word)
         if clk_reset:
-            self.model.reset()
-            self.consumed = [len(h) for h in self.model.best_taps_history]
-            self.segments.append([[] for _ in range(CHANNELS)])
-            self.floor = [len(h) for h in self.history]
-            self.control_known = True
-            self.quiet = True
+            self.core_reset()
         if access is not None:
             if access[0] == "write":
                 _, address, value = access
@@ -305,6 +304,31 @@ class Case:
                     mask = 0x7FFFFFFF
                 self.commands.append((OP_READ << 56) | (address << 32) | (self.model.read_register(address) & mask))
                 self.commands.append(mask)
+
+    def core_reset(self):
+        self.model.reset()
+        self.consumed = [len(h) for h in self.model.best_taps_history]
+        self.segments.append([[] for _ in range(CHANNELS)])
+        self.floor = [len(h) for h in self.history]
+        self.control_known = True
+        self.quiet = True
+
+    def rst_access(self, kind, address, value, delay, clk_cycles):
+        """Access with rst_n pulsed delay clk cycles after its request rises.
+
+        A read returns the value before the pulse if it was acknowledged first, else the
+        reset value. A write is read back, then written again so the model stays exact.
+        """
+        assert WRITABLE_BITS.get(address) == 0xFFFFFFFF
+        assert self.quiet and not self.pending_bounds and not self.guarded
+        if kind == "read":
+            self.write(address, value)
+        opcode = OP_RST_WRITE if kind == "write" else OP_RST_READ
+        self.commands.append((opcode << 56) | (delay << 40) | (address << 32) | value)
+        self.core_reset()
+        self.commands.append((clk_cycles << 32) | self.model.read_register(address))
+        if kind == "write":
+            self.write(address, value)
 
     def regrst_write(self, address, value, delay, wait=True):
         """Write cut by reg_rst_n delay clk cycles after its request, read back, then restored."""
@@ -359,7 +383,7 @@ class Case:
         for name, values, digits in (("commands", commands, 16), ("samples", samples, 8),
                                      ("words", words, 8), ("taps", taps, 8)):
             path = folder / f"{name}.hex"
-            path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+            path.write_text(HEADER + "".join(f"{value:0{digits}x}\n" for value in values))
             total += path.stat().st_size
             print(f"  {path.relative_to(HERE.parents[1])}: {len(values)} entries")
         expected = sum(len(bits) for segment in self.segments for bits in segment)
@@ -471,7 +495,7 @@ class PartitionCase:
         for name, values, digits in (("commands", commands, 16), ("observations", observations, 10),
                                      ("words", words, 8), ("taps", taps, 8)):
             path = folder / f"{name}.hex"
-            path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+            path.write_text(HEADER + "".join(f"{value:0{digits}x}\n" for value in values))
             total += path.stat().st_size
             print(f"  {path.relative_to(HERE.parents[1])}: {len(values)} entries")
         print(f"  {len(self.observations)} observations, {len(entries)} expected words, "
@@ -735,6 +759,20 @@ def reset():
     case.read_all(wait=False)
     case.send(traffic.round_robin(active, 34))
     case.wait()
+
+    # rst_n in each clk cycle around the end of a write and of a read, short and long
+    # The access is acknowledged about 20 clk cycles after its request, and the register
+    # file finishes it about 8 cycles before that.
+    case.note("rst reg")
+    case.idle(SETTLE_CYCLES)
+    case.drain()
+    rng = random.Random(606)
+    for clk_cycles in (2, 40):
+        for kind in ("write", "read"):
+            for delay in range(4, 28):
+                value = 0x0000FFFF | (rng.getrandbits(16) << 16)
+                case.rst_access(kind, CHANNEL_ENABLE_0, value, delay, clk_cycles)
+    case.read_all()
 
     # both resets together, minimum length
     case.note("both")
