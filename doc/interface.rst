@@ -28,7 +28,7 @@ Ports
    * - ``reg_clk``
      - in
      -
-     - register clock, 35 MHz, asynchronous to ``clk``
+     - register clock, asynchronous to ``clk``, any frequency up to 35 MHz
    * - ``reg_rst_n``
      - in
      - async
@@ -136,8 +136,10 @@ the dispatch queues fill and ``sample_ready`` falls. No word is lost or
 repeated.
 
 The sustained rate is one decided symbol every 8 cycles at ``clk`` (17.5
-Msym/s at 140 MHz) when the channelizer offers samples of several channels
-faster than that.
+Msym/s at 140 MHz) when the channelizer offers samples faster than that for
+channels over all four values of ``channel[1:0]``. The 16 channels with one
+value of ``channel[1:0]`` go to one partition, which decides one symbol every
+32 cycles (4.375 Msym/s) for all of them together.
 
 Register port
 -------------
@@ -147,7 +149,13 @@ An access is a four-phase handshake. The host sets ``csr_write``,
 ``csr_ack`` rises. For a read, ``csr_rdata`` is valid while ``csr_ack`` is
 high. The host then lowers ``csr_req``, and ``csr_ack`` falls some cycles
 later. The host must not raise ``csr_req`` again until it has seen
-``csr_ack`` low. An access takes about 4 ``reg_clk`` cycles to acknowledge.
+``csr_ack`` low. At 140 and 35 MHz, ``csr_ack`` rises 5 ``reg_clk`` cycles
+after ``csr_req``, and 6 in about one access in 400, when ``csr_req`` rises at
+least one cycle after ``csr_ack`` fell. A host can time out an access after 8
+cycles, because the front end's pin register and take need 2, the take can
+wait 2 more while the previous access's acknowledge clears, and the request
+synchronizer, the access and the acknowledge (at most 5 ``clk`` cycles)
+together with the acknowledge synchronizer and ``csr_ack`` need 4.
 
 Addresses are register indices. Reads of unlisted addresses return 0, and
 writes to them and to read-only registers are ignored. Unlisted bits read
@@ -205,7 +213,7 @@ as 0. Every register except READBACK_TAP_0 to 2 is reset by ``rst_n``.
      - READBACK_CONTROL
      - RW
      - 0
-     - write: [5:0] channel, starts a readback. Read: [31] busy, [5:0] last channel written
+     - write: [5:0] channel, starts a readback. Read: [31] busy, [5:0] channel of the last readback started
    * - 0x11 to 0x13
      - READBACK_TAP_0 to 2
      - R
@@ -225,14 +233,16 @@ from one finished symbol, and keep them until the next readback is done, so
 the host can read them in any order and at any speed. A write to
 READBACK_CONTROL while bit 31 is high is acknowledged and ignored.
 
-The state read is that of the last symbol whose store has completed. While
-the channel's symbols arrive it can lag the latest symbol by one. Once the
-block has accepted no sample for 1,000 ``clk`` cycles with ``bits_ready``
-high, it is the channel's latest symbol. The bound covers a full sample
-queue (8 symbols) and a partition's full dispatch and observation queues
-(12 symbols) at 32 cycles a symbol, plus two symbol intervals for the last
-store. Before a channel has finished a
-symbol since its last restart, the taps returned are undefined.
+The state read is that of the channel's last stored symbol. While the
+channel's symbols arrive it can lag the symbol that the partition is
+processing by one, and symbols of the channel that still wait in the sample,
+dispatch or observation queues (for example while ``bits_ready`` is low) are
+not included. Once the block has accepted no sample for 1,000 ``clk`` cycles
+with ``bits_ready`` high, it is the channel's latest symbol. The bound covers
+a full sample queue (8 symbols) and a partition's full dispatch and
+observation queues (12 symbols) at 32 cycles a symbol, plus two symbol
+intervals for the last store. Before a channel has finished a symbol since
+its last restart, the taps returned are undefined.
 
 Where requests meet
 -------------------
@@ -253,12 +263,18 @@ Where requests meet
      - symbols already formed finish with the old state; the symbol that
        carries the restart starts from the initial values
    * - register write during traffic
-     - NOISE_VARIANCE, PROCESS_NOISE, INITIAL_VARIANCE, INITIAL_TAP and the
-       filter coefficients are read by each symbol as it is processed, so the
-       symbols in flight at the write may see either value; change them while
-       the block is idle for results that a model can repeat. A
-       CHANNEL_ENABLE write applies to every sample accepted after
-       ``csr_ack`` rises; samples accepted before may see either value
+     - a write to NOISE_VARIANCE, PROCESS_NOISE, INITIAL_VARIANCE, INITIAL_TAP
+       or a filter coefficient takes effect at one point in each channel's
+       symbols. Earlier symbols use the old value and later ones the new. A
+       symbol being processed at the write can take either value for each
+       part separately: PROCESS_NOISE for each diagonal covariance entry,
+       because q is added as each entry is updated, and INITIAL_VARIANCE and
+       INITIAL_TAP for each survivor, with INITIAL_VARIANCE separately for
+       P00 and for P11 and P22, because a restart's initial state is filled
+       one word a cycle. Change these registers while the block is idle for
+       results that a model can repeat. A CHANNEL_ENABLE write applies to
+       every sample accepted after ``csr_ack`` rises, and samples accepted
+       before may see either value
    * - register read during traffic
      - returns the value at one instant of the access
 
@@ -281,9 +297,8 @@ own clock. No port accepts a transfer while the logic behind it is in reset.
        file returns to its reset values. Every channel restarts: its next
        complete symbol carries a restart, its history reads as zero, and a
        second sample that arrives before a first is dropped. The SRAM
-       contents are kept and never read before they are rewritten. A
-       register access whose request is still high when ``rst_n`` ends is
-       carried out after it, with the values that the front end holds.
+       contents are kept and never read before they are rewritten. Register
+       accesses across the reset are described below.
    * - ``reg_rst_n`` alone
      - 2 ``reg_clk`` cycles
      - clears the front end: ``csr_ack`` falls and any access in progress is
@@ -297,6 +312,21 @@ own clock. No port accepts a transfer while the logic behind it is in reset.
      - both of the above
 
 ``sample_ready`` is low while ``rst_n`` is low and in the first cycle after
-its release, and may rise from the second. The register port acknowledges
-no request while either reset is low. An access may start in the first
-``reg_clk`` cycle after ``reg_rst_n`` is released.
+its release, and may rise from the second. An access may start in the
+first ``reg_clk`` cycle after ``reg_rst_n`` is released.
+
+For a register access, what matters at an ``rst_n`` reset is the request as
+the ``clk`` side sees it, behind the front end's pin register, its request
+register and the request synchronizer. An access whose request is still high
+there when ``rst_n`` ends is carried out after the reset with the address and
+data that the front end holds. A write that was acknowledged before the
+reset, and whose ``csr_req`` fell up to about two ``reg_clk`` cycles before
+``rst_n`` ended, is therefore carried out again, and the register then holds
+the written value.
+
+The front end counts the ``clk`` side's acknowledge only once ``rst_n`` has
+been released for three ``reg_clk`` edges, so ``csr_ack`` stays low while
+``rst_n`` is low, as it does while ``reg_rst_n`` is low. An access whose
+acknowledge had not reached ``csr_ack`` when ``rst_n`` fell is carried out
+after the reset and acknowledged then. The host keeps ``csr_req`` high until
+then, as the four-phase handshake requires.

@@ -37,9 +37,11 @@ Clocks, modes and resets
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
 Each is asserted asynchronously and released through a two-flop
-synchronizer of its own domain. Each partition registers the synchronized
+synchronizer of its own domain. ``rst_n`` is also released through a
+second two-flop synchronizer on ``reg_clk``, which the register front end
+uses. Each partition registers the synchronized
 ``clk`` reset once more before its own reset tree, so the partition's
-recovery paths start inside the partition. In ``test_mode`` both
+recovery paths start inside the partition. In ``test_mode`` the reset
 synchronizers are bypassed so that scan controls every register.
 
 Number formats
@@ -130,8 +132,9 @@ exactly. The filter reads positions ``j`` and ``7-j`` in one cycle, one from
 each SRAM, so four cycles read the whole span and four multipliers form the
 16 products.
 
-The coefficients are programmable and reset to a sampled Gaussian pulse,
-``c[t] = round(2047 * exp(-((7.5 - t) / 2.6)^2))``:
+The coefficients are programmable and reset to the values in the table,
+which follow the sampled Gaussian pulse
+``c[t] = round(2047 * exp(-((7.5 - t) / 2.6)^2))`` within one LSB:
 
 .. list-table::
    :header-rows: 1
@@ -454,6 +457,75 @@ It releases one decided word with bits[i] = bit[k-31+i] for i = 0 to 15,
 that is symbols k-31 to k-16 in time order. The first word of a channel
 after a restart therefore holds symbols 0 to 15 and leaves after symbol 31.
 
+Partition ports
+---------------
+
+The partition is hardened and verified on its own. Every input goes into a
+register at the partition's pin and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - main clock
+   * - ``rst_n``
+     - in
+     - the top's synchronized ``clk`` reset, active low, registered once more
+       inside
+   * - ``scan_en``, ``test_mode``
+     - in
+     - as at the top, and ``test_mode`` also bypasses the inner reset register
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - four scan chains, stitched in the flow
+   * - ``obs_valid``, ``obs_ready``
+     - in, out
+     - observation link into a 4-entry queue. An observation moves in every
+       cycle in which both are high.
+   * - ``obs_channel[3:0]``, ``obs_restart``, ``obs_i[15:0]``, ``obs_q[15:0]``
+     - in
+     - local channel, restart flag and y of the observation
+   * - ``dec_valid``, ``dec_ready``
+     - out, in
+     - decided-word link. A word moves in a cycle in which both are high.
+       ``dec_valid`` is high for one cycle and then low for at least one while
+       ``dec_ready`` is checked, and a word that is not taken is offered again.
+   * - ``dec_channel[3:0]``, ``dec_bits[15:0]``
+     - out
+     - local channel and 16 decided bits, bit 0 the oldest symbol
+   * - ``cfg_noise_variance[15:0]``
+     - in
+     - R, read once for each symbol when S is formed
+   * - ``cfg_process_noise[15:0]``
+     - in
+     - q, read as each diagonal entry of P is updated
+   * - ``cfg_initial_variance[14:0]``, ``cfg_initial_tap_i[15:0]``,
+       ``cfg_initial_tap_q[15:0]``
+     - in
+     - read for a restart as the initial state fills the transfer buffer, one
+       word a cycle, in cycles 10 to 25 of the slot whose decision point
+       takes the restart observation
+   * - ``readback_valid``, ``readback_ready``
+     - in, out
+     - readback request, taken in a cycle in which both are high.
+       ``readback_ready`` is high in at most every other cycle and stays low
+       from a taken request until after its ``readback_done``.
+   * - ``readback_channel[3:0]``
+     - in
+     - local channel to read, taken with the request
+   * - ``readback_done``
+     - out
+     - high for one cycle when ``readback_taps`` holds the result, at most 41
+       cycles after the request is taken
+   * - ``readback_taps[95:0]``
+     - out
+     - {h2, h1, h0}, each {Q[15:0], I[15:0]}, of the best survivor of the
+       channel's last stored symbol, kept until the next readback
+
 Partition timing
 ----------------
 
@@ -721,6 +793,15 @@ acknowledge synchronizer in the ``reg_clk`` domain resets to 1, so after
 acknowledge before it takes a new request. The ``clk`` side acts on a
 rising request only, and after an access it waits for the request to fall
 before it takes another.
+
+A reset of ``rst_n`` alone clears the ``clk`` side, which then runs an access
+whose request is still high again, so an acknowledge that was on its way
+back before the reset must not count. The front end counts the
+synchronized acknowledge, both for ``csr_ack`` and for loading
+``csr_rdata``, only once ``rst_n`` has been released for three ``reg_clk``
+edges (its ``reg_clk`` synchronizer and one more register), one edge more
+than the acknowledge takes to cross. Read data then stands for at least two
+``reg_clk`` periods before it is captured.
 
 Floorplan
 ---------
