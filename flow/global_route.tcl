@@ -116,20 +116,6 @@ set_wire_values $flow_dir/wire_rc_$design.tcl
 estimate_parasitics -global_routing
 report_corners grouted_before_repair
 
-# Repair slew, capacitance and wire length on the routed wires, with the test pins
-# released as placement repairs them, and reroute what the repair changed. Nets that
-# detour round the lanes, and the enables and scan enables of clock gates that the
-# tree moved to their sinks, reach this stage with slews of 1 to 4 ns.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_transition $repair_slew [current_design]
-global_route -start_incremental
-repair_design -match_cell_footprint -max_wire_length $max_wire_length
-legalize
-global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -global_routing
-puts "grouted: slew repaired in [stage_time]"
-
 # Repair setup on the routed wires, and reroute only the nets that the repair
 # changed. The repair times its new nets on the Steiner estimate, and a rerouted
 # net can take a detour, so it runs again on a fresh estimate while setup misses.
