@@ -297,6 +297,35 @@ global_placement -timing_driven -routability_driven -density $density
 # Stitch the chains again on the flops' new places, since the placement above moves
 # them hundreds of um from where they were first ordered.
 set chain_report [stitch_scan_chains]
+
+# Take out the buffers that the timing-driven placement put on the first chains and
+# that the new order left driving nothing. Their nets go too, since a dangling net
+# that keeps a port's name (scan_out[2]) is joined to the port in a written netlist.
+set removed 0
+while 1 {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || ([llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1)} {
+      lappend unloaded $inst
+    }
+  }
+  if {![llength $unloaded]} break
+  foreach inst $unloaded {
+    set net [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+      odb::dbNet_destroy $input
+    }
+  }
+  incr removed [llength $unloaded]
+}
+puts "global: removed $removed buffers that the new chain order left driving nothing"
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [join $chain_report \n]
 close $report
