@@ -34,7 +34,8 @@ T := $(BUILD)/$(TOP)
 
 .PHONY: all tech check-tech check-tech-bad refit-wire-rc \
   partition partition-synth partition-floorplan partition-global partition-place partition-views \
-  top top-synth top-floorplan top-place ci-partition check-layout check-layout-bad fit-wire-rc clean-flow
+  top top-synth top-floorplan top-place top-views ci-partition check-layout check-layout-bad fit-wire-rc clean-flow \
+  handoff partition-handoff top-handoff
 
 all: partition top
 
@@ -195,6 +196,79 @@ $(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/$(FINAL_FROM).odb $(P)/final
 $(foreach stage,$(BACKEND_STAGES),$(eval partition-$(stage): $(P)/$(stage).odb))
 $(foreach stage,$(BACKEND_STAGES),$(eval top-$(stage): $(T)/$(stage).odb))
 
+# The top's views, one session for each corner like the partition's, on the
+# partition's views of the same corner.
+$(T)/views/$(TOP)_%.lib: flow/views.tcl $(T)/final.odb $(PARTITION_VIEWS)
+	$(TOP_ENV) CORNER=$* $(OPENROAD) flow/views.tcl -log $(T)/views_$*.log
+
+$(T)/views/$(TOP).lef: $(T)/views/$(TOP)_slow.lib
+
+top-views: $(foreach corner,slow typ fast,$(T)/views/$(TOP)_$(corner).lib)
+
+# Hand-off of both levels: stream, netlist, abstract, and the timing views,
+# parasitics and constraints of every corner and mode, with their checksums. Each
+# SDC is written with every value resolved, then read again in a clean sta session
+# on the hand-off netlist and parasitics, which must give the working SDC's worst
+# slacks.
+STA := sta -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+handoff_files = $(addprefix $(BUILD)/$(1)/handoff/,$(1).gds $(1).v $(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc))
+
+$(P)/handoff/$(PARTITION).gds $(P)/handoff/$(PARTITION).v: $(P)/handoff/$(PARTITION).%: $(P)/final.odb
+	@mkdir -p $(@D)
+	cp $(P)/final.$* $@
+
+$(P)/handoff/$(PARTITION)_%.spef: $(P)/final.odb
+	@mkdir -p $(@D)
+	cp $(P)/final_$*.spef $@
+
+$(P)/handoff/$(PARTITION).lef: $(P)/views/$(PARTITION).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(P)/handoff/$(PARTITION)_%.lib: $(P)/views/$(PARTITION)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(P)/handoff/$(PARTITION)_%.sdc: flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl $(FLOW_COMMON) constraints/$(PARTITION)_%.sdc \
+  $(P)/final.odb $(P)/handoff/$(PARTITION).v $(foreach corner,$(HANDOFF_CORNERS),$(P)/handoff/$(PARTITION)_$(corner).spef)
+	$(PARTITION_ENV) MODE=$* $(OPENROAD) flow/handoff_sdc.tcl -log $(P)/handoff_$*.log
+	$(PARTITION_ENV) MODE=$* $(STA) scripts/check_handoff_sdc.tcl | tee $(P)/handoff_check_$*.log
+
+$(T)/handoff/$(TOP).gds $(T)/handoff/$(TOP).v: $(T)/handoff/$(TOP).%: $(T)/final.odb
+	@mkdir -p $(@D)
+	cp $(T)/final.$* $@
+
+$(T)/handoff/$(TOP)_%.spef: $(T)/final.odb
+	@mkdir -p $(@D)
+	cp $(T)/final_$*.spef $@
+
+$(T)/handoff/$(TOP).lef: $(T)/views/$(TOP).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(T)/handoff/$(TOP)_%.lib: $(T)/views/$(TOP)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(T)/handoff/$(TOP)_%.sdc: flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl $(FLOW_COMMON) constraints/$(TOP)_%.sdc \
+  $(T)/final.odb $(PARTITION_VIEWS) $(T)/handoff/$(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(T)/handoff/$(TOP)_$(corner).spef)
+	$(TOP_ENV) MODE=$* $(OPENROAD) flow/handoff_sdc.tcl -log $(T)/handoff_$*.log
+	$(TOP_ENV) MODE=$* $(STA) scripts/check_handoff_sdc.tcl | tee $(T)/handoff_check_$*.log
+
+$(P)/handoff/SHA256SUMS: $(call handoff_files,$(PARTITION))
+	cd $(@D) && sha256sum $(notdir $^) > $(@F)
+
+$(T)/handoff/SHA256SUMS: $(call handoff_files,$(TOP))
+	cd $(@D) && sha256sum $(notdir $^) > $(@F)
+
+partition-handoff: $(P)/handoff/SHA256SUMS
+top-handoff: $(T)/handoff/SHA256SUMS
+handoff: partition-handoff top-handoff
+
 # clock figures of both routed levels against the specification's limits
 clock-report: $(P)/final.odb $(T)/final.odb
 	status=0; \
@@ -256,8 +330,9 @@ fit-wire-rc: $(TECH)
 	diff flow/wire_rc_$(PARTITION).tcl $(FIT_DIR)/wire_rc.tcl || true
 
 # Extract each level's final layout with the kit's rules and compare the level's
-# per-layer wire values (flow/wire_rc_LEVEL.tcl) with it, on every routed net over 100 um.
-$(RC_DIR)/%_extracted.csv: $(BUILD)/%/final.odb scripts/correlate_rc.tcl flow/wire_rc_%.tcl
+# per-layer wire values (flow/wire_rc_LEVEL.tcl), and the Steiner estimate taken from
+# them for each estimate layer, with it, on every routed net over 100 um.
+$(RC_DIR)/%_extracted.csv: $(BUILD)/%/final.odb scripts/correlate_rc.tcl flow/wire_rc.tcl flow/settings.tcl flow/wire_rc_%.tcl
 	@mkdir -p $(RC_DIR)
 	ODB=$< NAME=$* WIRE_RC=flow/wire_rc_$*.tcl OUT_DIR=$(RC_DIR) THREADS=$(THREADS) $(OPENROAD) scripts/correlate_rc.tcl -log $(RC_DIR)/$*.log
 
@@ -267,7 +342,7 @@ correlate-rc: $(RC_SUMS)
 	status=0; \
 	for design in $(PARTITION) $(TOP); do \
 	  python3 scripts/correlate_rc.py $(RC_DIR)/$${design}_extracted.csv $(RC_DIR)/$${design}_assumed.csv \
-	    --estimate $(RC_DIR)/$${design}_estimate.csv \
+	    $(RC_DIR)/$${design}_estimate.csv \
 	    --label "($(BUILD)/$$design/final.odb)" --out $(RC_DIR)/$${design}_correlation.txt || status=1; \
 	done; \
 	exit $$status
@@ -282,17 +357,31 @@ refit-wire-rc: $(RC_SUMS)
 	    --source "make refit-wire-rc on $(BUILD)/$$design/final.odb" --write flow/wire_rc_$$design.tcl || exit 1; \
 	done
 
-# The comparison must refuse a wire file with Metal3's capacitance 30% low, and a
-# Steiner estimate 30% low.
+# The comparison must refuse a wire file with Metal3's capacitance 30% low, a Steiner
+# estimate 30% low in capacitance, one at 11 times the layers' resistance (as the
+# partition's once was), and a missing, empty or unreadable table. Each case must fail
+# and name what it broke.
+RC_GOOD = $(RC_DIR)/$(PARTITION)_extracted.csv $(RC_DIR)/$(PARTITION)_assumed.csv $(RC_DIR)/$(PARTITION)_estimate.csv
+RC_ESTIMATE_FAILS = $$(tail -n +2 $(RC_DIR)/$(PARTITION)_estimate.csv | cut -d, -f1 | sed 's/$$/ estimate/' | paste -sd, | sed 's/,/, /g')
+refuse_rc = python3 scripts/correlate_rc.py $(1) > $(RC_DIR)/bad_$(2).txt; status=$$?; tail -n 1 $(RC_DIR)/bad_$(2).txt; \
+  test $$status -eq 1 || { echo "correlate-rc-bad: $(2) was not refused"; exit 1; }; \
+  grep -Eq "^FAIL: (.*, )?$(3)(,| outside|: )" $(RC_DIR)/bad_$(2).txt || { echo "correlate-rc-bad: $(2) failed for another reason"; exit 1; }
 correlate-rc-bad: $(RC_DIR)/$(PARTITION)_extracted.csv
 	awk '/^  Metal3 /{$$NF = $$NF * 0.7; $$0 = "  " $$0} {print}' flow/wire_rc_$(PARTITION).tcl > $(RC_DIR)/wire_rc_bad.tcl
 	ASSUMED_ONLY=1 WIRE_RC=$(RC_DIR)/wire_rc_bad.tcl ODB=$(P)/final.odb NAME=bad OUT_DIR=$(RC_DIR) \
 	  $(OPENROAD) scripts/correlate_rc.tcl -log $(RC_DIR)/bad.log
-	! python3 scripts/correlate_rc.py $(RC_DIR)/$(PARTITION)_extracted.csv $(RC_DIR)/bad_assumed.csv
-	awk -F, -v OFS=, 'NR == 2 {$$2 = $$2 * 0.7} {print}' $(RC_DIR)/$(PARTITION)_estimate.csv > $(RC_DIR)/bad_estimate.csv
-	! python3 scripts/correlate_rc.py $(RC_DIR)/$(PARTITION)_extracted.csv $(RC_DIR)/$(PARTITION)_assumed.csv \
-	  --estimate $(RC_DIR)/bad_estimate.csv
-	@echo "correlate-rc-bad: the wrong wire values were refused as they should be"
+	$(call refuse_rc,$(RC_DIR)/$(PARTITION)_extracted.csv $(RC_DIR)/bad_assumed.csv $(RC_DIR)/$(PARTITION)_estimate.csv,wire,Metal3)
+	awk -F, -v OFS=, 'NR > 1 {$$4 = $$4 * 0.7} {print}' $(RC_DIR)/$(PARTITION)_estimate.csv > $(RC_DIR)/estimate_low_c.csv
+	$(call refuse_rc,$(wordlist 1,2,$(RC_GOOD)) $(RC_DIR)/estimate_low_c.csv,estimate_low_c,$(RC_ESTIMATE_FAILS))
+	awk -F, -v OFS=, 'NR > 1 {$$3 = $$3 * 11} {print}' $(RC_DIR)/$(PARTITION)_estimate.csv > $(RC_DIR)/estimate_high_r.csv
+	$(call refuse_rc,$(wordlist 1,2,$(RC_GOOD)) $(RC_DIR)/estimate_high_r.csv,estimate_high_r,$(RC_ESTIMATE_FAILS))
+	rm -f $(RC_DIR)/estimate_missing.csv
+	$(call refuse_rc,$(wordlist 1,2,$(RC_GOOD)) $(RC_DIR)/estimate_missing.csv,missing,cannot read)
+	head -n 1 $(RC_DIR)/$(PARTITION)_estimate.csv > $(RC_DIR)/estimate_empty.csv
+	$(call refuse_rc,$(wordlist 1,2,$(RC_GOOD)) $(RC_DIR)/estimate_empty.csv,empty,empty table)
+	sed '2s/,[^,]*$$/,n\/a/' $(RC_DIR)/$(PARTITION)_extracted.csv > $(RC_DIR)/extracted_unparsed.csv
+	$(call refuse_rc,$(RC_DIR)/extracted_unparsed.csv $(wordlist 2,3,$(RC_GOOD)),unparsed,unparsed row)
+	@echo "correlate-rc-bad: every bad case was refused as it should be"
 
 # Setup margin of each stage against the extracted final layout, at the slow corner.
 # Placement and the clock tree are timed on the flow's Steiner estimate, and global
@@ -311,15 +400,35 @@ margin-table: $(RC_SUMS)
 	$(call margin_level,$(PARTITION),$(PARTITION_ENV))
 	$(call margin_level,$(TOP),$(TOP_ENV))
 
-# Flat timing of the top with the partition's netlist in all four places, in sta.
+# Flat timing of the top with the partition's netlist in all four places, in sta. It
+# fails on a negative worst slack of any mode, corner and check, and on any driver
+# left without parasitics.
+FLAT_TIMING = TOP_DIR=$(RC_DIR) PARTITION_DIR=$(RC_DIR) THREADS=$(THREADS) \
+  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
 flat-timing: $(RC_SUMS)
-	TOP_DIR=$(RC_DIR) PARTITION_DIR=$(RC_DIR) OUT_DIR=$(BUILD)/flat THREADS=$(THREADS) \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+	env -u FLAT_SESSIONS -u SDC_DIR -u PARTITION_SPEF_INSTANCES OUT_DIR=$(BUILD)/flat $(FLAT_TIMING)
 
-.PHONY: correlate-rc correlate-rc-bad margin-table flat-timing
+# The check must refuse the top with u_partition_3's parasitics left out, and with a
+# clk period of 2 ns. Both run the functional mode at the slow corner only.
+FLAT_BAD = $(BUILD)/flat_bad
+flat-timing-bad: $(RC_SUMS)
+	rm -rf $(FLAT_BAD)
+	@mkdir -p $(FLAT_BAD)/sdc
+	! FLAT_SESSIONS=func/slow PARTITION_SPEF_INSTANCES="u_partition_0 u_partition_1 u_partition_2" \
+	  OUT_DIR=$(FLAT_BAD)/unannotated $(FLAT_TIMING)
+	grep -Eq '^FAIL: func slow [1-9][0-9]* unannotated drivers' $(FLAT_BAD)/unannotated/flat_timing.txt || \
+	  { echo "flat-timing-bad: the unannotated case failed for another reason"; exit 1; }
+	sed -E 's/^(create_clock -name clk -period )[0-9.]+ /\12.0 /' constraints/mlsd_func.sdc > $(FLAT_BAD)/sdc/mlsd_func.sdc
+	grep -q '^create_clock -name clk -period 2.0 ' $(FLAT_BAD)/sdc/mlsd_func.sdc
+	! FLAT_SESSIONS=func/slow SDC_DIR=$(FLAT_BAD)/sdc OUT_DIR=$(FLAT_BAD)/short_period $(FLAT_TIMING)
+	grep -Eq '^FAIL: func slow setup slack -' $(FLAT_BAD)/short_period/flat_timing.txt || \
+	  { echo "flat-timing-bad: the short period failed for another reason"; exit 1; }
+	@echo "flat-timing-bad: the unannotated partition and the short clk period were refused as they should be"
 
-# Whole sign-off: both levels to GDS and views, the signoff command on each, then
-# the project's own checks. Every step runs after a miss, and the target fails on
+.PHONY: correlate-rc correlate-rc-bad margin-table flat-timing flat-timing-bad
+
+# Whole sign-off: both levels to GDS and their hand-off, the signoff command on each,
+# then the project's own checks. Every step runs after a miss, and the target fails on
 # any miss or on a verdict other than SIGNOFF PASS.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
@@ -329,7 +438,7 @@ signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOF
   tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -q 'SIGNOFF PASS'
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(P)/final.odb partition-views $(T)/final.odb
+signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/outcomes
 	@$(call signoff_step,signoff-$(PARTITION),$(call signoff_level,$(PARTITION)))

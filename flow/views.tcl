@@ -1,4 +1,4 @@
-# Partition views
+# Timing views and abstract
 
 source [file join [file dirname [info script]] common.tcl]
 set stage_start [clock seconds]
@@ -10,7 +10,11 @@ set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "fina
 set view_dir $build_dir/[expr {$source eq "final" ? "views" : "early_views"}]
 file mkdir $view_dir
 
-# Load one corner only, so the view's clock-to-output belongs to that corner.
+# Load one corner only, so the view's clock-to-output belongs to that corner. At the
+# top, that takes the partition's view of the same corner.
+if {$partition in $level_macros($design)} {
+  regsub {_slow\.lib$} $::env(PARTITION_LIB) _$corner.lib ::env(PARTITION_LIB)
+}
 read_db $build_dir/$source.odb
 read_libraries $design $corner
 set block [ord::get_db_block]
@@ -25,11 +29,24 @@ if {$source eq "final"} {
   puts "views: $corner extracted in [expr {[clock seconds] - $stage_start}] s"
 }
 
-# Time the built tree, without the clock port's driver, which the top times itself.
+# Time the built tree, without the clock port's driver, which the level above times
+# itself.
 set ::clock_tree_built 1
 set timing_view 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Clear the top's clock port drivers with a null cell, which leaves each port an
+# ideal source. The top's SDC sets them in every session, where the partition's
+# leaves its own out for the view.
+if {$design ne $partition} {
+  foreach clock [all_clocks] {
+    foreach source_pin [get_property $clock sources] {
+      sta::set_drive_cell_cmd NULL NULL [get_ports [get_full_name $source_pin]] NULL 0 0 NULL rise_fall all
+    }
+  }
+}
+
 if {$source eq "final"} {
   read_spef $view_dir/${design}_$corner.spef
 } else {
@@ -41,9 +58,9 @@ if {$source eq "final"} {
 unset_timing_derate
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
-# The abstract blocks every routing layer, and TopMetal1 too. The partition has no
+# The abstract blocks every routing layer, and TopMetal1 too. Neither level has
 # signal wiring on TopMetal1, so drop that obstruction and keep only the supply pins
-# there, on which the top's straps land.
+# there, on which the top's straps or the chip's grid land.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   set file [open $view_dir/$design.lef]
@@ -56,8 +73,49 @@ if {$corner eq "slow"} {
     stage_error "no TopMetal1 obstruction found in the abstract"
   }
 
-  # The abstract has no antenna values, so the top could not see the gates and
-  # diodes behind a pin. Give every signal pin the gate area it reaches inside and
+  # Add to each supply pin the TopMetal1 straps that its shapes leave out. The
+  # abstract gives only the lengths that pdngen made pins of, and at the top the
+  # straps run on over the partitions, where the chip's grid lands on them too.
+  set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
+  foreach net_name {VDD VSS} {
+    if {![regexp "\n  PIN $net_name\n.*?\n  END $net_name\n" $head section]} {
+      stage_error "no supply pin $net_name in the abstract"
+    }
+    set covered {}
+    set layer ""
+    foreach line [split $section "\n"] {
+      regexp {^\s+LAYER (\S+) ;} $line -> layer
+      if {$layer eq "TopMetal1" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> lx ly ux uy]} {
+        lappend covered [lmap value [list $lx $ly $ux $uy] {expr {round($value * $dbu)}}]
+      }
+    }
+    set rects ""
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $strap_layer} continue
+        set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign $shape lx ly ux uy
+        set inside 0
+        foreach rect $covered {
+          lassign $rect pin_lx pin_ly pin_ux pin_uy
+          if {$lx >= $pin_lx && $ly >= $pin_ly && $ux <= $pin_ux && $uy <= $pin_uy} {
+            set inside 1
+            break
+          }
+        }
+        if {$inside} continue
+        append rects "        RECT  [join [lmap value $shape {expr {$value / double($dbu)}}]] ;\n"
+        lappend covered $shape
+      }
+    }
+    if {$rects ne ""} {
+      regsub "\n  END $net_name\n" $head "\n    PORT\n      LAYER TopMetal1 ;\n$rects    END\n  END $net_name\n" head
+      puts "views: [regexp -all RECT $rects] TopMetal1 straps added to $net_name"
+    }
+  }
+
+  # The abstract has no antenna values, so the level above could not see the gates
+  # and diodes behind a pin. Give every signal pin the gate area it reaches inside and
   # the diffusion area of its drivers and diodes.
   set antenna {}
   foreach lef [list $stdcell_lef] {

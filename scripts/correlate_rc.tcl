@@ -61,6 +61,23 @@ foreach layer $routing_layers {
 }
 close $file
 puts "correlate: assumed values from $wire_rc in $out_dir/${name}_assumed.csv"
+
+# Record the Steiner estimate of global placement, placement and the clock tree for
+# each estimate layer, at the mean that the flow takes for the layer's direction.
+source $wire_rc
+set estimate_rc [estimate_values $wire_rc]
+set file [open $out_dir/${name}_estimate.csv w]
+puts $file "layer,direction,resistance_ohm,capacitance_ff"
+foreach layer $estimate_layers {
+  set direction $layer_direction($layer)
+  lassign [dict get $estimate_rc $direction] resistance capacitance
+  set ohm_per_um [sta::resistance_ui_sta $resistance]
+  set ff_per_um [expr {[sta::capacitance_ui_sta $capacitance] * 1e15}]
+  puts $file [format "%s,%s,%.6g,%.6g" $layer $direction $ohm_per_um $ff_per_um]
+  puts [format "correlate: estimate on %s (%s) %.4f ohm/um %.4f fF/um" $layer $direction $ohm_per_um $ff_per_um]
+}
+close $file
+puts "correlate: Steiner estimate from $wire_rc in $out_dir/${name}_estimate.csv"
 if {[info exists ::env(ASSUMED_ONLY)]} {
   exit 0
 }
@@ -84,7 +101,6 @@ puts "correlate: extracted in [expr {[clock seconds] - $start}] s"
 
 # keep each net's totals for the check below
 set totals {}
-set net_wire_capacitance {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   set resistance 0.0
@@ -144,7 +160,6 @@ foreach net [$block getNets] {
     dict set net_sums $key [list [expr {$total_run + $run}] [expr {$total_count + $count}] \
       [expr {$total_resistance + $resistance}] [expr {$total_capacitance + $capacitance}]]
   }
-  dict set net_wire_capacitance [string map {\\ {}} $net_name] $net_capacitance
   if {$net_run <= $min_length} continue
   incr long_nets
 
@@ -200,30 +215,3 @@ foreach key [lsort [dict keys $sums]] {
 }
 close $file
 puts "correlate: wrote $out_dir/${name}_extracted.csv in [expr {[clock seconds] - $start}] s"
-
-# Compare the Steiner estimate that placement and the clock tree use, with the
-# level's factor, against the extracted wire capacitance, summed over every routed net.
-if {![info exists wire_capacitance_factor($name)]} {
-  puts "correlate: no Steiner factor for $name, estimate not compared"
-  exit 0
-}
-set_wire_rc -resistance $wire_resistance -capacitance [expr {$wire_capacitance * $wire_capacitance_factor($name)}]
-estimate_parasitics -placement
-set estimated 0.0
-set extracted 0.0
-set compared 0
-foreach net [get_nets *] {
-  set net_name [get_full_name $net]
-  if {![dict exists $net_wire_capacitance $net_name]} continue
-  set estimated [expr {$estimated + [$net wire_capacitance $scene max] * 1e15}]
-  set extracted [expr {$extracted + [dict get $net_wire_capacitance $net_name]}]
-  incr compared
-}
-if {!$compared} {
-  fail "no routed net found in the timing graph"
-}
-set file [open $out_dir/${name}_estimate.csv w]
-puts $file "nets,estimated_ff,extracted_ff,factor"
-puts $file [format "%d,%.6g,%.6g,%.3f" $compared $estimated $extracted $wire_capacitance_factor($name)]
-close $file
-puts "correlate: Steiner estimate of $compared nets in $out_dir/${name}_estimate.csv"
