@@ -106,10 +106,11 @@ set_false_path -hold \
   -from [get_cells {u_register_front_end.held_*}] \
   -to [get_cells {u_register_file.access_*}]
 
-# The read data is loaded with the acknowledge and held while it is high. The front
-# end counts the acknowledge only after it has crossed and the clk side has been out
-# of reset for longer than that, so the data has stood for at least two reg_clk
-# periods when it is captured, and one clk period bounds it.
+# The read data is loaded with the acknowledge and changes only at an access, which
+# the clk side starts only on a request raised after the synchronized acknowledge
+# has fallen, and a reset leaves it as it is. The front end captures it only while
+# the synchronized acknowledge is high, at least two reg_clk periods after the load,
+# so one clk period bounds it.
 set_max_delay -ignore_clock_latency 7.142 \
   -from [get_cells {u_register_file.read_data*}] \
   -to [get_cells {u_register_front_end.csr_rdata*}]

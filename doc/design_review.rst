@@ -7,8 +7,9 @@ The change from three register sets a lane to two was reviewed the same
 way, from the requirements and the changed specification only, and gave
 R10 to R14. The register stages added at the top, so that no path
 crosses the top-level strip through logic, were reviewed the same way and
-gave T1 to T4. No
-flow or simulation was part of either review. Each finding is fixed in the
+gave T1 to T4. The register port's handling of a reset of ``rst_n`` alone
+was reviewed the same way and gave U1 and U2. No
+flow or simulation was part of any review. Each finding is fixed in the
 specification and is covered by the test or run named in its row. The state
 column says what has been run so far, and the commit of the run is in
 ``runs/``.
@@ -231,3 +232,34 @@ column says what has been run so far, and the commit of the run is in
        loads every accepted word, and the next trial (e1b47fc) placed at
        -0.068 ns with no slice path among its worst. The routed top is not
        run yet.
+   * - U1
+     - A write is acknowledged, then ``rst_n`` is low for 2 ``clk`` cycles.
+       The front end's request stays high until the host drops ``csr_req``,
+       so the ``clk`` side runs the write again after the reset, and its
+       acknowledge can be so short that only the synchronizer's first stage
+       holds it when the host's next request (a read) is taken. That read is
+       then acknowledged with the old read data.
+     - high
+     - The front end lowers its request as soon as it counts the
+       acknowledge, and lowers a request that the reset cut off, which it
+       takes again once ``rst_n`` has been released for three ``reg_clk``
+       edges. The ``clk`` side's last-request register resets to 1, so it
+       never runs a request that was high across its reset.
+     - Bench run ``reset``: after each access in the sweep of ``rst_n``
+       around a write and a read, the next read follows at once and is
+       checked. Passed on the changed RTL.
+   * - U2
+     - The reset qualifier of the acknowledge is cleared asynchronously by
+       ``rst_n``. Asserted within the setup window of a ``reg_clk`` edge,
+       it lets ``csr_ack`` and the 32 ``csr_rdata`` registers resolve
+       apart, so ``csr_ack`` can rise with a mixed word.
+     - high
+     - ``csr_rdata`` loads on every edge at which the synchronized
+       acknowledge is high, without the qualifier, from read data that the
+       ``clk`` side holds and never resets, so the load does not depend on
+       the reset. ``csr_ack`` alone takes the qualifier.
+     - Bench run ``reset`` sweeps the assertion of ``rst_n`` over every
+       ``clk`` cycle of a read, including the one in which the synchronized
+       acknowledge is high, with the assertion ``read_data_stable`` in the
+       front end. A zero-delay simulation cannot show a setup-window
+       race, so the fix rests on the structure.

@@ -315,18 +315,13 @@ own clock. No port accepts a transfer while the logic behind it is in reset.
 its release, and may rise from the second. An access may start in the
 first ``reg_clk`` cycle after ``reg_rst_n`` is released.
 
-For a register access, what matters at an ``rst_n`` reset is the request as
-the ``clk`` side sees it, behind the front end's pin register, its request
-register and the request synchronizer. An access whose request is still high
-there when ``rst_n`` ends is carried out after the reset with the address and
-data that the front end holds. A write that was acknowledged before the
-reset, and whose ``csr_req`` fell up to about two ``reg_clk`` cycles before
-``rst_n`` ended, is therefore carried out again, and the register then holds
-the written value.
-
-The front end counts the ``clk`` side's acknowledge only once ``rst_n`` has
-been released for three ``reg_clk`` edges, so ``csr_ack`` stays low while
-``rst_n`` is low, as it does while ``reg_rst_n`` is low. An access whose
-acknowledge had not reached ``csr_ack`` when ``rst_n`` fell is carried out
-after the reset and acknowledged then. The host keeps ``csr_req`` high until
-then, as the four-phase handshake requires.
+A register access is acknowledged once, whatever the resets do. The front
+end takes no request while ``rst_n`` is low or during the first three
+``reg_clk`` edges after its release, and ``csr_ack`` stays low over that
+time, as it does while ``reg_rst_n`` is low. An access that was acknowledged
+before ``rst_n`` fell was carried out before the reset, so after it a
+written register holds its reset value. An access that ``rst_n`` cut off
+before its acknowledge reached ``csr_ack`` is taken again after the reset,
+with the address and data that the host still holds, carried out and
+acknowledged then. The host keeps ``csr_req`` high until then, as the
+four-phase handshake requires.

@@ -794,14 +794,22 @@ acknowledge before it takes a new request. The ``clk`` side acts on a
 rising request only, and after an access it waits for the request to fall
 before it takes another.
 
-A reset of ``rst_n`` alone clears the ``clk`` side, which then runs an access
-whose request is still high again, so an acknowledge that was on its way
-back before the reset must not count. The front end counts the
-synchronized acknowledge, both for ``csr_ack`` and for loading
-``csr_rdata``, only once ``rst_n`` has been released for three ``reg_clk``
-edges (its ``reg_clk`` synchronizer and one more register), one edge more
-than the acknowledge takes to cross. Read data then stands for at least two
-``reg_clk`` periods before it is captured.
+A reset of ``rst_n`` alone clears the ``clk`` side in the middle of any
+access, and an acknowledge may still be on its way back. The front end
+counts the synchronized acknowledge for ``csr_ack`` only once ``rst_n`` has
+been released for three ``reg_clk`` edges (its ``reg_clk`` synchronizer and
+one more register), one edge more than the acknowledge takes to cross, and
+takes no request before then. It lowers its request as soon as it counts
+the acknowledge, and lowers a request that the reset cut off, which it then
+takes again from the pins. The ``clk`` side's last-request register resets
+to 1, so after a reset it runs only a request that rises again, never one
+that was already high. An acknowledged access therefore never runs twice,
+and no late acknowledge of a rerun can answer the next request.
+``csr_rdata`` is loaded on every edge at which the synchronized acknowledge
+is high and the request is not yet acknowledged, with no reset qualifier,
+so a reset asserted between edges cannot split the load from ``csr_ack``.
+Read data then stands for at least two ``reg_clk`` periods before it is
+captured.
 
 Floorplan
 ---------

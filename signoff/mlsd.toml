@@ -115,7 +115,7 @@ reason = "reg_rst_n is asserted asynchronously and released through the reg_clk 
 scheme = "qualified"
 from = ["u_register_file.read_data"]
 to = ["u_register_front_end.csr_rdata"]
-reason = "read data is held on the clk side while the acknowledge is high, and captured after the synchronized acknowledge rises with the clk side out of reset for longer than the acknowledge takes to cross"
+reason = "read data is loaded with the acknowledge, changes only at an access started on a request raised after the synchronized acknowledge has fallen, is not reset, and is captured only while the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "qualified"

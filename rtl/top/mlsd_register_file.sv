@@ -43,13 +43,14 @@ module mlsd_register_file (
     .q    (request_synced)
   );
 
-  // A request still high after a reset counts as rising, because the previous
-  // value resets to 0.
+  // A request still high after a reset does not count until it has fallen and
+  // risen again, because the previous value resets to 1. The front end raises the
+  // request afresh for an access that the reset cut off.
   assign start = request_synced && !request_previous && !access && !acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_previous <= 1'b0;
+      request_previous <= 1'b1;
       access <= 1'b0;
       acknowledge <= 1'b0;
     end else begin

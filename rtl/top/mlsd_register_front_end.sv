@@ -45,10 +45,10 @@ module mlsd_register_front_end (
     .q    (acknowledge_synced)
   );
 
-  // A reset of the clk side alone clears an access that may already have been
-  // acknowledged, and the clk side runs it again if the request is still high. An
-  // acknowledge counts only once the clk side has been out of reset for longer than
-  // the acknowledge takes to cross, so no acknowledge from before the reset gets through.
+  // A reset of the clk side alone cuts off an access in flight, and its acknowledge
+  // may still be on its way back. An acknowledge counts only once the clk side has
+  // been out of reset for longer than the acknowledge takes to cross, so none from
+  // before the reset gets through.
   always_ff @(posedge reg_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
@@ -59,8 +59,8 @@ module mlsd_register_front_end (
 
   assign acknowledged = acknowledge_synced && core_ready;
 
-  // take a request
-  assign take = request_pin && !request && !csr_ack && !acknowledge_synced;
+  // take a request while the clk side is out of reset
+  assign take = request_pin && !request && !csr_ack && !acknowledge_synced && core_ready;
 
   // Hold the access without reset, so that a reset in mid-write cannot change the
   // address or data that the clk side may still be using.
@@ -72,7 +72,9 @@ module mlsd_register_front_end (
     end
   end
 
-  // handshake
+  // The request falls as soon as its acknowledge counts, so the clk side never runs
+  // an acknowledged access again after a reset of its own. A request that the reset
+  // cut off falls too, and is taken again, as the host still holds csr_req.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
@@ -80,15 +82,19 @@ module mlsd_register_front_end (
     end else if (take) begin
       request <= 1'b1;
     end else if (request && !csr_ack && acknowledged) begin
-      csr_ack <= 1'b1;
-    end else if (csr_ack && !request_pin) begin
       request <= 1'b0;
+      csr_ack <= 1'b1;
+    end else if (request && (csr_ack || !core_ready)) begin
+      request <= 1'b0;
+    end else if (csr_ack && !request_pin) begin
       csr_ack <= 1'b0;
     end
   end
 
-  // capture read data while the clk side holds it
-  assign capture = request && !csr_ack && acknowledged;
+  // Load read data on every edge that the synchronized acknowledge is high, without
+  // the reset qualifier, so that the load never depends on a reset asserted between
+  // edges. The clk side holds the data from the access that raised the acknowledge.
+  assign capture = request && !csr_ack && acknowledge_synced;
 
   always_ff @(posedge reg_clk) begin
     if (capture) begin
