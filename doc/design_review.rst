@@ -246,8 +246,15 @@ column says what has been run so far, and the commit of the run is in
        edges. The ``clk`` side's last-request register resets to 1, so it
        never runs a request that was high across its reset.
      - Bench run ``reset``: after each access in the sweep of ``rst_n``
-       around a write and a read, the next read follows at once and is
-       checked. Passed on the changed RTL.
+       around a write and a read, the host raises the next request as soon
+       as the handshake allows, a read of IDENTIFICATION, which is checked.
+       Passed on the changed RTL. At the specified clocks a zero-delay
+       simulation cannot show the fault, because the rerun's acknowledge
+       ends within 4 ``clk`` periods (28.568 ns) of the request's fall,
+       under one ``reg_clk`` period, and only wire delay stretches it
+       further. With ``clk`` at 8.0 ns the check failed on the earlier RTL
+       in 2 of 4 seeds, in a run outside the bench. At the specified
+       clocks the fix rests on its structure.
    * - U2
      - The reset qualifier of the acknowledge is cleared asynchronously by
        ``rst_n``. Asserted within the setup window of a ``reg_clk`` edge,

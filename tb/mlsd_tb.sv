@@ -348,6 +348,8 @@ module mlsd_tb;
     int second_floor;
     int delay;
     int length;
+    logic [7:0] next_address;
+    logic [31:0] next_data;
   } csr_op_t;
 
   csr_op_t csr_queue[$];
@@ -359,9 +361,13 @@ module mlsd_tb;
   logic [31:0] kept_taps [3];
   int tap_floor [CHANNELS];
 
-  // Run one four-phase access; returns early when reg_rst_n cuts it off
+  // Run one four-phase access; returns early when reg_rst_n cuts it off. A prompt host
+  // lowers csr_req at the first edge that shows csr_ack high and returns straight after
+  // the edge at which csr_ack falls, so that an immediate next request rises as early
+  // as the handshake allows.
   task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
-                            input bit immediate, output logic [31:0] rdata, output bit aborted);
+                            input bit immediate, output logic [31:0] rdata, output bit aborted,
+                            input bit prompt = 1'b0);
     int waited = 0;
     int hold;
     logic [31:0] junk;
@@ -403,7 +409,7 @@ module mlsd_tb;
     last_ack_cycle = clk_cycles;
 
     // hold the request a little and check that the answer stays put
-    hold = random_range(host_random, 0, 2);
+    hold = prompt ? 0 : random_range(host_random, 0, 2);
     repeat (hold) begin
       @(posedge reg_clk);
       if (!reg_rst_n) begin
@@ -423,6 +429,7 @@ module mlsd_tb;
     waited = 0;
     do begin
       @(posedge reg_clk);
+      if (prompt) #(DRIVE_DELAY);
       if (!reg_rst_n) begin
         aborted = 1'b1;
         return;
@@ -435,7 +442,7 @@ module mlsd_tb;
     end while (csr_ack);
 
     // drive junk on the idle bus
-    #(DRIVE_DELAY);
+    if (!prompt) #(DRIVE_DELAY);
     junk = next_random(host_random);
     csr_write = junk[0];
     csr_addr = junk[15:8];
@@ -571,13 +578,15 @@ module mlsd_tb;
                op.delay, op.address, ((value & op.mask) == (op.data & op.mask)) ? "the new" : "the old");
   endtask
 
-  // Access with rst_n pulsed a set number of clk cycles after its request rises
+  // Access with rst_n pulsed a set number of clk cycles after its request rises, then at
+  // once a read of another register
   task automatic run_rst_access(input csr_op_t op);
     bit write = (op.op == OP_RST_WRITE);
     bit answered = 1'b0;
     bit held = 1'b0;
     bit aborted;
     logic [31:0] value;
+    logic [31:0] next_value;
     logic [31:0] result;
     logic [31:0] expected;
     string kind = write ? "write" : "read";
@@ -586,7 +595,7 @@ module mlsd_tb;
 
     // pulse rst_n at a random point of the chosen clk cycle
     fork
-      csr_access(write, op.address, op.data, 1'b0, value, aborted);
+      csr_access(write, op.address, op.data, 1'b0, value, aborted, 1'b1);
       begin
         wait (csr_req);
         #((real'(op.delay) + real'(random_range(host_random, 0, 999)) / 1000.0) * clk_period);
@@ -607,6 +616,18 @@ module mlsd_tb;
       return;
     end
 
+    // next read as soon as csr_ack is seen low
+    // A late acknowledge of the access, run again after the reset, would answer it with
+    // old read data.
+    csr_access(1'b0, op.next_address, '0, 1'b1, next_value, aborted);
+    if (aborted) begin
+      fail($sformatf("read of address %02h after rst_n cut off", op.next_address));
+      return;
+    end
+    if (next_value != op.next_data)
+      fail($sformatf("rst_n for %0d clk cycles, %0d into a %s of address %02h acknowledged %s: next read of address %02h expected %08h, got %08h",
+                     op.length, op.delay, kind, op.address, order, op.next_address, op.next_data, next_value));
+
     // read a write back
     result = value;
     if (write) begin
@@ -617,13 +638,13 @@ module mlsd_tb;
       end
     end
 
-    // A read acknowledged after the reset was carried out after it and returns the reset
-    // value. A write acknowledged before it may be lost to it, unless csr_req was still high
-    // when it ended, which has the write carried out again.
-    expected = (write || answered) ? op.data : op.other;
-    if (result == expected || (write && answered && !held && result == op.other))
-      $display("rst_n for %0d clk cycles, %0d into a %s of address %02h: acknowledged %s, %s %08h",
-               op.length, op.delay, kind, op.address, order, verb, result);
+    // An access acknowledged before the reset was carried out before it and never again,
+    // so a write is lost to the reset and a read returns the value before it. One that
+    // the reset cut off is carried out after it.
+    expected = (write != answered) ? op.data : op.other;
+    if (result == expected)
+      $display("rst_n for %0d clk cycles, %0d into a %s of address %02h: acknowledged %s, %s %08h, then %02h read %08h",
+               op.length, op.delay, kind, op.address, order, verb, result, op.next_address, next_value);
     else
       fail($sformatf("rst_n for %0d clk cycles, %0d into a %s of address %02h acknowledged %s: expected %08h, got %08h",
                      op.length, op.delay, kind, op.address, order, expected, result));
@@ -676,17 +697,15 @@ module mlsd_tb;
 
   // Register port monitor
   bit ack_before = 1'b0;
-  bit reading = 1'b0;
   logic [31:0] rdata_before = '0;
 
   always @(posedge reg_clk) begin
     if (checks_on) begin
       if (!reg_rst_n && csr_ack) fail("csr_ack high while reg_rst_n is low");
       if (csr_ack && !ack_before && !csr_req) fail("csr_ack rose without a request");
-      if (csr_ack && ack_before && reading && csr_rdata != rdata_before)
+      if (csr_ack && ack_before && csr_rdata != rdata_before)
         fail($sformatf("csr_rdata changed from %08h to %08h while csr_ack was high", rdata_before, csr_rdata));
     end
-    if (csr_ack && !ack_before) reading = !csr_write;
     ack_before = csr_ack;
     rdata_before = csr_rdata;
   end
@@ -716,6 +735,8 @@ module mlsd_tb;
     op.second_floor = 0;
     op.delay = int'(command[47:40]);
     op.length = 0;
+    op.next_address = '0;
+    op.next_data = '0;
     used = 1;
     case (op.op)
       OP_READ: begin
@@ -730,7 +751,9 @@ module mlsd_tb;
       OP_RST_WRITE, OP_RST_READ: begin
         op.other = extra[31:0];
         op.length = int'(extra[39:32]);
-        used = 2;
+        op.next_address = third[39:32];
+        op.next_data = third[31:0];
+        used = 3;
       end
       OP_READBACK: begin
         op.bound = int'(extra[31:0]);

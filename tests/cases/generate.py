@@ -313,13 +313,16 @@ class Case:
         self.control_known = True
         self.quiet = True
 
-    def rst_access(self, kind, address, value, delay, clk_cycles):
+    def rst_access(self, kind, address, value, delay, clk_cycles, next_address=IDENTIFICATION):
         """Access with rst_n pulsed delay clk cycles after its request rises.
 
-        A read returns the value before the pulse if it was acknowledged first, else the
-        reset value. A write is read back, then written again so the model stays exact.
+        A write holds the written value if the pulse cut it off, else the reset value. A
+        read returns the reset value if the pulse cut it off, else the value before it.
+        Straight after the access the bench reads next_address, whose value must differ
+        from the read data around it. A write is then read back and written again so the
+        model stays exact.
         """
-        assert WRITABLE_BITS.get(address) == 0xFFFFFFFF
+        assert WRITABLE_BITS.get(address) == 0xFFFFFFFF and next_address != address
         assert self.quiet and not self.pending_bounds and not self.guarded
         if kind == "read":
             self.write(address, value)
@@ -327,6 +330,9 @@ class Case:
         self.commands.append((opcode << 56) | (delay << 40) | (address << 32) | value)
         self.core_reset()
         self.commands.append((clk_cycles << 32) | self.model.read_register(address))
+        next_value = self.model.read_register(next_address)
+        assert next_value not in (value, self.model.read_register(address))
+        self.commands.append((next_address << 32) | next_value)
         if kind == "write":
             self.write(address, value)
 
@@ -762,7 +768,9 @@ def reset():
 
     # rst_n in each clk cycle around the end of a write and of a read, short and long
     # The access is acknowledged about 20 clk cycles after its request, and the register
-    # file finishes it about 8 cycles before that.
+    # file finishes it about 8 cycles before that. The host drops csr_req on the
+    # acknowledge and reads IDENTIFICATION at once, which a late acknowledge of the
+    # access, run again, would answer with old read data.
     case.note("rst reg")
     case.idle(SETTLE_CYCLES)
     case.drain()
