@@ -182,11 +182,36 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "no parasitic annotation report"
 }
-set count [expr {$unannotated + $partial}]
+set listed [lmap line [regexp -all -inline -line {^ \S.*$} $annotation] {string trim $line}]
+if {[llength $listed] != $unannotated + $partial} {
+  fail "the annotation report lists [llength $listed] drivers, not [expr {$unannotated + $partial}]"
+}
+
+# Leave out drivers that drive nothing, such as an SRAM's unused read port, since
+# they have no wire to annotate. Every other one counts.
+set unannotated_names {}
+set unloaded 0
+foreach name $listed {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {!$loads} {
+      incr unloaded
+      continue
+    }
+  }
+  lappend unannotated_names $name
+}
+set count [llength $unannotated_names]
+puts "flat: $mode $corner $unloaded unannotated drivers drive nothing and are left out"
 puts "flat: $mode $corner unannotated $count"
-set unannotated_names [regexp -all -inline -line {^ \S.*$} $annotation]
-foreach line [lrange $unannotated_names 0 9] {
-  puts "flat: unannotated driver [string trim $line]"
+foreach name [lrange $unannotated_names 0 9] {
+  puts "flat: unannotated driver $name"
 }
 if {$count > 10} {
   puts "flat: [expr {$count - 10}] more unannotated drivers"
