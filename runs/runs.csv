@@ -100,3 +100,16 @@ eco-P16c,second round of eco-P16a again with a setup margin of 0.1 ns (not kept)
 eco-P16d,second round of eco-P16a again with a margin of 0.05 ns and the two missing registers clocked a buffer later (not kept),mlsd_partition,final,65530,106691,-0.035,-0.035,0.050,0,0,1573128,2026-12-26-hierarchy-skew-and-port-diodes.rst
 eco-P16e,858a8b2 second round of eco-P16a with a margin of 0.05 ns and the four registers within it clocked a buffer later (15 nets rerouted; SIGNOFF OPEN with the kit's Liberty; hierarchy skew 0.547 ns),mlsd_partition,signoff,65530,106693,0.054,0.000,0.050,0,0 (DRC clean),1573176,2026-12-26-hierarchy-skew-and-port-diodes.rst
 eco-T16c,858a8b2 flow on route-T15d's routed database with eco-P16e's views (+1 delay buffer at the free clock's root; 98 input diodes; 239 and 36 nets rerouted; SIGNOFF OPEN with the kit's Liberty),mlsd,signoff,21347,34233,0.084,0.000,0.050,0,0 (DRC clean),603941,2026-12-26-hierarchy-skew-and-port-diodes.rst
+flow-P17a,3725f8f (band-ordered chains stitched once; layer resistance in the pre-route estimate; stopped at the clock tree),mlsd_partition,placed,65530,89709,-0.192,-1.194,,not routed,not routed,1277016,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P17b,5ae37f0 (chains stitched again after the timing-driven placement; stopped in detailed route),mlsd_partition,grouted,65530,90857,-1.188,-18.933,0.051,0,not routed,,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P17c,96689f6 (slew repair on the global routes; stopped in detailed route),mlsd_partition,grouted,65530,,-1.409,-36.397,0.044,0,not routed,,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-T17a,659e68f RTL and flow on flow-P17d's clock-tree views (trial; not routed),mlsd,grouted,21295,33121,0.082,0.000,0.050,0,not routed,597531,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P17d,7e36ae1 flow (chains stitched again without loadless buffers) on de19f0f RTL,mlsd_partition,grouted,65530,90789,-1.186,-19.766,0.050,0,not routed,1332653,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P17d,the same: detailed route in 2125 s at 10 threads and antenna stage; extracted,mlsd_partition,routed,65530,91247,-0.865,-11.610,-0.019,0,0,,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P17d,the same: both ECO rounds (471 and 81 nets rerouted; 15 registers clocked a buffer later) and final,mlsd_partition,final,65530,91539,-0.659,-8.202,0.045,0,0,1346717,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-T17b,659e68f RTL and 7e36ae1 flow on flow-P17d's final views,mlsd,placed,21295,32173,0.398,0.000,,not routed,not routed,559169,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-T17b,the same,mlsd,grouted,21295,33146,0.010,0.000,0.051,0,not routed,598485,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-T17b,the same: detailed route in 3935 s at 10 threads and antenna stage; extracted,mlsd,routed,21295,34492,0.223,0.000,-0.007,0,0,,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-T17b,the same: both ECO rounds (the second found nothing to repair) and final,mlsd,final,21295,34661,0.234,0.000,0.024,0,0,608094,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P17d,whole signoff run --record on the final database (SIGNOFF FAIL: slack, electrical, mutants; size open),mlsd_partition,signoff,65530,91539,-0.659,-8.202,0.045,0,0 (DRC clean),1346717,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-T17b,whole signoff run --record on the final database (SIGNOFF OPEN: levels),mlsd,signoff,21295,34661,0.234,0.000,0.024,0,0 (DRC clean),608094,2026-12-26-register-reset-scan-order-and-wire-estimate.rst

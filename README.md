@@ -13,71 +13,90 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions in a row above the routed top-level strip, final database of the flow of 858a8b2](runs/images/top_final_hierarchy_skew.jpg)
+![The four partitions in a row above the routed top-level strip, final database of flow-T17b](runs/images/top_final_register_reset.jpg)
 
 ## Status
 
-The design is **not signed off**. Figures come from the commit and run that
-each row names, and `runs/` has the record of each run.
+The design is **not signed off**. The machine was replaced before this
+work, so both levels were rebuilt from committed files in a clean clone
+(runs/2026-12-26-register-reset-scan-order-and-wire-estimate.rst). The
+layout figures below come from the flow scripts, constraints and RTL of
+659e68f, which no later commit changes (the partition's floorplan read the
+top's netlist of 619fe94 for its pins, which the later register change
+does not touch), and the function figures from da65fc2. Rows from an
+earlier commit say so.
 
-The latest work (runs/2026-12-26-hierarchy-skew-and-port-diodes.rst) closes
-the skew over the hierarchy's sinks and the partition's timing with the
-kit's own cell library. Both levels ran their two ECO rounds again from the
-antenna-stage databases of the previous record, with the flow of 858a8b2.
-The first ECO round now keeps a far register clock pin at its depth in the
-tree, centres the top's groups of sinks on the partitions' window on the
-extracted wires, and puts a diode beside every gate that an input port
-drives. The second round repairs setup to a margin of 0.05 ns and clocks
-the registers that stay within it a buffer later where their own paths
-have room. The skew over every sink of the hierarchy is now 0.547 ns.
+This layout carries four changes. The register port never raises
+`csr_ack` while `rst_n` is low, and an access acknowledged before a reset
+of `rst_n` alone is never carried out again (a review of the first fix
+found two more faults, U1 and U2 in doc/design_review.rst). The scan
+chains are stitched band by band on the flops' final global places, 185 mm
+of links in the partition against 4,787 mm in the old order. Global
+placement, placement and the clock tree estimate wires at each level's own
+layer values by direction. And `make handoff` writes both levels' GDS,
+netlist, LEF, Liberty, SPEF and resolved SDCs.
 
-Sign-off now times both levels with the installed kit's cell Liberty
-(revision 0.1.4), which the flow repairs against, instead of the OpenROAD
-platform's older copy (revision 0.1.3), whose delays are up to 7% lower.
-That difference was the 0.15 ns between the project's flat timing and
-sign-off in the previous record.
+With the estimate's resistance near the extracted one (it was 11 times too
+high in the partition), placement repairs far less, but the partition's
+placer now leaves lane 0's noise adder in the south band, beside the
+`process_noise` port registers, and the traceback's decision-memory
+addressing above the state memories. Its final database misses setup by
+0.659 ns, fifteen decision-memory address pins are over the macro's slew
+limit, and its sinks spread over 0.823 ns. Its rows are 45.8% full
+against 52%, and its extracted wires carry 9 to 30% less capacitance per
+um than the wire values fitted on the denser layout of 858a8b2. A whole
+`signoff run` ends SIGNOFF FAIL on slack, electrical and mutants. The next
+work is to hold the configuration port registers and the south band's
+units in their bands at placement, size the partition's core again, and fit
+the wire values again.
 
-A whole `signoff run` on each final database ends SIGNOFF OPEN. The
-partition passes 27 checks, and only its cell count (65,520 against 54,000)
-stays pending after three attempts. The top passes 29 checks, and only the
-check of levels stays open, because the partition's run is OPEN rather
-than PASS. Their figures are recorded in runs/signoff.csv. `make signoff`
-has not run as one target.
+The top, rebuilt on the partition's final views, ends at +0.234 ns of
+setup, and its whole `signoff run` ends SIGNOFF OPEN with 29 checks
+passed and only the check of levels open, because the partition's run
+fails. The project's clock report, flat timing and wire correlation fail
+on the partition's figures (and the top's Metal4 capacitance, 10.1%), and
+the output buffer's clock pins come 0.027 ns after its registers.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, 778618d |
-| Bench | every run passes | every run passes at both levels (14 items for the partition, 15 for the top) | whole `signoff run` on each level, 858a8b2 |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | whole `signoff run` on each level, 858a8b2 |
-| Mutants | 85% and 70% caught | top draw 100% (30 of 30) and 100% (20 of 20, with 109 set aside by sign-off's rule as changing only unused reads); partition draw 100% (30 of 30) and 70% (14 of 20) with the partition's own port bench, which catches two readback mutants that the top's bench cannot reach. Sign-off does not count that bench at a release, where the partition reads 65% | `signoff --only mutants`, e1b47fc (top) and de19f0f (partition) |
+| Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, da65fc2 |
+| Bench | every run passes | every run passes at both levels (14 items for the partition, 15 for the top) | whole `signoff run` on each level, flow-P17d and flow-T17b |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | whole `signoff run` on each level, flow-P17d and flow-T17b |
+| Mutants | 85% and 70% caught | top draw 100% (30 of 30) and 95% (19 of 20); partition draw 100% and 65% (13 of 20): **missed**. Reading the RTL and the model, each of the partition's seven survivors changes a value that no input the specification allows can show (not proved) | `signoff --only mutants` on da65fc2 (top), whole `signoff run` of flow-P17d (partition) |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
-| Partition size | limit 54,000 cells | 65,520 by the size check on the final database of 858a8b2: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, runs/2026-12-26-hierarchy-skew-and-port-diodes.rst |
-| Top size | limit 39,000 cells | 21,347 synthesized | e1b47fc |
-| Placed setup slack, slow corner | no worse than -0.36 ns | partition -1.020 ns (9720f58): **missed**; top +0.313 ns | runs/2026-12-25-strip-registers-and-partition-area.rst, runs/2026-12-25-eco-rounds-and-strip-density.rst |
-| Setup and hold after global route, estimated | met | partition -0.490 ns, hold +0.210 / +0.050 ns (9720f58: **missed**); top +0.010 ns, hold +0.050 ns (fast) | the same records |
-| Global route | no overflow | partition 0 (9720f58); top 0 (3a77aa3, 342 before the density change) | runs/2026-12-25-eco-rounds-and-strip-density.rst |
-| Detailed route | no markers and no antenna nets | partition: 0 markers in 4,207 s (9720f58), 0 antenna nets after the antenna stage and both ECO rounds of 858a8b2; top: 0 markers in 5,123 s (3a77aa3), 0 antenna nets after the antenna stage and both ECO rounds of 858a8b2 | runs/2026-12-25-strip-registers-and-partition-area.rst, runs/2026-12-25-eco-rounds-and-strip-density.rst, runs/2026-12-26-hierarchy-skew-and-port-diodes.rst |
-| Routed levels, extracted | setup and hold met | partition: sign-off setup +0.054 ns, hold +0.209 / +0.050 ns (slow / fast); top: sign-off setup +0.084 ns, hold +0.120 / +0.050 ns, both with the kit's cell Liberty | whole `signoff run` on each level, 858a8b2 |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 2.436 ns; top registers and SRAMs 3.694 ns, partition clock pins 1.415 to 1.472 ns, through the partitions 3.735 to 3.791 ns (extracted, slow corner) | `make clock-report` on both final databases of 858a8b2 |
-| Skew over all sinks | at most 0.7 ns | partition 0.485 ns; 0.547 ns over every sink of the hierarchy | `make clock-report`, 858a8b2 |
-| SRAM clock against its DOUT flops (R8) | never later | partition 0.060 to 0.171 ns earlier; top 0.027 to 0.118 ns earlier (extracted) | `make clock-report`, 858a8b2 |
-| Outline | about 2:1 | 5367.36 x 2819.88 um (1.90:1), strip 298.62 um high | floorplan at 99cf051 |
-| Partition and utilization | 52% on the routed database | 1315.20 x 2498.58 um outline; 53.5% of the rows on the final database of 858a8b2 | `flow/finish.tcl` |
+| Partition size | limit 54,000 cells | 65,520 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, flow-P17d |
+| Top size | limit 39,000 cells | 21,295 synthesized | 659e68f |
+| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.226 ns; top +0.398 ns | flow-P17d, flow-T17b |
+| Setup and hold after global route, estimated | met | partition -1.186 ns (**missed**), hold +0.191 / +0.050 ns; top +0.010 ns, hold +0.195 / +0.051 ns | flow-P17d, flow-T17b |
+| Global route | no overflow | 0 at both levels | flow-P17d, flow-T17b |
+| Detailed route | no markers and no antenna nets | partition 0 markers in 2,125 s, top 0 in 3,935 s (10 threads); 0 antenna nets after the antenna stage and both ECO rounds at both levels | flow-P17d, flow-T17b |
+| Routed levels, extracted | setup and hold met | partition: setup **-0.659 ns** (15 endpoints, lane 0's `covariance_result`), hold +0.187 / +0.045 ns; top: setup +0.234 ns, hold +0.179 / +0.024 ns | whole `signoff run` on each level |
+| Slew at the pins | within each pin's limit | partition: 15 decision-memory address pins **over** (1.257 ns against 0.595 at the slow corner); top: every pin within its limit | whole `signoff run` on each level |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 1.574 to 2.397 ns from its view; top registers and SRAMs up to 3.636 ns, partition clock pins 1.364 to 1.445 ns, through the partitions up to 3.842 ns (extracted, slow corner) | `make clock-report`, flow-T17b |
+| Skew over all sinks | at most 0.7 ns | **0.904 ns** over every sink of the hierarchy: **missed** (the partition's own sinks spread 0.823 ns, after its second ECO round clocked 15 registers a buffer later) | `make clock-report`, flow-T17b |
+| SRAM clock against its DOUT flops (R8) | never later | history memories 0.126 and 0.008 ns earlier; the output buffer **0.027 ns later** than its 22 registers: **missed** | `make clock-report`, flow-T17b |
+| Outline | about 2:1 | 5367.36 x 2819.88 um (1.90:1) | floorplan at 99cf051 |
+| Partition and utilization | 52% on the routed database | 1315.20 x 2498.58 um outline; **45.8%** of the rows on the final database: **missed**, since the core is sized for the repair of the earlier estimate | `flow/finish.tcl`, flow-P17d |
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
-| Scan | 20 chains, flushed | 4 chains of 1,683 to 1,686 flops a partition, 4 at the top; every chain of the partition's final netlist flushes, and every one of the 20 chains of the top's final netlist with the partition's final netlist in all four places | `tests/scan/run.sh` on the final netlists of 858a8b2 |
-| Four-state reset check | no unknown control output | pass at both levels | `tests/xcheck/run.sh` in CI |
-| Crossings, equivalence, RTL match, gate-level bench | pass | pass at both levels on their final databases | whole `signoff run` on each level, 858a8b2 |
-| Wire R and C before routing | within 10% of extraction per layer | partition within 5.5% (Metal4), top within 3.0% (Metal4 2.8%); Steiner estimates within 0.1% and 3.0% | `make correlate-rc` on both final databases of 858a8b2 |
-| Flat timing across the hierarchy | setup and hold met in both modes | func: setup +0.054 ns at the slow corner, hold +0.120 / +0.049 ns (slow / fast); shift: setup +2.159 ns, hold +0.120 / +0.049 ns | `make flat-timing` on both final databases of 858a8b2 |
-| IR drop | 2.0% partition, 1.0% top | partition 0.21% (VDD, 2.57 mV) and 0.18% (VSS) at 137.1 mW; top 0.18% (VDD, 2.12 mV) and 0.17% (VSS) at 611.4 mW, 553 mW of it in the SRAMs and partitions | whole `signoff run` on each level, 858a8b2 |
-| DRC, LVS, antennas | clean | partition: DRC clean (2,595 s), LVS and antennas clean, clock slew 87.8 ps (limit 150); top: DRC clean (2,600 s, partitions and SRAMs as black boxes), LVS and antennas clean, clock slew 70.3 ps. The stricter antenna deck on the top's GDS flags 2 nets inside partition 0 at a ratio of 200.1 | whole `signoff run` on each level, 858a8b2, and the stricter antenna deck on the top's GDS |
+| Scan | 20 chains, flushed | 4 chains of 1,836 to 1,839 flops a partition, 4 at the top; 185 mm of links in the partition (mean 25.2 um); every one of the 20 chains of the top's final netlist, with the partition's final netlist in all four places, shifts through | `make check-layout`, `tests/scan/run.sh` on the final netlists, flow-P17d and flow-T17b |
+| Four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh` |
+| Crossings, equivalence, RTL match, gate-level bench | pass | pass at both levels | whole `signoff run` on each level, flow-P17d and flow-T17b |
+| Wire R and C before routing | within 10% of extraction per layer | top: per-layer table within 10.1% (Metal4 C, **missed** by 0.1%), estimate within 6.9%; partition: per-layer C 9 to 30% high (Metal4 29.9%), estimate C 14 to 20% high: **missed**, since the values were fitted on the denser layout of 858a8b2; resistance within 3.0% at both levels | `make correlate-rc` on both final databases |
+| Flat timing across the hierarchy | setup and hold met in both modes | func: setup **-0.659 ns** at the slow corner (the partition's path), hold +0.179 / +0.024 ns (slow / fast); shift: setup +3.805 ns, hold +0.179 / +0.024 ns; every driver with a load annotated | `make flat-timing` on both final databases |
+| Setup margin of each stage | every endpoint that meets a stage with its margin meets after extraction | an endpoint loses at most 2.994, 1.816 and 0.770 ns from placement, clock tree and global route in the partition, and 3.000, 0.905 and 0.832 ns at the top; 1 and 14 partition endpoints meet at placement and at the clock tree and miss after extraction; no stage meets with these margins: **missed** | `make margin-table` on both final databases |
+| IR drop | 2.0% partition, 1.0% top | partition 0.16% (1.94 mV, worst rail) at 117.6 mW; top 0.21% (2.48 mV, worst rail) at 533.1 mW | whole `signoff run` on each level |
+| DRC, LVS, antennas | clean | partition: DRC clean (3,240 s), LVS and antennas clean, clock slew 148.9 ps (limit 150); top: DRC clean (3,176 s, partitions and SRAMs as black boxes), LVS and antennas clean, clock slew 62.9 ps, port skew 0.127 ns | whole `signoff run` on each level |
 
-Open, in the order the design needs them: the partition's cell count
-(pending after three attempts), which keeps both levels from SIGNOFF PASS;
-setup at placement, clock tree and global route within the margins of the
-margin table; `make signoff` as one target, which rebuilds both levels from
-a clean checkout; and the RTL freeze. The partitions' clock trunk still
-brings the west pair of clock pins in 0.057 ns after the east pair.
+Open, in the order the design needs them: the partition's placement
+(configuration port registers and the south band's units held in their
+bands), its setup, slew and skew, its core size and the refit of both
+levels' wire values, which together keep both levels from SIGNOFF PASS;
+the partition's cell count and control mutants; the output buffer's clock
+against its registers; `make signoff` as one target; and the RTL freeze.
+The layout of 858a8b2, on which both levels' runs ended SIGNOFF OPEN
+with only the cell count pending, is described in
+runs/2026-12-26-hierarchy-skew-and-port-diodes.rst. It was not rebuilt,
+and its RTL is older than the register port's change.
 
 ## Using the repository
 
@@ -87,11 +106,13 @@ brings the west pair of clock pins in 0.057 ns after the east pair.
 | `make partition-place` | partition: synthesis, floorplan, global placement, placement |
 | `make partition-cts`, `partition-grouted`, `partition-drouted`, `partition-routed`, `partition-eco`, `partition-eco2`, `partition-final` | the partition's clock tree, global route with antennas and fill, detailed route, antenna repair, two rounds of repair on the extracted routed database, and final database with GDS |
 | `make top-place`, `top-cts`, ... `top-final` | the same for the top, on the partition's final views (`PARTITION_VIEW_DIR=early_views` for a trial on the clock-tree stage's views) |
-| `make partition-views` | the partition's LEF and timing views from its final database |
+| `make partition-views`, `top-views` | each level's LEF abstract and timing view of each corner, from its final database |
+| `make handoff` | both levels' hand-off in `build/LEVEL/handoff/`: GDS, netlist, LEF, Liberty and SPEF of each corner, and an SDC of each mode with every value resolved, read again in a clean `sta` session (doc/integration.rst, Hand-off) |
 | `make clock-report`, `correlate-rc`, `margin-table`, `flat-timing`, `power-sources` | the project's own checks and the IR feed points on the final databases |
+| `make correlate-rc-bad`, `flat-timing-bad`, `check-layout-bad`, `clock-report-bad` | the same checks on bad inputs, which they must refuse |
 | `make refit-wire-rc` | fits each level's per-layer wire values (`flow/wire_rc_LEVEL.tcl`) to its extracted final layout |
 | `make ... FINAL_FROM=routed` | builds the final databases from the antenna stage's instead of the second ECO round's (`FINAL_FROM=eco` takes the first round's) |
-| `make signoff` | both levels to GDS and views, `signoff run` on each level, then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and every check passes (outcomes in `build/signoff/outcomes`) |
+| `make signoff` | both levels to GDS and their hand-off, `signoff run` on each level, then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and every check passes (outcomes in `build/signoff/outcomes`) |
 | `tests/formal/run.sh` | the proof that the sequencer's observation and the lanes' parity are read only before the next decision |
 | `tests/scan/run.sh` | the scan shift simulation through every chain |
 | `python3 tests/cases/generate.py` | regenerates the bench's cases from the reference model |
@@ -101,7 +122,8 @@ checkout if you want builds to survive a fresh checkout. Placement repeats
 exactly only at the same thread count, so the partition's flow runs at
 `PARTITION_THREADS` (5) and the top's at `TOP_THREADS` (4), the counts of the
 recorded runs. The same partition placed at 2 threads read -0.066 ns and at 4
-threads -0.312 ns. Synthesis and the project's checks run at `THREADS` (4).
+threads -0.312 ns. Detailed routing and the ECO rounds run at
+`ROUTE_THREADS` (10). Synthesis and the project's checks run at `THREADS` (4).
 Synthesis and placement did not repeat on one other machine of the same
 kind, where the partition synthesized to 65,831 cells against 65,728 and
 placed at -0.990 ns against -0.497 ns. On another they repeated exactly
