@@ -228,8 +228,8 @@ Hand-off
 
 ``make handoff`` writes, for each level, the GDS, netlist, LEF abstract,
 Liberty and SPEF of each corner and an SDC of each mode with every value
-resolved, and reads each SDC again in a clean ``sta`` session. doc/
-integration.rst lists the files.
+resolved, and reads each SDC again in a clean ``sta`` session. The
+integration notes list the files under Hand-off.
 
 Sign-off and the project's checks
 ---------------------------------
