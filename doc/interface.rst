@@ -317,8 +317,9 @@ first ``reg_clk`` cycle after ``reg_rst_n`` is released.
 
 A register access is acknowledged once, whatever the resets do. The front
 end takes no request while ``rst_n`` is low or during the first three
-``reg_clk`` edges after its release, and ``csr_ack`` stays low over that
-time, as it does while ``reg_rst_n`` is low. An access that was acknowledged
+``reg_clk`` edges after its release, and ``csr_ack`` does not rise over
+that time. An acknowledge that is already high stays high until ``csr_req``
+falls. An access that was acknowledged
 before ``rst_n`` fell was carried out before the reset, so after it a
 written register holds its reset value. An access that ``rst_n`` cut off
 before its acknowledge reached ``csr_ack`` is taken again after the reset,
