@@ -243,8 +243,9 @@ column says what has been run so far, and the commit of the run is in
      - The front end lowers its request as soon as it counts the
        acknowledge, and lowers a request that the reset cut off, which it
        takes again once ``rst_n`` has been released for three ``reg_clk``
-       edges. The ``clk`` side's last-request register resets to 1, so it
-       never runs a request that was high across its reset.
+       edges. The ``clk`` side's request synchronizer and last-request
+       register both reset to 1, so it never runs a request that was high
+       across its reset.
      - Bench run ``reset``: after each access in the sweep of ``rst_n``
        around a write and a read, the host raises the next request as soon
        as the handshake allows, a read of IDENTIFICATION, which is checked.

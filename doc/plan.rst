@@ -801,9 +801,10 @@ been released for three ``reg_clk`` edges (its ``reg_clk`` synchronizer and
 one more register), one edge more than the acknowledge takes to cross, and
 takes no request before then. It lowers its request as soon as it counts
 the acknowledge, and lowers a request that the reset cut off, which it then
-takes again from the pins. The ``clk`` side's last-request register resets
-to 1, so after a reset it runs only a request that rises again, never one
-that was already high. An acknowledged access therefore never runs twice,
+takes again from the pins. The ``clk`` side's request synchronizer and its
+last-request register both reset to 1, so after a reset it runs only a
+request that rises again, never one that was already high, however slow
+``reg_clk`` is and however short the reset. An acknowledged access therefore never runs twice,
 and no late acknowledge of a rerun can answer the next request.
 ``csr_rdata`` is loaded on every edge at which the synchronized acknowledge
 is high and the request is not yet acknowledged, with no reset qualifier,

@@ -35,7 +35,7 @@ module mlsd_register_file (
   logic access;
 
   mlsd_synchronizer #(
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_request_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -44,8 +44,10 @@ module mlsd_register_file (
   );
 
   // A request still high after a reset does not count until it has fallen and
-  // risen again, because the previous value resets to 1. The front end raises the
-  // request afresh for an access that the reset cut off.
+  // risen again, because the synchronizer and the previous value both reset to 1.
+  // The front end lowers such a request only at its next reg_clk edge, which at a
+  // slow reg_clk comes after a short reset has ended. It raises the request afresh
+  // for an access that the reset cut off.
   assign start = request_synced && !request_previous && !access && !acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
