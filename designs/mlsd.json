@@ -66,7 +66,8 @@
       "+test=registers +seed=8",
       "+test=reset +seed=9",
       "+test=registers +seed=10",
-      "+test=metrics +seed=11"
+      "+test=metrics +seed=11",
+      "+test=reset_slow_reg +seed=12 +reg_period_ns=175"
     ],
     "timescale": "1ns/1ps"
   },

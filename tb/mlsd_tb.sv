@@ -357,6 +357,7 @@ module mlsd_tb;
   int background = 0;
   longint last_request_cycle = 0;
   longint last_ack_cycle = 0;
+  longint ack_rises = 0;
   bit have_readback = 1'b0;
   logic [31:0] kept_taps [3];
   int tap_floor [CHANNELS];
@@ -592,6 +593,7 @@ module mlsd_tb;
     string kind = write ? "write" : "read";
     string order;
     string verb = write ? "holds" : "returned";
+    longint rises_before = ack_rises;
 
     // pulse rst_n at a random point of the chosen clk cycle
     fork
@@ -627,6 +629,11 @@ module mlsd_tb;
     if (next_value != op.next_data)
       fail($sformatf("rst_n for %0d clk cycles, %0d into a %s of address %02h acknowledged %s: next read of address %02h expected %08h, got %08h",
                      op.length, op.delay, kind, op.address, order, op.next_address, op.next_data, next_value));
+
+    // one acknowledge each for the access and the next read
+    if (ack_rises - rises_before != 2)
+      fail($sformatf("rst_n for %0d clk cycles, %0d into a %s of address %02h acknowledged %s: csr_ack rose %0d times over it and the next read",
+                     op.length, op.delay, kind, op.address, order, ack_rises - rises_before));
 
     // read a write back
     result = value;
@@ -712,6 +719,7 @@ module mlsd_tb;
 
   // Check csr_ack as it rises; the reg_clk monitor sees a rise only one edge later.
   always @(posedge csr_ack) begin
+    ack_rises++;
     if (checks_on && !rst_n) fail("csr_ack rose while rst_n was low");
   end
 
@@ -920,6 +928,7 @@ module mlsd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("reg_period_ns=%f", reg_period));
     main_random = mix_seed(test_name, seed, 1);
     host_random = mix_seed(test_name, seed, 2);
     bits_random = mix_seed(test_name, seed, 3);

@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import math
 import random
 import sys
 from pathlib import Path
@@ -69,6 +70,13 @@ SETTLE_CYCLES = 1000
 # Samples of other channels between a channel's last sample and a change of its enable bit
 ENABLE_GAP = 64
 CHANNEL_SHAPES = list(test_signal.CHANNEL_MODELS.values())
+
+# Bench timing in ns
+# The bench takes the reg_clk period from +reg_period_ns, so SLOW_REG_PERIOD must match
+# the plusargs of reset_slow_reg in designs/mlsd.json.
+CLK_PERIOD = 7.142
+DRIVE_DELAY = 0.2
+SLOW_REG_PERIOD = 175.0
 
 
 class Traffic:
@@ -794,6 +802,41 @@ def reset():
     return case
 
 
+def last_reg_period(reg_period):
+    """Start and end, in clk periods after csr_req, of the reg_clk period that ends as csr_ack rises.
+
+    csr_req rises just after a reg_clk edge, the front end takes it two edges later and
+    the clk side acknowledges within 5 clk periods. csr_ack rises on the third edge after
+    that, behind the acknowledge synchronizer.
+    """
+    arrival = 2 * reg_period + 5 * CLK_PERIOD
+    rise = math.ceil(arrival / reg_period) + 2
+    return [(edge * reg_period - DRIVE_DELAY) / CLK_PERIOD for edge in (rise - 1, rise)]
+
+
+def reset_slow_reg():
+    case = Case("reset_slow_reg", watchdog=120000)
+    rng = random.Random(1313)
+
+    # rst_n for 2 cycles in each clk cycle of the last reg_clk period before csr_ack
+    # rises, and 4 cycles either side. The clk side leaves reset with the request
+    # still high, because the front end sees no reg_clk edge before then.
+    start, end = last_reg_period(SLOW_REG_PERIOD)
+    first, last = math.floor(start) - 4, math.floor(end) + 4
+    print(f"  csr_ack rises {end:.2f} clk cycles after csr_req at a {SLOW_REG_PERIOD} ns reg_clk, "
+          f"one reg_clk period after {start:.2f}")
+    print(f"  rst_n swept over clk cycles {first} to {last} after csr_req")
+    case.note("slow")
+    for kind in ("read", "write"):
+        for delay in range(first, last + 1):
+            # bit 8 clear to differ from the reset value and IDENTIFICATION
+            value = rng.getrandbits(32) & ~0x100
+            case.rst_access(kind, CHANNEL_ENABLE_1, value, delay, 2)
+    case.read_all()
+    case.end()
+    return case
+
+
 def reg_reset():
     case = Case("reg_reset", watchdog=160000)
     active = list(range(48))
@@ -1059,6 +1102,7 @@ RUNS = {
     "backpressure": backpressure,
     "channels": channels,
     "reset": reset,
+    "reset_slow_reg": reset_slow_reg,
     "reg_reset": reg_reset,
     "registers": registers,
     "metrics": metrics,
