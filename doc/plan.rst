@@ -821,7 +821,7 @@ strip along the south side holds the top-level logic, so all traffic
 between levels crosses each partition's south edge. Each partition and the
 top's strip are sized from the synthesized cell area at 52% utilization
 (standard-cell area over core area less SRAM area), after the growth that
-scan, repair, the clock tree and hold buffers bring. That growth is 1.75 in
+scan, repair, the clock tree and hold buffers bring. That growth is 1.54 in
 a partition and 2.0 at the top, whose repair buffers its long runs across
 the strip. A partition with its channel is 28 TopMetal1 strap pitches wide
 (1,344 um), its height follows from its area, and the strip's height

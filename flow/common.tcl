@@ -367,3 +367,44 @@ proc group_roots {net} {
   }
   return $roots
 }
+
+# Give each driver of an SRAM input whose slew exceeds the limit a stronger drive of
+# its function, one step a round, and time again with the given command. The
+# estimate before global route takes such a net straight across the SRAM stack,
+# while its route goes round through a side channel at up to three times the length.
+proc strengthen_sram_drivers {limit estimate} {
+  set block [ord::get_db_block]
+  set strengthened 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach inst [$block getInsts] {
+      if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [get_pins -quiet "[sta_name [$inst getName]]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin] || [get_property $pin slew_max] <= $limit} continue
+        set driver [tree_driver $net]
+        if {$driver ne ""} {
+          dict set drivers [$driver getInst] 1
+        }
+      }
+    }
+    set resized 0
+    foreach inst [dict keys $drivers] {
+      if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> function drive]} continue
+      foreach stronger {2 4 8 16} {
+        if {$stronger > $drive && [[ord::get_db] findMaster ${function}_$stronger] ne "NULL"} {
+          replace_cell [get_cells [sta_name [$inst getName]]] [get_lib_cells */${function}_$stronger]
+          incr resized
+          break
+        }
+      }
+    }
+    puts "strengthened $resized drivers of SRAM inputs over $limit ns in round $round"
+    incr strengthened $resized
+    if {!$resized} break
+    eval $estimate
+  }
+  return $strengthened
+}

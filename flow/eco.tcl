@@ -180,6 +180,19 @@ foreach port [$block getBTerms] {
 # swaps on their shared logic took gain_overflow[9] from +0.010 to -0.035 ns.
 set late_registers {}
 if {$eco_from ne "routed"} {
+  # Find the latest clock arrival at a register, since a later clock may not widen
+  # the level's clock window. The partition's second round of 659e68f clocked 15
+  # registers past it, and the hierarchy's skew rose from 0.547 to 0.904 ns.
+  set latest_clock 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_twins} continue
+    set arrival [late_arrival [get_pins "[sta_name [$inst getName]]/CLK"]]
+    if {$arrival ne "" && $arrival > $latest_clock} {
+      set latest_clock $arrival
+    }
+  }
+  puts [format "eco: latest register clock arrival %.3f ns" $latest_clock]
+
   # Note the endpoints first, since a later search frees the paths of this one.
   set missed {}
   foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
@@ -193,6 +206,7 @@ if {$eco_from ne "routed"} {
     set launched [find_timing_paths -from $clock_pin -path_delay max]
     set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : $useful_skew_room}]
     if {$room < $useful_skew_room} continue
+    if {[late_arrival $clock_pin] + $late_buffer_delay > $latest_clock} continue
     lappend late_registers [sta::sta_to_db_inst [get_cells $cell]]
     puts [format "eco: %s has %.3f ns and launches with %.3f ns" $cell $slack $room]
   }
@@ -419,6 +433,10 @@ foreach entry $port_loads {
 puts "eco: $port_diodes diodes beside the gates of [llength $port_loads] input ports"
 
 # Repair slew, capacitance and fanout, then hold with the delay cells, then setup.
+# The repair times its nets on its own estimate, which misses the detour of an
+# SRAM input round the stack, so those drivers are strengthened on the extracted
+# wires first.
+strengthen_sram_drivers $sram_input_slew {}
 repair_design
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -289,6 +289,46 @@ foreach inst [$block getInsts] {
 }
 puts "global: [llength $held] SRAM output registers held at their pins"
 
+# Hold the partition's configuration registers in the rows above the covariance
+# memory's output registers, one width apart, since every lane reads them. Left to
+# the placer, they stayed beside their pins in the south band and drew lane 0's
+# noise adder there, so that its covariance path crossed the SRAM stack twice.
+if {$design eq $partition} {
+  set configuration {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^([a-z_]+)\[\d+\]\$_DFF} $name -> register] && $register in $configuration_registers} {
+      lappend configuration $inst
+    }
+  }
+  if {[llength $configuration] != $configuration_register_count} {
+    stage_error "expected $configuration_register_count configuration registers, found [llength $configuration]"
+  }
+  set memory [$block findInst u_covariance_memory.u_macro]
+  if {$memory eq "NULL"} {
+    stage_error "no covariance memory"
+  }
+  set memory [$memory getBBox]
+  set left [expr {[$core xMin] + (([$memory xMin] - [$core xMin]) / $site_dbu) * $site_dbu}]
+  set y [expr {[$memory yMax] + round($macro_halo * $dbu) + 2 * $row_dbu}]
+  set y [expr {[$core yMin] + (($y - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+  set x $left
+  set rows 1
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $configuration] {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > [$memory xMax]} {
+      set x $left
+      incr y $row_dbu
+      incr rows
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set x [expr {$x + 2 * $width}]
+  }
+  puts "global: [llength $configuration] configuration registers held in $rows rows above the covariance memory"
+}
+
 # Place for timing and for routing. The lanes' buses fill most of Metal2 to Metal4
 # on average, so the placer spreads the cells close to the utilization and widens
 # the cells in crowded regions.

@@ -116,6 +116,14 @@ set_wire_values $flow_dir/wire_rc_$design.tcl
 estimate_parasitics -global_routing
 report_corners grouted_before_repair
 
+# Strengthen the drivers of SRAM inputs that the routes take round the SRAM stack.
+global_route -start_incremental
+set strengthened [strengthen_sram_drivers $sram_input_slew {estimate_parasitics -global_routing}]
+legalize
+global_route -end_incremental -congestion_report_file $report_dir/congestion_sram.rpt
+estimate_parasitics -global_routing
+puts "grouted: $strengthened drivers of SRAM inputs strengthened"
+
 # Repair setup on the routed wires, and reroute only the nets that the repair
 # changed. The repair times its new nets on the Steiner estimate, and a rerouted
 # net can take a detour, so it runs again on a fresh estimate while setup misses.

@@ -7,12 +7,12 @@ set utilization 0.52
 
 # Cell area grows from synthesis to the routed database by scan, repair, the clock
 # tree, hold buffers and diodes, so the cores are sized for the grown area. The
-# factors are the measured growth from synthesis to the clock tree (1.69 in the
-# partition of de19f0f, 1.95 at the top of e1b47fc) with a little room for routing's
-# repairs. The partition's earlier 1.55 left 57% of its rows filled after the clock
-# tree, and its detailed route did not converge. The top's grows more, because its
-# repair buffers about 5,000 nets of its 5.3 mm strip for wire length and fanout.
-array set area_growth {mlsd_partition 1.75 mlsd 2.0}
+# partition's final database of flow-P17d holds 1.52 times its synthesized area
+# (884,683 to 1,346,717 um2), which its core, sized at 1.75, left 45.8% full. The
+# top's factor is its growth to the clock tree (1.95 at e1b47fc) with a little room
+# for routing's repairs. It grows more, because its repair buffers about 5,000 nets
+# of its 5.3 mm strip for wire length and fanout.
+array set area_growth {mlsd_partition 1.54 mlsd 2.0}
 
 # A partition and its channel span this many TopMetal1 strap pitches (1344 um).
 # Of 10 to 59 pitches, 28 brings the top's die closest to 2:1 at a top growth of
@@ -55,6 +55,10 @@ array set layer_direction {Metal2 vertical Metal3 horizontal Metal4 vertical Met
 
 # placement
 set density_margin 0.03
+
+# The partition's configuration registers, which every lane reads
+set configuration_registers {noise_variance noise_floor process_noise initial_variance initial_tap_i initial_tap_q}
+set configuration_register_count 95
 
 # The top's placer aims at this density at least. At the rows' own fill (0.41)
 # it spread every unit along the whole 5.3 mm strip (the matched filter from 519
@@ -120,6 +124,8 @@ set eco_setup_margin 0.05
 # A register within that margin in the second ECO round is clocked a buffer later
 # only where every path that it launches has this much slack, in ns.
 set useful_skew_room 0.3
+# A buffer that clocks a register later adds about this much, in ns.
+set late_buffer_delay 0.15
 
 # Global route, antennas and fill. Metal2 and Metal3 keep room for pin access.
 # In the partition, 0.3 on Metal2 moves a sixth of its wiring to Metal4 and cuts
@@ -145,6 +151,9 @@ array set route_setup_buffering {
   mlsd_partition 0
   mlsd 1
 }
+# A driver of an SRAM input gets a stronger drive where the routed slew at the pin
+# exceeds this, in ns, two thirds of the macro's limit of 0.595 ns at the slow corner.
+set sram_input_slew 0.4
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set split_buffer sg13g2_buf_4

@@ -6,10 +6,10 @@
 # stays nominal as sign-off leaves it. Each cut is the technology LEF's value,
 # which extraction takes too.
 set wire_layer_rc {
-  Metal2 4.7787e-04 1.9266e-04
-  Metal3 4.4994e-04 2.5825e-04
-  Metal4 4.7132e-04 2.1258e-04
-  Metal5 4.4496e-04 2.4822e-04
+  Metal2 4.7750e-04 1.8506e-04
+  Metal3 4.4900e-04 2.4706e-04
+  Metal4 4.6490e-04 1.9309e-04
+  Metal5 4.4423e-04 2.3699e-04
 }
 set via_resistance {
   Via1 2.0000e-02
