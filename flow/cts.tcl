@@ -329,7 +329,7 @@ foreach inst $sram_insts {
   set sram_pins [lmap pin $pins {get_pins "[sta_name $name]/[[$pin getMTerm] getName]"}]
   foreach entry $timed {
     lassign $entry net arrival
-    if {$arrival <= $first - $sram_clock_lead && [net_loads $net] + [llength $pins] <= $max_fanout} {
+    if {$arrival <= $first - $sram_clock_lead($design) && [net_loads $net] + [llength $pins] <= $max_fanout} {
       foreach pin $pins {
         $pin connect $net
       }
@@ -340,12 +340,12 @@ foreach inst $sram_insts {
       foreach pin $pins {
         $pin disconnect
       }
-      if {$target_arrival <= $first - $sram_clock_lead && $target_slew <= $sram_clock_slew} {
+      if {$target_arrival <= $first - $sram_clock_lead($design) && $target_slew <= $sram_clock_slew} {
         set target $net
         break
       }
     }
-    if {$arrival <= $first - 2 * $sram_clock_lead - $sram_buffer_delay && [net_loads $net] < $max_fanout} {
+    if {$arrival <= $first - 2 * $sram_clock_lead($design) - $sram_buffer_delay && [net_loads $net] < $max_fanout} {
       lassign [[lindex $pins 0] getAvgXY] found x y
       lassign [add_sram_buffer $cts_root_buffer $net $x $y] buffer target
       foreach pin $pins {
@@ -357,7 +357,7 @@ foreach inst $sram_insts {
       foreach pin $pins {
         $pin disconnect
       }
-      if {$target_arrival <= $first - $sram_clock_lead} {
+      if {$target_arrival <= $first - $sram_clock_lead($design)} {
         break
       }
 
@@ -391,7 +391,7 @@ foreach inst $sram_insts {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set delayed_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
-    if {$delayed_arrival > $first - $sram_clock_lead} {
+    if {$delayed_arrival > $first - $sram_clock_lead($design)} {
       foreach pin $pins {
         $pin disconnect
         $pin connect $target

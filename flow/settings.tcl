@@ -101,8 +101,10 @@ set clock_delay_buffer sg13g2_buf_16
 set clock_delay_step 0.1
 
 # An SRAM's clock pins hang on the tree at least this far ahead of its first output
-# register, in ns, and a buffer added for them counts as the second figure.
-set sram_clock_lead 0.05
+# register, in ns, and a buffer added for them counts as the second figure. The
+# top's output buffer was 0.080 ns ahead on the tree's estimate of flow-T17b and
+# 0.027 ns behind once extracted, so the top keeps more.
+array set sram_clock_lead {mlsd_partition 0.05 mlsd 0.15}
 set sram_buffer_delay 0.15
 
 # An SRAM's clock pins take a net only if their slew stays under this, in ns,
