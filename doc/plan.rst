@@ -829,10 +829,19 @@ follows from the top's area over the die's width.
 
 Inside a partition, from north to south: the tap memory (R0, pins facing
 south), the lane band, the covariance memory (MX, pins facing north), the
-decision memory (R0, pins facing south) and the south band. The lane band
-holds the four lane columns with the sequencer, compare-select and
-reciprocal unit in a centre column. The south band holds the observation
-queue, traceback, decided output and every partition pin. The two-port SRAM
+decision memory (R0, pins facing south) and the south band. The south band
+holds every partition pin and most port registers. The lanes, the
+sequencer, compare-select, the reciprocal unit, the queues and the
+traceback are placed by the timing-driven placer, in the lane band and the
+south band, and no cell is placed beside the covariance and decision
+memories. Each SRAM's output registers are held at its DOUT pins. The
+configuration registers (R, its floor, Q and the initial state, 95 in all)
+are held in the rows above the covariance memory's output registers,
+because every lane reads them, and their pins reach them through a side
+channel within the 2.857 ns that the partition keeps of each port's
+period. The drivers of the decision memory's inputs, which come from the
+lane band round the SRAM stack, are strengthened on the global routes
+until their slew is under 0.4 ns. The two-port SRAM
 is 702.83 um wide and 136.97 um high, so the three of them take 411 um of
 the partition's height.
 

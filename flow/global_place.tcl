@@ -297,7 +297,7 @@ if {$design eq $partition} {
   set configuration {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^([a-z_]+)\[\d+\]\$_DFF} $name -> register] && $register in $configuration_registers} {
+    if {[regexp {^([a-z_]+)\[\d+\]\$_} $name -> register] && $register in $configuration_registers} {
       lappend configuration $inst
     }
   }
