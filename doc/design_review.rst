@@ -8,7 +8,10 @@ way, from the requirements and the changed specification only, and gave
 R10 to R14. The register stages added at the top, so that no path
 crosses the top-level strip through logic, were reviewed the same way and
 gave T1 to T4. The register port's handling of a reset of ``rst_n`` alone
-was reviewed the same way and gave U1 and U2. No
+was reviewed the same way and gave U1 and U2. The request synchronizer's
+reset, the place of the partition's configuration registers and the
+partition's growth factor were reviewed the same way and gave V1 to V5, of
+which V1 to V3 needed no change, for the reasons in their rows. No
 flow or simulation was part of any review. Each finding is fixed in the
 specification and is covered by the test or run named in its row. The state
 column says what has been run so far, and the commit of the run is in
@@ -271,3 +274,58 @@ column says what has been run so far, and the commit of the run is in
        acknowledge is high, with the assertion ``read_data_stable`` in the
        front end. A zero-delay simulation cannot show a setup-window
        race, so the fix rests on the structure.
+   * - V1
+     - The front end's reset qualifier is cleared asynchronously by
+       ``rst_n``. Asserted 50 ps before the ``reg_clk`` edge that would count
+       the acknowledge, it could leave ``csr_ack`` high while the request is
+       treated as cut off and taken again, and load ``csr_rdata`` from read
+       data that the reset changes.
+     - low
+     - No change. The request falls at that edge whichever way the
+       qualifier resolves, only ``csr_ack`` decides whether the access is
+       taken again, and the ``clk`` side's read data is not reset by
+       ``rst_n``. The plan now says so.
+     - Bench runs ``reset`` and ``reset_slow_reg`` sweep ``rst_n`` over
+       every ``clk`` cycle of a read and a write and count ``csr_ack``'s
+       rises. A zero-delay simulation cannot show a setup-window race, so
+       this rests on the structure.
+   * - V2
+     - At the requirements' estimate of 18,000 instances a partition and an
+       assumed 20 um2 an instance, the partition's height from 52% is about
+       745 um and the die about 6:1, so the fixed width of 28 strap pitches
+       cannot give a die of about 2:1.
+     - high
+     - No change. The partition synthesizes to 65,530 cells of 884,683 um2,
+       and its height at a growth of 1.54 follows from that area.
+     - Floorplan of the partition and the top in the run of this change
+       (pending).
+   * - V3
+     - The rows beside the covariance and decision memories, about
+       167,400 um2, take no cell, yet count in the 52%, so the rest of the
+       core is filled to 69 to 78%.
+     - high
+     - No change. Utilization is measured as the specification defines
+       it. The rows beside the memories are kept free during global
+       placement only, and repair, the clock tree and fill use them after.
+     - ``make check-layout`` and the routed utilization of the run of this
+       change (pending).
+   * - V4
+     - The partition ports section said that every input is registered at
+       its pin, while the configuration registers are now held about 1 mm
+       of wire away, in the lane band.
+     - medium
+     - The plan states the exception, and the path from each
+       configuration pin must meet the 2.857 ns that the partition keeps of
+       the period, as any input's must.
+     - Setup at the partition's input ports in its whole sign-off run
+       (pending).
+   * - V5
+     - The growth factor fell from 1.75 to 1.54 without a derivation, while
+       the change adds repeaters on the configuration wires and stronger
+       SRAM drivers. At a true growth of 1.75 the partition would be 59%
+       full.
+     - low
+     - The plan derives 1.54 from the 1.52 measured from synthesis to the
+       final database of flow-P17d.
+     - Routed utilization within 3 points of 52% by ``make check-layout``
+       in the run of this change (pending).

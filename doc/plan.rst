@@ -461,7 +461,11 @@ Partition ports
 ---------------
 
 The partition is hardened and verified on its own. Every input goes into a
-register at the partition's pin and every output comes from a register.
+register and every output comes from a register. The registers stand at
+the partition's pins, except the configuration registers, which are held in
+the lane band about 1 mm of wire from their pins. Their path from the pin
+must fit within the 2.857 ns that the partition keeps of each port's
+period, as every input's must.
 
 .. list-table::
    :header-rows: 1
@@ -806,6 +810,10 @@ last-request register both reset to 1, so after a reset it runs only a
 request that rises again, never one that was already high, however slow
 ``reg_clk`` is and however short the reset. An acknowledged access therefore never runs twice,
 and no late acknowledge of a rerun can answer the next request.
+The ``clk`` side's read data is not reset by ``rst_n``, and whether an
+access is taken again after the reset depends on ``csr_ack`` alone, so a
+reset asserted at a ``reg_clk`` edge can only decide whether the access
+counts as acknowledged or as cut off.
 ``csr_rdata`` is loaded on every edge at which the synchronized acknowledge
 is high and the request is not yet acknowledged, with no reset qualifier,
 so a reset asserted between edges cannot split the load from ``csr_ack``.
@@ -822,8 +830,9 @@ between levels crosses each partition's south edge. Each partition and the
 top's strip are sized from the synthesized cell area at 52% utilization
 (standard-cell area over core area less SRAM area), after the growth that
 scan, repair, the clock tree and hold buffers bring. That growth is 1.54 in
-a partition and 2.0 at the top, whose repair buffers its long runs across
-the strip. A partition with its channel is 28 TopMetal1 strap pitches wide
+a partition, the 1.52 measured from synthesis to the final database of
+flow-P17d with a little room, and 2.0 at the top, whose repair buffers its
+long runs across the strip. A partition with its channel is 28 TopMetal1 strap pitches wide
 (1,344 um), its height follows from its area, and the strip's height
 follows from the top's area over the die's width.
 

@@ -395,7 +395,7 @@ proc strengthen_sram_drivers {limit estimate} {
       if {![regexp {^(sg13g2_.*)_(\d+)$} [[$inst getMaster] getName] -> function drive]} continue
       foreach stronger {2 4 8 16} {
         if {$stronger > $drive && [[ord::get_db] findMaster ${function}_$stronger] ne "NULL"} {
-          replace_cell [get_cells [sta_name [$inst getName]]] [get_lib_cells */${function}_$stronger]
+          replace_cell [get_cells [sta_name [$inst getName]]] [lindex [get_lib_cells */${function}_$stronger] 0]
           incr resized
           break
         }
