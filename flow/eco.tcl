@@ -436,7 +436,7 @@ puts "eco: $port_diodes diodes beside the gates of [llength $port_loads] input p
 # The repair times its nets on its own estimate, which misses the detour of an
 # SRAM input round the stack, so those drivers are strengthened on the extracted
 # wires first.
-strengthen_sram_drivers $sram_input_slew {}
+strengthen_sram_drivers $sram_input_slew
 repair_design
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

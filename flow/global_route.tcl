@@ -118,7 +118,7 @@ report_corners grouted_before_repair
 
 # Strengthen the drivers of SRAM inputs that the routes take round the SRAM stack.
 global_route -start_incremental
-set strengthened [strengthen_sram_drivers $sram_input_slew {estimate_parasitics -global_routing}]
+set strengthened [strengthen_sram_drivers $sram_input_slew]
 legalize
 global_route -end_incremental -congestion_report_file $report_dir/congestion_sram.rpt
 estimate_parasitics -global_routing
