@@ -370,10 +370,9 @@ proc group_roots {net} {
 
 # Give each driver of an SRAM input whose slew exceeds the limit a stronger drive of
 # its function, one step a round. The wires keep their parasitics, so each round
-# reads the new slews without a new estimate, which inside an incremental route
-# would leave the resizer's parasitics inconsistent (EST-0104). The estimate before
-# global route takes such a net straight across the SRAM stack, while its route goes
-# round through a side channel at up to three times the length.
+# reads the new slews without a new estimate. The estimate before global route takes
+# such a net straight across the SRAM stack, while its route goes round through a
+# side channel at up to three times the length.
 proc strengthen_sram_drivers {limit} {
   set block [ord::get_db_block]
   set strengthened 0

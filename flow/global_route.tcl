@@ -116,13 +116,6 @@ set_wire_values $flow_dir/wire_rc_$design.tcl
 estimate_parasitics -global_routing
 report_corners grouted_before_repair
 
-# Strengthen the drivers of SRAM inputs that the routes take round the SRAM stack.
-global_route -start_incremental
-set strengthened [strengthen_sram_drivers $sram_input_slew]
-legalize
-global_route -end_incremental -congestion_report_file $report_dir/congestion_sram.rpt
-estimate_parasitics -global_routing
-puts "grouted: $strengthened drivers of SRAM inputs strengthened"
 
 # Repair setup on the routed wires, and reroute only the nets that the repair
 # changed. The repair times its new nets on the Steiner estimate, and a rerouted
@@ -158,6 +151,15 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$added || $slack > $hold_margin - 0.001} break
 }
 puts "grouted: hold repaired in [stage_time]"
+
+# Strengthen the drivers of SRAM inputs that the routes take round the SRAM stack.
+# This comes after the repairs, since a swap outside the resizer leaves its
+# parasitics inconsistent for any later repair in the session (EST-0104).
+global_route -start_incremental
+set strengthened [strengthen_sram_drivers $sram_input_slew]
+legalize
+global_route -end_incremental -congestion_report_file $report_dir/congestion_sram.rpt
+puts "grouted: $strengthened drivers of SRAM inputs strengthened"
 
 # Repair antennas with diodes.
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
