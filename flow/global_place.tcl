@@ -366,6 +366,23 @@ while 1 {
   incr removed [llength $unloaded]
 }
 puts "global: removed $removed buffers that the new chain order left driving nothing"
+
+# Take out the buffers that the timing-driven placement kept, where the level's
+# placement repairs on the final places instead. Placed while the cells were still
+# spread, they stood on the top's compact paths, a buffer after almost every gate of
+# the matched filter's multiplier stage, which then missed by 1.04 ns at placement.
+if {!$keep_placement_buffers($design)} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match place* [$inst getName]] && [is_buffer $inst]} {
+      lappend names [sta_name [$inst getName]]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "global: removed [llength $names] buffers of the timing-driven placement"
+}
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [join $chain_report \n]
 close $report

@@ -65,6 +65,11 @@ set configuration_register_count 95
 # to 5,077 um), and 1,332 nets crossed the strip's busiest column, where global
 # route overflowed by 342.
 array set least_density {mlsd_partition 0.0 mlsd 0.6}
+# The partition keeps the buffers of its timing-driven placement, with which it met
+# setup at global route in the run of 19c28e5. The top takes them out, and its
+# placement repair buffers on the final places (placed -1.040 ns with them and
+# -0.266 ns without, on the partition's clock-tree views).
+array set keep_placement_buffers {mlsd_partition 1 mlsd 0}
 set port_buffer sg13g2_buf_4
 set max_wire_length 400
 set repair_slew 0.5
