@@ -297,8 +297,8 @@ column says what has been run so far, and the commit of the run is in
      - high
      - No change. The partition synthesizes to 65,530 cells of 884,683 um2,
        and its height at a growth of 1.54 follows from that area.
-     - Floorplan of the partition and the top in the run of this change
-       (pending).
+     - Floorplan of flow-P18 and flow-T18b: partition 1,315.20 by
+       2,226.40 um, die 5,367.36 by 2,547.72 um (2.11:1).
    * - V3
      - The rows beside the covariance and decision memories, about
        167,400 um2, take no cell, yet count in the 52%, so the rest of the
@@ -307,8 +307,9 @@ column says what has been run so far, and the commit of the run is in
      - No change. Utilization is measured as the specification defines
        it. The rows beside the memories are kept free during global
        placement only, and repair, the clock tree and fill use them after.
-     - ``make check-layout`` and the routed utilization of the run of this
-       change (pending).
+     - ``scripts/check_layout.tcl`` on the final database of flow-P18:
+       the cells fill 47.9% of the core less SRAMs, and the lane band
+       routed with no markers.
    * - V4
      - The partition ports section said that every input is registered at
        its pin, while the configuration registers are now held about 1 mm
@@ -317,8 +318,8 @@ column says what has been run so far, and the commit of the run is in
      - The plan states the exception, and the path from each
        configuration pin must meet the 2.857 ns that the partition keeps of
        the period, as any input's must.
-     - Setup at the partition's input ports in its whole sign-off run
-       (pending).
+     - The whole ``signoff run`` of flow-P18 meets setup at every
+       endpoint, the configuration registers included.
    * - V5
      - The growth factor fell from 1.75 to 1.54 without a derivation, while
        the change adds repeaters on the configuration wires and stronger
@@ -327,5 +328,6 @@ column says what has been run so far, and the commit of the run is in
      - low
      - The plan derives 1.54 from the 1.52 measured from synthesis to the
        final database of flow-P17d.
-     - Routed utilization within 3 points of 52% by ``make check-layout``
-       in the run of this change (pending).
+     - ``scripts/check_layout.tcl`` on the final database of flow-P18:
+       the cells grew 1.42 times, not 1.54, and fill 47.9%, so the check
+       fails by 0.1 points of its 3-point band (open).

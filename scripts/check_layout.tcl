@@ -100,7 +100,7 @@ foreach net [$block getNets] {
 }
 set measured [expr {$cell_area / ($core_area - $macro_area)}]
 if {$routed && abs($measured - $utilization) > 0.03} {
-  fail [format "routed cells fill %.1f%% of the core less SRAMs, not %.0f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+  fail [format "routed cells fill %.1f%% of the core less SRAMs, not %.0f%%" [expr {100 * $measured}] [expr {100 * $utilization}]] layout.$design.routed_utilization
 } else {
   pass [format "%s cells fill %.1f%% of the core less SRAMs" [expr {$routed ? "routed" : "placed"}] [expr {100 * $measured}]]
 }
