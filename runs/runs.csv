@@ -113,3 +113,13 @@ flow-T17b,the same: detailed route in 3935 s at 10 threads and antenna stage; ex
 flow-T17b,the same: both ECO rounds (the second found nothing to repair) and final,mlsd,final,21295,34661,0.234,0.000,0.024,0,0,608094,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
 flow-P17d,whole signoff run --record on the final database (SIGNOFF FAIL: slack, electrical, mutants; size open),mlsd_partition,signoff,65530,91539,-0.659,-8.202,0.045,0,0 (DRC clean),1346717,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
 flow-T17b,whole signoff run --record on the final database (SIGNOFF OPEN: levels),mlsd,signoff,21295,34661,0.234,0.000,0.024,0,0 (DRC clean),608094,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P18,ebeda4f flow (configuration registers held; growth 1.54; refit wire values) on de19f0f RTL,mlsd_partition,placed,65530,83880,-0.069,-0.099,,not routed,not routed,1189615,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-P18,the same,mlsd_partition,cts,65530,85312,-0.084,-0.084,0.034,not routed,not routed,1248986,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-P18,the same (4 SRAM input drivers strengthened),mlsd_partition,grouted,65530,85312,-0.006,-0.006,0.029,0,not routed,,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-P18,the same: detailed route in 2262 s at 10 threads and antenna stage; extracted,mlsd_partition,routed,65530,85505,0.064,0.000,-0.010,0,0,1252350,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-P18,the same: both ECO rounds (375 and 74 nets rerouted; no register clocked later) and final,mlsd_partition,final,65530,85800,0.087,0.000,0.047,0,0,1256262,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-T18a,313c612 RTL and ebeda4f flow on flow-P18's clock-tree views (trial; not routed),mlsd,grouted,21063,33655,-0.054,-0.216,-0.006,0,not routed,,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-T18b,313c612 RTL and ebeda4f flow on flow-P18's final views,mlsd,placed,21063,33741,-0.177,-0.713,,not routed,not routed,554325,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-T18b,the same,mlsd,cts,21063,34699,-0.079,-0.163,0.043,not routed,not routed,593966,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-T18b,the same (SRAM input drivers strengthened after the repairs),mlsd,grouted,21063,34699,-0.003,-0.005,0.052,0,not routed,,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-P18,whole signoff run --record on the final database (SIGNOFF OPEN: mutants and size; a first run failed ir on the old feed points),mlsd_partition,signoff,65530,85800,0.067,0.000,0.047,0,0 (DRC clean),1256262,2026-12-26-request-synchronizer-and-partition-placement.rst

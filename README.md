@@ -13,90 +13,89 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![The four partitions in a row above the routed top-level strip, final database of flow-T17b](runs/images/top_final_register_reset.jpg)
+![The partition's final layout of flow-P18: tap memory at the north edge, the lane band, the covariance and decision memories and the south band with the pins](runs/images/partition_final_configuration_hold.jpg)
 
 ## Status
 
-The design is **not signed off**. The machine was replaced before this
-work, so both levels were rebuilt from committed files in a clean clone
-(runs/2026-12-26-register-reset-scan-order-and-wire-estimate.rst). The
-layout figures below come from the flow scripts, constraints and RTL of
-659e68f, which no later commit changes (the partition's floorplan read the
-top's netlist of 619fe94 for its pins, which the later register change
-does not touch), and the function figures from da65fc2. Rows from an
+The design is **not signed off**. Both levels were laid out again in a
+clean clone (runs/2026-12-26-request-synchronizer-and-partition-placement.rst).
+The layout figures below come from the flow scripts and constraints of
+ebeda4f with the RTL of 313c612, which no later commit changes (later
+commits change only documents, the pending list, a key of the layout
+check and the partition's feed points), and the function figures from the
+partition's whole `signoff run` and the local CI on ebeda4f. Rows from an
 earlier commit say so.
 
-This layout carries four changes. The register port never raises
-`csr_ack` while `rst_n` is low, and an access acknowledged before a reset
-of `rst_n` alone is never carried out again (a review of the first fix
-found two more faults, U1 and U2 in doc/design_review.rst). The scan
-chains are stitched band by band on the flops' final global places, 185 mm
-of links in the partition against 4,787 mm in the old order. Global
-placement, placement and the clock tree estimate wires at each level's own
-layer values by direction. And `make handoff` writes both levels' GDS,
-netlist, LEF, Liberty, SPEF and resolved SDCs.
+This layout carries these changes. The register file's request
+synchronizer resets to 1, so a request held across a short `rst_n` at a
+slow `reg_clk` is not run again (bench run `reset_slow_reg`). The
+partition's configuration registers are held in the lane band above the
+covariance memory at global placement, the drivers of SRAM inputs whose
+routed slew passes 0.4 ns are strengthened, the core is sized for a growth
+of 1.54, and both levels' wire values were fitted on the last layouts. The
+top takes out the buffers that its timing-driven placement kept, and hangs
+its SRAM clock pins 0.15 ns ahead of their registers.
 
-With the estimate's resistance near the extracted one (it was 11 times too
-high in the partition), placement repairs far less, but the partition's
-placer now leaves lane 0's noise adder in the south band, beside the
-`process_noise` port registers, and the traceback's decision-memory
-addressing above the state memories. Its final database misses setup by
-0.659 ns, fifteen decision-memory address pins are over the macro's slew
-limit, and its sinks spread over 0.823 ns. Its rows are 45.8% full
-against 52%, and its extracted wires carry 9 to 30% less capacitance per
-um than the wire values fitted on the denser layout of 858a8b2. A whole
-`signoff run` ends SIGNOFF FAIL on slack, electrical and mutants. The next
-work is to hold the configuration port registers and the south band's
-units in their bands at placement, size the partition's core again, and fit
-the wire values again.
+The partition now meets setup (+0.067 ns in sign-off) and hold, every pin's
+slew and the wire correlation (within 6.8%), and its whole `signoff run`
+ends SIGNOFF OPEN with only the cell count and the control mutants open.
+It misses two figures that the project's checks measure: its cells fill 47.9%
+of the core against 52% (the cells grew 1.42 times, not 1.54), and the traceback's
+registers, now in the south band, hang on a clock gate in the lane band,
+so their clock runs round the SRAM stack and the partition's sinks spread
+from 1.511 to 3.053 ns. The next work is to place each clock gate among
+its registers, keep the traceback's registers together, and size the core
+for 1.42.
 
-The top, rebuilt on the partition's final views, ends at +0.234 ns of
-setup, and its whole `signoff run` ends SIGNOFF OPEN with 29 checks
-passed and only the check of levels open, because the partition's run
-fails. The project's clock report, flat timing and wire correlation fail
-on the partition's figures (and the top's Metal4 capacitance, 10.1%), and
-the output buffer's clock pins come 0.027 ns after its registers.
+The top was laid out again on the partition's final views to global
+route (-0.003 ns, no overflow), with the output buffer's clock 0.155 ns
+ahead of its registers on the tree's estimate. Its detailed route had not
+ended when this work landed, so no figure of the top's routed layout, of
+its sign-off or of the hierarchy's own checks (clock report, flat timing,
+margin table) comes from this layout. The top's last routed layout,
+flow-T17b on the partition of flow-P17d, is described in
+runs/2026-12-26-register-reset-scan-order-and-wire-estimate.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, da65fc2 |
-| Bench | every run passes | every run passes at both levels (14 items for the partition, 15 for the top) | whole `signoff run` on each level, flow-P17d and flow-T17b |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | whole `signoff run` on each level, flow-P17d and flow-T17b |
-| Mutants | 85% and 70% caught | top draw 100% (30 of 30) and 95% (19 of 20); partition draw 100% and 65% (13 of 20): **missed**. Reading the RTL and the model, each of the partition's seven survivors changes a value that no input the specification allows can show (not proved) | `signoff --only mutants` on da65fc2 (top), whole `signoff run` of flow-P17d (partition) |
+| Sustained throughput | 17.5 Msym/s | 17.502 Msym/s (ascending and frame order) | bench `workload`, `frame`, in the partition's whole `signoff run` of flow-P18 |
+| Bench | every run passes | every run passes (14 items for the partition, 16 for the top with its 12 runs, `reset_slow_reg` among them) | whole `signoff run` of flow-P18; local CI on ebeda4f (top) |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, partition 100% and 99.6% | local CI on ebeda4f (top), whole `signoff run` of flow-P18 (partition) |
+| Mutants | 85% and 70% caught | top draw 100% (30 of 30) and 95% (19 of 20); partition draw 100% and 65% (13 of 20): **missed**. Reading the RTL and the model, each of the partition's seven survivors changes a value that no input the specification allows can show (not proved) | local CI on ebeda4f (top), whole `signoff run` of flow-P18 (partition) |
 | Survivor loop at 2 multipliers | at most 32 cycles | 27 cycles (37 at 1, 26 at 3) | partition bench, 07b517b |
-| Partition size | limit 54,000 cells | 65,520 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, flow-P17d |
-| Top size | limit 39,000 cells | 21,295 synthesized | 659e68f |
-| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.226 ns; top +0.398 ns | flow-P17d, flow-T17b |
-| Setup and hold after global route, estimated | met | partition -1.186 ns (**missed**), hold +0.191 / +0.050 ns; top +0.010 ns, hold +0.195 / +0.051 ns | flow-P17d, flow-T17b |
-| Global route | no overflow | 0 at both levels | flow-P17d, flow-T17b |
-| Detailed route | no markers and no antenna nets | partition 0 markers in 2,125 s, top 0 in 3,935 s (10 threads); 0 antenna nets after the antenna stage and both ECO rounds at both levels | flow-P17d, flow-T17b |
-| Routed levels, extracted | setup and hold met | partition: setup **-0.659 ns** (15 endpoints, lane 0's `covariance_result`), hold +0.187 / +0.045 ns; top: setup +0.234 ns, hold +0.179 / +0.024 ns | whole `signoff run` on each level |
-| Slew at the pins | within each pin's limit | partition: 15 decision-memory address pins **over** (1.257 ns against 0.595 at the slow corner); top: every pin within its limit | whole `signoff run` on each level |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 1.574 to 2.397 ns from its view; top registers and SRAMs up to 3.636 ns, partition clock pins 1.364 to 1.445 ns, through the partitions up to 3.842 ns (extracted, slow corner) | `make clock-report`, flow-T17b |
-| Skew over all sinks | at most 0.7 ns | **0.904 ns** over every sink of the hierarchy: **missed** (the partition's own sinks spread 0.823 ns, after its second ECO round clocked 15 registers a buffer later) | `make clock-report`, flow-T17b |
-| SRAM clock against its DOUT flops (R8) | never later | history memories 0.126 and 0.008 ns earlier; the output buffer **0.027 ns later** than its 22 registers: **missed** | `make clock-report`, flow-T17b |
-| Outline | about 2:1 | 5367.36 x 2819.88 um (1.90:1) | floorplan at 99cf051 |
-| Partition and utilization | 52% on the routed database | 1315.20 x 2498.58 um outline; **45.8%** of the rows on the final database: **missed**, since the core is sized for the repair of the earlier estimate | `flow/finish.tcl`, flow-P17d |
+| Partition size | limit 54,000 cells | 65,520 by the size check: **missed** after three attempts (runs/2026-12-23-partition-size.rst) | whole `signoff run`, flow-P18 |
+| Top size | limit 39,000 cells | 21,063 synthesized | 313c612 |
+| Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.069 ns; top -0.177 ns | flow-P18, flow-T18b |
+| Setup and hold after global route, estimated | met | partition -0.006 ns (**missed** by 6 ps), hold +0.067 / +0.029 ns; top -0.003 ns (**missed** by 3 ps), hold +0.169 / +0.052 ns | flow-P18, flow-T18b |
+| Global route | no overflow | 0 at both levels | flow-P18, flow-T18b |
+| Detailed route | no markers and no antenna nets | partition 0 markers in 2,262 s (10 threads), 0 antenna nets after the antenna stage and both ECO rounds; top not ended on this layout | flow-P18, flow-T18b |
+| Routed levels, extracted | setup and hold met | partition: setup +0.067 ns, hold +0.047 ns (the flow's own report +0.087 ns, +0.086 / +0.047 ns); top: not run on this layout | whole `signoff run` of flow-P18 |
+| Slew at the pins | within each pin's limit | partition: every pin within its limit; top: not run on this layout | whole `signoff run` of flow-P18 |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition **1.511 to 3.053 ns** from its view: **missed** (the traceback's registers, clocked round the SRAM stack); top partition clock pins 1.371 to 1.378 ns on the tree's estimate | `scripts/clock_report.tcl` on flow-P18's final database; flow-T18b's clock tree |
+| Skew over all sinks | at most 0.7 ns | partition's own sinks **1.542 ns**: **missed**; the top's tree read 1.498 ns over every sink on its estimate, the partition's spread | `scripts/clock_report.tcl`, flow-P18; flow-T18b's clock tree |
+| SRAM clock against its DOUT flops (R8) | never later | partition 0.083 to 0.229 ns earlier (extracted); top 0.155 to 0.273 ns earlier on the tree's estimate, not yet extracted | `scripts/clock_report.tcl`, flow-P18; flow-T18b's clock tree |
+| Outline | about 2:1 | 5367.36 x 2547.72 um (2.11:1) | floorplan, flow-T18b |
+| Partition and utilization | 52% on the routed database | 1315.20 x 2226.40 um outline; **47.9%** of the core less SRAMs on the final database (48.6% of the rows): **missed** by 0.1 points of the 3-point band, since the cells grew 1.42 times against the 1.54 sized for | `scripts/check_layout.tcl` on flow-P18's final database |
 | Channels between partitions | at most 30 um | 28.8 um | floorplan |
-| Scan | 20 chains, flushed | 4 chains of 1,836 to 1,839 flops a partition, 4 at the top; 185 mm of links in the partition (mean 25.2 um); every one of the 20 chains of the top's final netlist, with the partition's final netlist in all four places, shifts through | `make check-layout`, `tests/scan/run.sh` on the final netlists, flow-P17d and flow-T17b |
-| Four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh` |
-| Crossings, equivalence, RTL match, gate-level bench | pass | pass at both levels | whole `signoff run` on each level, flow-P17d and flow-T17b |
-| Wire R and C before routing | within 10% of extraction per layer | top: per-layer table within 10.1% (Metal4 C, **missed** by 0.1%), estimate within 6.9%; partition: per-layer C 9 to 30% high (Metal4 29.9%), estimate C 14 to 20% high: **missed**, since the values were fitted on the denser layout of 858a8b2; resistance within 3.0% at both levels | `make correlate-rc` on both final databases |
-| Flat timing across the hierarchy | setup and hold met in both modes | func: setup **-0.659 ns** at the slow corner (the partition's path), hold +0.179 / +0.024 ns (slow / fast); shift: setup +3.805 ns, hold +0.179 / +0.024 ns; every driver with a load annotated | `make flat-timing` on both final databases |
-| Setup margin of each stage | every endpoint that meets a stage with its margin meets after extraction | an endpoint loses at most 2.994, 1.816 and 0.770 ns from placement, clock tree and global route in the partition, and 3.000, 0.905 and 0.832 ns at the top; 1 and 14 partition endpoints meet at placement and at the clock tree and miss after extraction; no stage meets with these margins: **missed** | `make margin-table` on both final databases |
-| IR drop | 2.0% partition, 1.0% top | partition 0.16% (1.94 mV, worst rail) at 117.6 mW; top 0.21% (2.48 mV, worst rail) at 533.1 mW | whole `signoff run` on each level |
-| DRC, LVS, antennas | clean | partition: DRC clean (3,240 s), LVS and antennas clean, clock slew 148.9 ps (limit 150); top: DRC clean (3,176 s, partitions and SRAMs as black boxes), LVS and antennas clean, clock slew 62.9 ps, port skew 0.127 ns | whole `signoff run` on each level |
+| Scan | 20 chains, flushed | 4 chains of 1,838 to 1,839 flops a partition, 4 at the top; 167.3 mm of links in the partition (mean 23.7 um); flush of every chain on the final netlists not run on this layout (the CI's flush of the partition's placed netlist passes) | `scripts/check_layout.tcl`, flow-P18; local CI |
+| Four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh`, local CI on ebeda4f |
+| Crossings, equivalence, RTL match, gate-level bench | pass | partition: pass; top: not run on this layout | whole `signoff run` of flow-P18 |
+| Wire R and C before routing | within 10% of extraction per layer | partition: every layer and estimate layer within 6.8% (R within 2.2%); top: not run on this layout | `scripts/correlate_rc.tcl` and `correlate_rc.py` on flow-P18's final database |
+| Flat timing across the hierarchy | setup and hold met in both modes | not run on this layout | |
+| Setup margin of each stage | every endpoint that meets a stage with its margin meets after extraction | not run on this layout | |
+| IR drop | 2.0% partition, 1.0% top | partition 0.22% (2.61 mV, worst rail) at 110.7 mW; top not run on this layout | whole `signoff run` of flow-P18 |
+| DRC, LVS, antennas | clean | partition: DRC clean (3,266 s in the run), LVS and antennas clean, clock slew 58.7 ps (limit 150), port skew 0.231 ns; top: not run on this layout | whole `signoff run` of flow-P18 |
 
-Open, in the order the design needs them: the partition's placement
-(configuration port registers and the south band's units held in their
-bands), its setup, slew and skew, its core size and the refit of both
-levels' wire values, which together keep both levels from SIGNOFF PASS;
-the partition's cell count and control mutants; the output buffer's clock
-against its registers; `make signoff` as one target; and the RTL freeze.
-The layout of 858a8b2, on which both levels' runs ended SIGNOFF OPEN
-with only the cell count pending, is described in
-runs/2026-12-26-hierarchy-skew-and-port-diodes.rst. It was not rebuilt,
-and its RTL is older than the register port's change.
+Open, in the order the design needs them: the partition's clock gates
+placed among their registers and its core sized for 1.42, which a new
+layout of both levels then carries to the top's final database, both
+levels' whole sign-off runs and the project's checks; the partition's cell
+count and control mutants; `make signoff` as one target; and the RTL
+freeze. The layout of 858a8b2, on which both levels' runs ended SIGNOFF
+OPEN with only the cell count pending, is described in
+runs/2026-12-26-hierarchy-skew-and-port-diodes.rst, and that of the last
+record, whose top was carried to its final database and sign-off, in
+runs/2026-12-26-register-reset-scan-order-and-wire-estimate.rst.
 
 ## Using the repository
 
