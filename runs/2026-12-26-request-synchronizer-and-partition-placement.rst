@@ -228,7 +228,10 @@ The top's ECO rounds, final database, views and hand-off, its whole
 table, wire correlation of the top, scan flush on the final netlists and
 the layout check of the final top were not run on this layout, because the
 top's detailed route did not end in time. The partition's figures above
-come from its own final database and its whole sign-off run.
+come from its own final database and its whole sign-off run. The top's
+feed points in ``signoff/mlsd.power.toml`` still belong to the old die
+(2,819.88 um high, now 2,547.72 um) and must be written again with ``make
+power-sources`` before the top's sign-off.
 
 The partition's first whole ``signoff run`` ended SIGNOFF FAIL on ``ir``
 only: its feed points had been written for the old outline, and one lay on

@@ -39,9 +39,10 @@ its SRAM clock pins 0.15 ns ahead of their registers.
 The partition now meets setup (+0.067 ns in sign-off) and hold, every pin's
 slew and the wire correlation (within 6.8%), and its whole `signoff run`
 ends SIGNOFF OPEN with only the cell count and the control mutants open.
-It misses two figures that the project's checks measure: its cells fill 47.9%
-of the core against 52% (the cells grew 1.42 times, not 1.54), and the traceback's
-registers, now in the south band, hang on a clock gate in the lane band,
+It misses two figures that the project's checks measure: its cells fill
+47.9% of the core less SRAMs against 52% (they grew 1.42 times, not 1.54),
+and the traceback's registers, now in the south band, hang on a clock gate
+in the lane band,
 so their clock runs round the SRAM stack and the partition's sinks spread
 from 1.511 to 3.053 ns. The next work is to place each clock gate among
 its registers, keep the traceback's registers together, and size the core
