@@ -16,8 +16,8 @@ array set area_growth {mlsd_partition 1.54 mlsd 2.0}
 
 # A partition and its channel span this many TopMetal1 strap pitches (1344 um).
 # Of 10 to 59 pitches, 28 brings the top's die closest to 2:1 at a top growth of
-# 1.62. The top's growth of 2.0 would take 29, for a partition of another shape,
-# and 28 leaves the die at 1.90:1.
+# 1.62. With the partition's growth of 1.54 and the top's of 2.0, 28 leaves the
+# die at 2.11:1.
 set partition_pitches 28
 set macro_halo 10.0
 set partition_channel 28.8

@@ -21,8 +21,8 @@ The design is **not signed off**. Both levels were laid out again in a
 clean clone (runs/2026-12-26-request-synchronizer-and-partition-placement.rst).
 The layout figures below come from the flow scripts and constraints of
 ebeda4f with the RTL of 313c612, which no later commit changes (later
-commits change only documents, the pending list, a key of the layout
-check and the partition's feed points), and the function figures from the
+commits change only documents, a comment, the pending list, a key of the
+layout check and the partition's feed points), and the function figures from the
 partition's whole `signoff run` and the local CI on ebeda4f. Rows from an
 earlier commit say so.
 
