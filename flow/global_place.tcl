@@ -383,6 +383,41 @@ if {!$keep_placement_buffers($design)} {
   }
   puts "global: removed [llength $names] buffers of the timing-driven placement"
 }
+
+# Move each clock gate onto the register nearest the median of its registers, where
+# the clock tree stage holds it. A gate in the lane band with its registers in the
+# south band sent their clock twice round the SRAM stack, 0.7 ns later than the
+# rest. The enable has the cycle less the gate's insertion.
+foreach gate [$block getInsts] {
+  if {![is_clock_gate $gate]} continue
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend registers [$iterm getInst] }
+  }
+  if {![llength $registers]} {
+    stage_error "clock gate [$gate getName] drives no register"
+  }
+  set xs [lsort -integer [lmap register $registers {lindex [$register getLocation] 0}]]
+  set ys [lsort -integer [lmap register $registers {lindex [$register getLocation] 1}]]
+  set median_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set median_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set nearest ""
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $register
+      set nearest_distance $distance
+    }
+  }
+  lassign [$gate getLocation] old_x old_y
+  lassign [$nearest getLocation] x y
+  $gate setLocation $x $y
+  puts [format "global: clock gate %s moved from (%.0f, %.0f) to (%.0f, %.0f) among its %d registers" \
+    [$gate getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $registers]]
+}
+
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [join $chain_report \n]
 close $report

@@ -7,18 +7,17 @@ set utilization 0.52
 
 # Cell area grows from synthesis to the routed database by scan, repair, the clock
 # tree, hold buffers and diodes, so the cores are sized for the grown area. The
-# partition's final database of flow-P17d holds 1.52 times its synthesized area
-# (884,683 to 1,346,717 um2), which its core, sized at 1.75, left 45.8% full. The
+# partition's final database of flow-P18 holds 1.42 times its synthesized area
+# (884,683 to 1,256,262 um2), which its core, sized at 1.54, left 47.9% full. The
 # top's factor is its growth to the clock tree (1.95 at e1b47fc) with a little room
 # for routing's repairs. It grows more, because its repair buffers about 5,000 nets
 # of its 5.3 mm strip for wire length and fanout.
-array set area_growth {mlsd_partition 1.54 mlsd 2.0}
+array set area_growth {mlsd_partition 1.42 mlsd 2.0}
 
-# A partition and its channel span this many TopMetal1 strap pitches (1344 um).
-# Of 10 to 59 pitches, 28 brings the top's die closest to 2:1 at a top growth of
-# 1.62. With the partition's growth of 1.54 and the top's of 2.0, 28 leaves the
-# die at 2.11:1.
-set partition_pitches 28
+# A partition and its channel span this many TopMetal1 strap pitches (1296 um).
+# With the partition's growth of 1.42 and the top's of 2.0, 27 pitches bring the
+# top's die closest to 2:1 (28 give 2.24:1, 26 give 1.92:1).
+set partition_pitches 27
 set macro_halo 10.0
 set partition_channel 28.8
 set partition_margin 1.92
