@@ -296,9 +296,10 @@ column says what has been run so far, and the commit of the run is in
        cannot give a die of about 2:1.
      - high
      - No change. The partition synthesizes to 65,530 cells of 884,683 um2,
-       and its height at a growth of 1.54 follows from that area.
-     - Floorplan of flow-P18 and flow-T18b: partition 1,315.20 by
-       2,226.40 um, die 5,367.36 by 2,547.72 um (2.11:1).
+       and its height at a growth of 1.42 follows from that area. The width
+       is now 27 pitches, which brings the die closest to 2:1.
+     - Floorplan of flow-P19: partition 1,267.20 by 2,150.82 um, die
+       5,175.36 by 2,483.46 um (2.08:1).
    * - V3
      - The rows beside the covariance and decision memories, about
        167,400 um2, take no cell, yet count in the 52%, so the rest of the

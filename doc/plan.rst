@@ -829,12 +829,12 @@ strip along the south side holds the top-level logic, so all traffic
 between levels crosses each partition's south edge. Each partition and the
 top's strip are sized from the synthesized cell area at 52% utilization
 (standard-cell area over core area less SRAM area), after the growth that
-scan, repair, the clock tree and hold buffers bring. That growth is 1.54 in
-a partition, the 1.52 measured from synthesis to the final database of
-flow-P17d with a little room, and 2.0 at the top, whose repair buffers its
-long runs across the strip. A partition with its channel is 28 TopMetal1 strap pitches wide
-(1,344 um), its height follows from its area, and the strip's height
-follows from the top's area over the die's width.
+scan, repair, the clock tree and hold buffers bring. That growth is 1.42 in
+a partition, as measured from synthesis to the final database of flow-P18,
+and 2.0 at the top, whose repair buffers its long runs across the strip. A
+partition with its channel is 27 TopMetal1 strap pitches wide (1,296 um),
+which brings the die closest to 2:1, its height follows from its area, and
+the strip's height follows from the top's area over the die's width.
 
 Inside a partition, from north to south: the tap memory (R0, pins facing
 south), the lane band, the covariance memory (MX, pins facing north), the
@@ -848,7 +848,9 @@ configuration registers (R, its floor, Q and the initial state, 95 in all)
 are held in the rows above the covariance memory's output registers,
 because every lane reads them, and their pins reach them through a side
 channel within the 2.857 ns that the partition keeps of each port's
-period. The drivers of the decision memory's inputs, which come from the
+period. The traceback's 48 registers are held in the rows under the
+decision memory's output registers, so that its clock gate and its whole
+clock branch stay in the south band. The drivers of the decision memory's inputs, which come from the
 lane band round the SRAM stack, are strengthened on the global routes
 until their slew is under 0.4 ns. The two-port SRAM
 is 702.83 um wide and 136.97 um high, so the three of them take 411 um of

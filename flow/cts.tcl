@@ -58,25 +58,11 @@ foreach cell [concat $cts_buffers $cts_root_buffer $clock_delay_buffer] {
     stage_error "$cell is not among the kit's clock cells"
   }
 }
-
-# Hold the clock gates in place while the tree is built. The builder moves each gate
-# to the centre of its registers' bounding box, which put the traceback's gate in
-# the lane band, between its registers in the south band and two in the lane band.
-set clock_gates {}
-foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst] && ![$inst isFixed]} {
-    $inst setPlacementStatus FIRM
-    lappend clock_gates $inst
-  }
-}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $max_fanout \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
-foreach inst $clock_gates {
-  $inst setPlacementStatus PLACED
-}
 puts "cts: tree built in [stage_time]"
 
 # A point inside the core and clear of every macro and its halo, moved out the

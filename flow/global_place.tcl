@@ -329,6 +329,51 @@ if {$design eq $partition} {
   puts "global: [llength $configuration] configuration registers held in $rows rows above the covariance memory"
 }
 
+# Hold the traceback's registers in the rows under the decision memory's output
+# registers, which its walk reads every cycle. Left to the placer, its two state
+# registers stood in the lane band beside the path metrics, and the clock tree
+# builder then put the traceback's clock gate between the bands, so the clock of
+# every traceback register ran round the SRAM stack.
+if {$design eq $partition} {
+  set traceback {}
+  foreach inst [$block getInsts] {
+    if {[string match u_traceback.* [$inst getName]] && [[$inst getMaster] getName] in $scan_twins} {
+      lappend traceback $inst
+    }
+  }
+  if {![llength $traceback]} {
+    stage_error "no traceback registers"
+  }
+  set memory [$block findInst u_decision_memory.u_macro]
+  if {$memory eq "NULL"} {
+    stage_error "no decision memory"
+  }
+  set memory [$memory getBBox]
+  set width [expr {round(240.0 * $dbu)}]
+  set left [expr {([$memory xMin] + [$memory xMax] - $width) / 2}]
+  set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_dbu) * $site_dbu}]
+  set y [expr {[$memory yMin] - round($macro_halo * $dbu) - 3 * $row_dbu}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_dbu) * $row_dbu}]
+  set x $left
+  set rows 1
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $traceback] {
+    set cell_width [[$inst getMaster] getWidth]
+    if {$x + $cell_width > $left + $width} {
+      set x $left
+      incr y -$row_dbu
+      incr rows
+    }
+    if {$y < [$core yMin]} {
+      stage_error "no row left for the traceback registers"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set x [expr {$x + 2 * $cell_width}]
+  }
+  puts "global: [llength $traceback] traceback registers held in $rows rows under the decision memory"
+}
+
 # Place for timing and for routing. The lanes' buses fill most of Metal2 to Metal4
 # on average, so the placer spreads the cells close to the utilization and widens
 # the cells in crowded regions.
@@ -383,41 +428,6 @@ if {!$keep_placement_buffers($design)} {
   }
   puts "global: removed [llength $names] buffers of the timing-driven placement"
 }
-
-# Move each clock gate onto the register nearest the median of its registers, where
-# the clock tree stage holds it. A gate in the lane band with its registers in the
-# south band sent their clock twice round the SRAM stack, 0.7 ns later than the
-# rest. The enable has the cycle less the gate's insertion.
-foreach gate [$block getInsts] {
-  if {![is_clock_gate $gate]} continue
-  set registers {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend registers [$iterm getInst] }
-  }
-  if {![llength $registers]} {
-    stage_error "clock gate [$gate getName] drives no register"
-  }
-  set xs [lsort -integer [lmap register $registers {lindex [$register getLocation] 0}]]
-  set ys [lsort -integer [lmap register $registers {lindex [$register getLocation] 1}]]
-  set median_x [lindex $xs [expr {[llength $xs] / 2}]]
-  set median_y [lindex $ys [expr {[llength $ys] / 2}]]
-  set nearest ""
-  foreach register $registers {
-    lassign [$register getLocation] x y
-    set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $register
-      set nearest_distance $distance
-    }
-  }
-  lassign [$gate getLocation] old_x old_y
-  lassign [$nearest getLocation] x y
-  $gate setLocation $x $y
-  puts [format "global: clock gate %s moved from (%.0f, %.0f) to (%.0f, %.0f) among its %d registers" \
-    [$gate getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $registers]]
-}
-
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [join $chain_report \n]
 close $report
