@@ -11,7 +11,10 @@ gave T1 to T4. The register port's handling of a reset of ``rst_n`` alone
 was reviewed the same way and gave U1 and U2. The request synchronizer's
 reset, the place of the partition's configuration registers and the
 partition's growth factor were reviewed the same way and gave V1 to V5, of
-which V1 to V3 needed no change, for the reasons in their rows. No
+which V1 to V3 needed no change, for the reasons in their rows. The
+partition's narrower outline at a growth of 1.42 and the traceback's
+placement were reviewed the same way and gave W1 to W3, of which W2
+needed no change. No
 flow or simulation was part of any review. Each finding is fixed in the
 specification and is covered by the test or run named in its row. The state
 column says what has been run so far, and the commit of the run is in
@@ -327,8 +330,45 @@ column says what has been run so far, and the commit of the run is in
        SRAM drivers. At a true growth of 1.75 the partition would be 59%
        full.
      - low
-     - The plan derives 1.54 from the 1.52 measured from synthesis to the
-       final database of flow-P17d.
+     - The plan derives the growth from the last final database: 1.54
+       from the 1.52 of flow-P17d, and now 1.42 from flow-P18.
      - ``scripts/check_layout.tcl`` on the final database of flow-P18:
        the cells grew 1.42 times, not 1.54, and fill 47.9%, so the check
-       fails by 0.1 points of its 3-point band (open).
+       fails by 0.1 points of its 3-point band. The partition is now sized
+       for 1.42 (flow-P19).
+   * - W1
+     - The plan said that 27 strap pitches bring the die closest to 2:1.
+       At 27 pitches the die is 5,175.36 by 2,483.46 um (2.084:1), and at
+       26 pitches 4,983.36 by 2,585.52 um (1.927:1), which is closer.
+     - low
+     - The plan now gives the reason for 27: both widths keep the die
+       within 0.1 of 2:1, and the wider one gives the shorter partition,
+       so the lanes' runs between the tap memory and the lower SRAMs are
+       shorter.
+     - Floorplan of flow-P19 (2.08:1).
+   * - W2
+     - The rows beside the covariance and decision memories (154,604 um2
+       at 27 pitches) take no cell yet count in the 52%, so the rows that
+       do take cells are 55.5% full, 4.3 points above the previous sizing,
+       and any growth above 1.42 passes 52%.
+     - medium
+     - No change. The specification's utilization is cell area over the
+       core less the SRAMs, and the rows beside the memories are kept free
+       only during global placement. Repair, clock and hold buffers and
+       fill go there afterwards. The layout check holds the routed
+       partition to 52% within 3 points.
+     - ``scripts/check_layout.tcl`` on the final database of flow-P19.
+   * - W3
+     - The plan's slot rule started a symbol whenever the observation
+       queue held an entry at the decision point, with no check of the
+       output. With ``bits_ready`` held low, once the output buffer, the
+       slices and the output queue are full, the next decided word has
+       nowhere to go and is lost, while ``obs_ready`` stays high.
+     - high
+     - The RTL already holds a symbol that releases a decided word until
+       the output queue has a free entry (four credits, counting words in
+       the traceback). The plan now states that rule and its effect on
+       ``obs_ready`` and ``sample_ready``.
+     - Bench run ``backpressure``: ``bits_ready`` low for 42,000 cycles,
+       ``sample_ready`` low for at least 1,000 of them, every word checked
+       in order against the model (passes on 313c612).

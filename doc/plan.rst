@@ -535,7 +535,13 @@ Partition timing
 
 The sequencer runs a free-running slot counter of ``SYMBOL_CYCLES``. A slot
 carries one symbol when the observation queue held an entry at the slot's
-decision point, and is idle otherwise. ``SYMBOL_CYCLES`` follows from
+decision point, and is idle otherwise. A symbol that releases a decided
+word is taken only while the sequencer holds one of its four output
+credits, one for each entry of the output queue. The symbol takes the
+credit, and it returns when the word leaves the queue. While
+``bits_ready`` is low and the output queue is full, the slots stay idle,
+the observation queue fills and ``obs_ready`` falls, and the dispatch
+credits pass the back-pressure on to ``sample_ready``. ``SYMBOL_CYCLES`` follows from
 ``LANE_MULTIPLIERS``:
 
 .. list-table::
@@ -832,9 +838,12 @@ top's strip are sized from the synthesized cell area at 52% utilization
 scan, repair, the clock tree and hold buffers bring. That growth is 1.42 in
 a partition, as measured from synthesis to the final database of flow-P18,
 and 2.0 at the top, whose repair buffers its long runs across the strip. A
-partition with its channel is 27 TopMetal1 strap pitches wide (1,296 um),
-which brings the die closest to 2:1, its height follows from its area, and
-the strip's height follows from the top's area over the die's width.
+partition with its channel is 27 TopMetal1 strap pitches wide (1,296 um).
+Both 26 and 27 pitches keep the die within 0.1 of 2:1 (1.93:1 and 2.08:1),
+and 27 gives the shorter partition, so the lanes' runs between the tap
+memory and the lower SRAMs are shorter. The partition's height follows
+from its area, and the strip's height follows from the top's area over the
+die's width.
 
 Inside a partition, from north to south: the tap memory (R0, pins facing
 south), the lane band, the covariance memory (MX, pins facing north), the

@@ -15,8 +15,8 @@ set utilization 0.52
 array set area_growth {mlsd_partition 1.42 mlsd 2.0}
 
 # A partition and its channel span this many TopMetal1 strap pitches (1296 um).
-# With the partition's growth of 1.42 and the top's of 2.0, 27 pitches bring the
-# top's die closest to 2:1 (28 give 2.24:1, 26 give 1.92:1).
+# With the partition's growth of 1.42 and the top's of 2.0, 26 and 27 pitches keep
+# the die within 0.1 of 2:1 (1.93:1 and 2.08:1), and 27 gives the shorter partition.
 set partition_pitches 27
 set macro_halo 10.0
 set partition_channel 28.8
