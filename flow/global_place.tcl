@@ -56,9 +56,11 @@ if {$design eq $partition} {
 # Put each partition's dispatch queue in the rows right under that partition's
 # observation pins, and hold it there while the rest is placed around it. The
 # queue's head drives the pins, and the broadcast into the queues has a whole
-# cycle from its register to cross the strip. The registers stand one width
-# apart, so that the queue's multiplexers find room between them.
-set queue_width [expr {round(480.0 * $dbu)}]
+# cycle from its register to cross the strip. The registers stand two widths
+# apart, so that the queue's multiplexers and the repair's buffers find room
+# between them. One width apart in 480 um, the rows under the pins were 77% full,
+# and detailed route left 3,992 markers there after five passes.
+set queue_width [expr {round(720.0 * $dbu)}]
 set queues {}
 if {$design ne $partition} {
   set core [$block getCoreArea]
@@ -113,7 +115,7 @@ if {$design ne $partition} {
       $inst setLocation $x [[$row getBBox] yMin]
       $inst setPlacementStatus FIRM
       lappend queues $inst
-      set x [expr {$x + 2 * $width}]
+      set x [expr {$x + 3 * $width}]
     }
     puts [format "global: %d dispatch queue cells of %s held in %d rows under x %.1f um" \
       [llength $members] $name [expr {$row_index + 1}] [expr {double($centre) / $dbu}]]
