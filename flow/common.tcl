@@ -194,8 +194,11 @@ proc write_corner_spefs {base} {
   }
 }
 
-# Legalize. Where the rows are full, a second pass may move cells further, and says so.
+# Legalize with the level's padding. Where the rows are full, a second pass may move
+# cells further, and says so.
 proc legalize {} {
+  global design placement_padding
+  set_placement_padding -global -left $placement_padding($design) -right $placement_padding($design)
   if {[catch {detailed_placement} message]} {
     puts "WARNING: detailed placement failed with the default reach, retrying with a wider one"
     detailed_placement -max_displacement {2000 400}

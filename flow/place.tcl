@@ -144,6 +144,7 @@ puts "place: $resized weakest drives on ports replaced"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalize. Where the rows are full, a second pass may move cells further, and says so.
+set_placement_padding -global -left $placement_padding($design) -right $placement_padding($design)
 if {[catch {detailed_placement} message]} {
   puts "WARNING: detailed placement failed with the default reach, retrying with a wider one"
   detailed_placement -max_displacement {2000 400}

@@ -69,6 +69,12 @@ array set least_density {mlsd_partition 0.0 mlsd 0.6}
 # placement repair buffers on the final places (placed -1.040 ns with them and
 # -0.266 ns without, on the partition's clock-tree views).
 array set keep_placement_buffers {mlsd_partition 1 mlsd 0}
+
+# The top's cells keep one site free on each side when legalized. Without it the
+# rows under the partitions' input pins filled to 77 to 86% with the queues, the
+# configuration wires' repeaters and the repair's buffers, and detailed route left
+# thousands of markers there. With it they held 67 to 71%.
+array set placement_padding {mlsd_partition 0 mlsd 1}
 set port_buffer sg13g2_buf_4
 set max_wire_length 400
 set repair_slew 0.5
