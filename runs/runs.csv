@@ -111,7 +111,7 @@ flow-T17b,659e68f RTL and 7e36ae1 flow on flow-P17d's final views,mlsd,placed,21
 flow-T17b,the same,mlsd,grouted,21295,33146,0.010,0.000,0.051,0,not routed,598485,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
 flow-T17b,the same: detailed route in 3935 s at 10 threads and antenna stage; extracted,mlsd,routed,21295,34492,0.223,0.000,-0.007,0,0,,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
 flow-T17b,the same: both ECO rounds (the second found nothing to repair) and final,mlsd,final,21295,34661,0.234,0.000,0.024,0,0,608094,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
-flow-P17d,whole signoff run --record on the final database (SIGNOFF FAIL: slack, electrical, mutants; size open),mlsd_partition,signoff,65530,91539,-0.659,-8.202,0.045,0,0 (DRC clean),1346717,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
+flow-P17d,"whole signoff run --record on the final database (SIGNOFF FAIL: slack, electrical, mutants; size open)",mlsd_partition,signoff,65530,91539,-0.659,-8.202,0.045,0,0 (DRC clean),1346717,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
 flow-T17b,whole signoff run --record on the final database (SIGNOFF OPEN: levels),mlsd,signoff,21295,34661,0.234,0.000,0.024,0,0 (DRC clean),608094,2026-12-26-register-reset-scan-order-and-wire-estimate.rst
 flow-P18,ebeda4f flow (configuration registers held; growth 1.54; refit wire values) on de19f0f RTL,mlsd_partition,placed,65530,83880,-0.069,-0.099,,not routed,not routed,1189615,2026-12-26-request-synchronizer-and-partition-placement.rst
 flow-P18,the same,mlsd_partition,cts,65530,85312,-0.084,-0.084,0.034,not routed,not routed,1248986,2026-12-26-request-synchronizer-and-partition-placement.rst
@@ -123,3 +123,14 @@ flow-T18b,313c612 RTL and ebeda4f flow on flow-P18's final views,mlsd,placed,210
 flow-T18b,the same,mlsd,cts,21063,34699,-0.079,-0.163,0.043,not routed,not routed,593966,2026-12-26-request-synchronizer-and-partition-placement.rst
 flow-T18b,the same (SRAM input drivers strengthened after the repairs),mlsd,grouted,21063,34699,-0.003,-0.005,0.052,0,not routed,,2026-12-26-request-synchronizer-and-partition-placement.rst
 flow-P18,whole signoff run --record on the final database (SIGNOFF OPEN: mutants and size; a first run failed ir on the old feed points),mlsd_partition,signoff,65530,85800,0.067,0.000,0.047,0,0 (DRC clean),1256262,2026-12-26-request-synchronizer-and-partition-placement.rst
+flow-P19a,3db228b (clock gates at the median of their registers and held through the tree; 27 pitches at a growth of 1.42),mlsd_partition,placed,65530,83451,-0.167,-0.711,,not routed,not routed,1183876,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-P19a,the same: sinks 2.342 to 2.917 ns on the estimate (0.9 ns of delay buffers ahead of the gates),mlsd_partition,cts,65530,,-0.029,-0.043,0.036,not routed,not routed,,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-P19a,the same; stopped in detailed route,mlsd_partition,grouted,65530,,-0.173,-1.045,-0.054,0,not routed,,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-P19,5cdd547 flow (traceback registers held under the decision memory; later flow commits change only the top and comments),mlsd_partition,placed,65530,83669,-0.104,-0.375,,not routed,not routed,1187855,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-P19,the same: sinks 1.400 to 1.820 ns on the estimate,mlsd_partition,cts,65530,85061,-0.053,-0.135,0.043,not routed,not routed,1246591,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-P19,the same (283 hold cells; 8 SRAM input drivers strengthened),mlsd_partition,grouted,65530,85344,-0.197,-0.604,-0.017,0,not routed,,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-P19,the same: detailed route 0 markers in 4073 s at 8 threads; antenna stage; extracted,mlsd_partition,routed,65530,85412,-0.076,-0.258,-0.038,0,0,1253195,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-P19,the same: both ECO rounds (275 and 19 nets rerouted) and final; 3cb27bf's final stage renames scan_out[1]'s stray net,mlsd_partition,final,65530,85607,0.033,0.000,0.038,0,0,1255091,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-T18b-diag,flow-T18b's global-routed database routed again for five passes at 6 threads (diagnostic),mlsd,drouted,21063,34699,,,,0,3992 markers,,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-T19a,88c9498 flow on flow-P19's clock-tree views (queues over 720 um; trial); detailed route stopped after its first pass (36561 markers),mlsd,placed,21063,33754,-0.220,-0.591,,not routed,not routed,554281,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-T19b,the same with one site of padding (trial); detailed route stopped after its second pass (37269 then 16955 markers),mlsd,grouted,21063,34571,-0.361,-2.175,0.052,0,not routed,,2026-12-27-traceback-clock-and-narrower-partition.rst
