@@ -205,6 +205,24 @@ proc legalize {} {
   }
 }
 
+# Rename every net that carries a port's name without reaching that port, because a
+# written netlist joins it to the port. Returns the count.
+proc rename_stray_port_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port eq "NULL" || [$port getNet] eq $net} continue
+    set name "[regsub -all {[^A-Za-z0-9]+} [$net getName] _]internal"
+    if {[$block findNet $name] ne "NULL"} {
+      stage_error "net $name exists already"
+    }
+    $net rename $name
+    incr renamed
+  }
+  return $renamed
+}
+
 proc stage_time {} {
   return "[expr {[clock seconds] - $::stage_start}] s"
 }

@@ -13,21 +13,9 @@ puts "final: from $source.odb"
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Rename every net that carries a port's name without reaching that port, because a
-# written netlist joins it to the port. Scan stitching leaves one where placement
-# buffered the first chain's end, and flow-P19's scan_out[1] then had two drivers.
-set renamed 0
-foreach net [$block getNets] {
-  set port [$block findBTerm [$net getName]]
-  if {$port eq "NULL" || [$port getNet] eq $net} continue
-  set name "[regsub -all {[^A-Za-z0-9]+} [$net getName] _]internal"
-  if {[$block findNet $name] ne "NULL"} {
-    stage_error "net $name exists already"
-  }
-  $net rename $name
-  incr renamed
-}
-puts "final: $renamed nets renamed off port names"
+# Rename nets that carry a port's name without reaching the port, should a late
+# repair have left one.
+puts "final: [rename_stray_port_nets] nets renamed off port names"
 
 # Write the database and the DEF first, because extraction drops the router's patches.
 write_db $build_dir/final.odb

@@ -414,6 +414,12 @@ while 1 {
 }
 puts "global: removed $removed buffers that the new chain order left driving nothing"
 
+# Rename a net that kept a port's name after the port moved to another chain end.
+# When the placer buffered the first chain end, the buffered side kept the port's
+# name, and on flow-P19 that net (scan_out[1]) also fed five gates of lane 2, so the
+# written netlist joined them to the port.
+puts "global: [rename_stray_port_nets] nets renamed off port names"
+
 # Take out the buffers that the timing-driven placement kept, where the level's
 # placement repairs on the final places instead. Placed while the cells were still
 # spread, they stood on the top's compact paths, a buffer after almost every gate of
