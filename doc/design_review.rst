@@ -102,7 +102,9 @@ column says what has been run so far, and the commit of the run is in
        levels, and the skew script reporting each SRAM against its
        registers. ``scripts/clock_report.tcl`` on the clock-tree databases
        of both levels puts every SRAM clock pin 0.05 to 0.20 ns ahead of
-       its registers, on estimated wires. Open: not yet on routed wires.
+       its registers, on estimated wires. On the partition's extracted
+       final database of flow-P19 they are 0.041 to 0.167 ns ahead. Open:
+       the top's on routed wires.
    * - R9
      - A literal reading of the weakest-drive rule removed the kit's only
        clock gates from clock nets.
@@ -300,7 +302,7 @@ column says what has been run so far, and the commit of the run is in
      - high
      - No change. The partition synthesizes to 65,530 cells of 884,683 um2,
        and its height at a growth of 1.42 follows from that area. The width
-       is now 27 pitches, which brings the die closest to 2:1.
+       is now 27 pitches, which keeps the die within 0.1 of 2:1 (W1).
      - Floorplan of flow-P19: partition 1,267.20 by 2,150.82 um, die
        5,175.36 by 2,483.46 um (2.08:1).
    * - V3
@@ -311,8 +313,8 @@ column says what has been run so far, and the commit of the run is in
      - No change. Utilization is measured as the specification defines
        it. The rows beside the memories are kept free during global
        placement only, and repair, the clock tree and fill use them after.
-     - ``scripts/check_layout.tcl`` on the final database of flow-P18:
-       the cells fill 47.9% of the core less SRAMs, and the lane band
+     - ``scripts/check_layout.tcl`` on the final database of flow-P19:
+       the cells fill 51.9% of the core less SRAMs, and the lane band
        routed with no markers.
    * - V4
      - The partition ports section said that every input is registered at
@@ -322,7 +324,7 @@ column says what has been run so far, and the commit of the run is in
      - The plan states the exception, and the path from each
        configuration pin must meet the 2.857 ns that the partition keeps of
        the period, as any input's must.
-     - The whole ``signoff run`` of flow-P18 meets setup at every
+     - The whole ``signoff run`` of flow-P19 meets setup at every
        endpoint, the configuration registers included.
    * - V5
      - The growth factor fell from 1.75 to 1.54 without a derivation, while
@@ -334,8 +336,8 @@ column says what has been run so far, and the commit of the run is in
        from the 1.52 of flow-P17d, and now 1.42 from flow-P18.
      - ``scripts/check_layout.tcl`` on the final database of flow-P18:
        the cells grew 1.42 times, not 1.54, and fill 47.9%, so the check
-       fails by 0.1 points of its 3-point band. The partition is now sized
-       for 1.42 (flow-P19).
+       fails by 0.1 points of its 3-point band. Sized for 1.42, the final
+       database of flow-P19 fills 51.9% (passes).
    * - W1
      - The plan said that 27 strap pitches bring the die closest to 2:1.
        At 27 pitches the die is 5,175.36 by 2,483.46 um (2.084:1), and at
@@ -357,7 +359,8 @@ column says what has been run so far, and the commit of the run is in
        only during global placement. Repair, clock and hold buffers and
        fill go there afterwards. The layout check holds the routed
        partition to 52% within 3 points.
-     - ``scripts/check_layout.tcl`` on the final database of flow-P19.
+     - ``scripts/check_layout.tcl`` on the final database of flow-P19:
+       51.9% (passes).
    * - W3
      - The plan's slot rule started a symbol whenever the observation
        queue held an entry at the decision point, with no check of the

@@ -71,7 +71,7 @@ array set least_density {mlsd_partition 0.0 mlsd 0.6}
 array set keep_placement_buffers {mlsd_partition 1 mlsd 0}
 
 # The top's cells keep one site free on each side when legalized. Without it the
-# rows under the partitions' input pins filled to 77 to 86% with the queues, the
+# rows under the partitions' input pins filled to 76 to 86% with the queues, the
 # configuration wires' repeaters and the repair's buffers, and detailed route left
 # thousands of markers there. With it they held 67 to 71%.
 array set placement_padding {mlsd_partition 0 mlsd 1}

@@ -215,3 +215,118 @@ final stage, and the final stage alone was run again (one net renamed, to
 ``scan_out_1_internal``). The timing report and the slow view were
 unchanged, and the LEF and Liberty written again matched the old ones byte
 for byte. The run was stopped and started again on the new database.
+
+The whole run on the new final database::
+
+    PASS  structure    6 of 6 items passed, 62 s
+    PASS  slack        42 of 42 items passed, 1731 s
+    PASS  electrical   19 of 19 items passed, 1728 s
+    PASS  drc          3 of 3 items passed, 3804 s
+    OPEN  mutants      1 of 2 items passed, 4134 s
+    SIGNOFF OPEN mlsd_partition (not signed off): 25 passed; open: mutants, size
+
+Setup +0.029 ns and hold +0.043 ns at sign-off, every pin within its slew
+limit (the closest, the decision memory's ``B_ADDR[4]``, 0.5945 ns against
+0.5952 ns), IR drop 0.16% at 110.5 mW, clock slew 44.5 ps and port skew
+0.365 ns. The project's own checks on the final database: wire correlation
+within 4.3% on every layer and estimate layer, and the scan flush of the
+final netlist through all four chains, both pass.
+
+The partition still misses setup after global route (-0.197 ns, lane 3's
+``branch_q_overflow`` path, launched 0.37 ns later than it is captured on
+the estimated clock) and fast hold there by 17 ps. The ECO rounds on the
+extracted layout closed both.
+
+Top on the partition's final views, flow-T19
+--------------------------------------------
+
+The top ran on flow-P19's final views with the spread queues and the
+padding of 8a004c5. The padding cost the matched filter's multiplier
+stages, which the legalizer moved apart (flow-T19b on the clock-tree views:
+placed -0.566 ns against -0.220 ns without padding on flow-T19a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, flow-T19
+     - Setup
+     - Hold, slow and fast
+   * - Placed
+     - -0.418 ns
+     -
+   * - Clock tree
+     - -0.350 ns
+     - +0.130 ns, +0.035 ns
+   * - Global route
+     - -0.016 ns
+     - +0.074 ns, -0.026 ns
+
+Global route had no overflow. The tree's estimate put the partition clock
+pins at 1.286 to 1.291 ns after the port, every SRAM 0.156 to 0.234 ns
+ahead of its first output register, and the skew over every sink at
+0.625 ns. Detailed route, at 8 threads, left these markers after its
+passes, against flow-T18b's and flow-T17b's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - flow-T17b
+     - flow-T18b (diagnostic route)
+     - flow-T19
+   * - 0
+     - 29,618
+     - 38,201
+     - 37,714
+   * - 1
+     - 11,503
+     - 21,618
+     - 17,299
+   * - 2
+     - 10,506
+     - 18,757
+     - 15,764
+   * - 3
+     - 1,958
+     - 5,676
+     - 3,174
+   * - 4
+     - 1,102
+     - 3,992
+     - 1,728
+
+The partition's margin table (the partition's half of ``make
+margin-table``, run on its own because the top had no final database)::
+
+    stage    endpoints stage wns final wns  margin   99.9%    near misses
+    placed       15589    -0.104     0.035   3.275   1.718   1.950      0
+    cts          15589    -0.053     0.035   1.299   0.999   0.945      0
+    grouted      15589    -0.197     0.035   0.677   0.585   0.551      0
+
+No endpoint that met a stage failed after extraction. The largest losses
+are the lane clock gates' enables at placement, whose gate clock is ideal
+there and early once the tree is built.
+
+Not run, and open
+-----------------
+
+* The top on flow-P19's views had not finished detailed routing when this
+  work landed, and every run stops when it lands. So the top's antenna
+  stage, ECO rounds, final database, views, hand-off and whole sign-off
+  run, and the hierarchy's clock report, flat timing, top correlation,
+  the top's margin table and the top's scan flush were not run on this
+  layout.
+* The padding's cost to the top's placement timing (placed -0.418 ns) is
+  not yet won back.
+* The partition misses setup after global route (-0.197 ns) and fast hold
+  there (-0.017 ns), as listed in the README.
+* The partition's global placement database of flow-P19 was deleted when
+  a check's ``make`` call, which found the flow's settings newer than it,
+  was stopped mid-stage. The later databases are intact, and the final
+  stage and views were run again through ``make`` with ``-o`` on the
+  second ECO round's database. 85b0996 moves the stray net's rename from
+  the final stage to global placement, and that change's effect on the
+  layout beyond the net's name was not run.
+* The partition's cell count and control mutants stay missed, as listed
+  in ``signoff/pending``.
+* The stricter antenna deck of the tool notes was not run on the new GDS.

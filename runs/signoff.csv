@@ -20,15 +20,15 @@ mlsd_partition,bench_cycles,42889
 mlsd_partition,bench_msym_per_s,17.502
 mlsd_partition,bench_msym_per_s_frame,17.502
 mlsd_partition,bench_ready_low_max,19
-mlsd_partition,cell_area_um2,1.25626e+06
-mlsd_partition,core_area_um2,2.90972e+06
-mlsd_partition,die_area_um2,2.92819e+06
+mlsd_partition,cell_area_um2,1.25509e+06
+mlsd_partition,core_area_um2,2.70771e+06
+mlsd_partition,die_area_um2,2.72552e+06
 mlsd_partition,excepted_endpoints,0
 mlsd_partition,exceptions,4
-mlsd_partition,hold_slack_ns,0.047049
+mlsd_partition,hold_slack_ns,0.043372
 mlsd_partition,period_ns,7.142
-mlsd_partition,power_mw,110.671
-mlsd_partition,setup_slack_ns,0.067454
+mlsd_partition,power_mw,110.463
+mlsd_partition,setup_slack_ns,0.028931
 mlsd_partition,synth_cells,65530
 mlsd_partition,timed_endpoints,31178
-mlsd_partition,wire_length_um,5.36606e+06
+mlsd_partition,wire_length_um,5.30759e+06
