@@ -237,6 +237,22 @@ The partition still misses setup after global route (-0.197 ns, lane 3's
 the estimated clock) and fast hold there by 17 ps. The ECO rounds on the
 extracted layout closed both.
 
+The partition's margin table (the partition's half of ``make
+margin-table``, run on its own because the top had no final database)::
+
+    stage    endpoints stage wns final wns  margin   99.9%    near misses
+    placed       15589    -0.104     0.035   3.275   1.718   1.950      0
+    cts          15589    -0.053     0.035   1.299   0.999   0.945      0
+    grouted      15589    -0.197     0.035   0.677   0.585   0.551      0
+
+No endpoint that met a stage failed after extraction. The largest losses
+are the lane clock gates' enables at placement, whose gate clock is ideal
+there and early once the tree is built.
+
+The partition's hand-off (``make partition-handoff``, with ``-o`` on its
+final database) was written and read again in a clean ``sta`` session,
+which gave the working SDC's worst slacks in both modes.
+
 Top on the partition's final views, flow-T19
 --------------------------------------------
 
@@ -294,26 +310,34 @@ passes, against flow-T18b's and flow-T17b's:
      - 1,102
      - 3,992
      - 1,728
+   * - 5
+     - 868
+     -
+     - 1,369
+   * - 6
+     - 514
+     -
+     - 1,046
+   * - 7
+     - 251
+     -
+     - 978
+   * - 8
+     - 168
+     -
+     - 775
 
-The partition's margin table (the partition's half of ``make
-margin-table``, run on its own because the top had no final database)::
-
-    stage    endpoints stage wns final wns  margin   99.9%    near misses
-    placed       15589    -0.104     0.035   3.275   1.718   1.950      0
-    cts          15589    -0.053     0.035   1.299   0.999   0.945      0
-    grouted      15589    -0.197     0.035   0.677   0.585   0.551      0
-
-No endpoint that met a stage failed after extraction. The largest losses
-are the lane clock gates' enables at placement, whose gate clock is ideal
-there and early once the tree is built.
+flow-T19 converges, more slowly than flow-T17b, which had no marker left
+after its seventeenth pass. Its passes took 8 to 17 minutes each, and it
+was still routing when this work landed.
 
 Not run, and open
 -----------------
 
 * The top on flow-P19's views had not finished detailed routing when this
   work landed, and every run stops when it lands. So the top's antenna
-  stage, ECO rounds, final database, views, hand-off and whole sign-off
-  run, and the hierarchy's clock report, flat timing, top correlation,
+  stage, ECO rounds, final database, views, the top's hand-off and whole
+  sign-off run, and the hierarchy's clock report, flat timing, top correlation,
   the top's margin table and the top's scan flush were not run on this
   layout.
 * The padding's cost to the top's placement timing (placed -0.418 ns) is

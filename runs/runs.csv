@@ -137,4 +137,4 @@ flow-T19b,the same with one site of padding (trial); detailed route stopped afte
 flow-P19,whole signoff run --record on the final database (SIGNOFF OPEN: mutants and size; a first run failed structure on scan_out[1] before 3cb27bf),mlsd_partition,signoff,65530,85607,0.029,0.000,0.043,0,0 (DRC clean),1255091,2026-12-27-traceback-clock-and-narrower-partition.rst
 flow-T19,8a004c5 flow (queues over 720 um; one site of padding) on flow-P19's final views,mlsd,placed,21063,33764,-0.418,-6.525,,not routed,not routed,554842,2026-12-27-traceback-clock-and-narrower-partition.rst
 flow-T19,the same,mlsd,cts,21063,34598,-0.350,-1.586,0.035,not routed,not routed,590932,2026-12-27-traceback-clock-and-narrower-partition.rst
-flow-T19,the same; detailed route not ended when this was written (markers after each pass in the record),mlsd,grouted,21063,,-0.016,-0.018,-0.026,0,not routed,,2026-12-27-traceback-clock-and-narrower-partition.rst
+flow-T19,the same; detailed route still running at the landing (775 markers after nine passes),mlsd,grouted,21063,,-0.016,-0.018,-0.026,0,not routed,,2026-12-27-traceback-clock-and-narrower-partition.rst

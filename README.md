@@ -82,7 +82,10 @@ runs/2026-12-26-register-reset-scan-order-and-wire-estimate.rst.
 | DRC, LVS, antennas | clean | partition: DRC clean (3,804 s in the run), LVS and antennas clean, clock slew 44.5 ps (limit 150), port skew 0.365 ns; top: not run on this layout | whole `signoff run` of flow-P19 |
 
 The top's detailed route on flow-P19's final views (flow-T19, 8 threads)
-left these markers after its passes: TOPMARKERS.
+left 37,714, 17,299, 15,764, 3,174, 1,728, 1,369, 1,046, 978 and 775
+markers after its first nine passes, in about 110 minutes, and was still
+routing when this work landed, which stops it. flow-T17b had 168 after
+nine and none after seventeen.
 
 Open, in the order the design needs them: the top's detailed route,
 ECO rounds and final database on flow-P19's views, with the placement
