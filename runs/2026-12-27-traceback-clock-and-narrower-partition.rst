@@ -1,11 +1,11 @@
 Traceback clock, narrower partition and the top's dispatch queues
 =================================================================
 
-This record covers the second layout of issue 28's round: the partition
-laid out again with its traceback's registers held together and a core
-sized for the growth measured on flow-P18, and the top on its views with
-wider dispatch queues. Every stage ran from the committed scripts in a
-clean clone, with its build folder under ``/var/cache``.
+This record covers the partition laid out again with its traceback's
+registers held together and a core sized for the growth measured on
+flow-P18, and the top on its views with wider dispatch queues and padded
+cells. Every stage ran from the committed scripts in a clean clone, with
+its build folder under ``/var/cache``.
 
 Traceback clock
 ---------------
@@ -88,7 +88,32 @@ observation pins of partitions 1, 2 and 3 (x = 1,300 to 1,500, 2,700 to
 were the dispatch queues' body registers (1,241 times) and repair buffers.
 Those rows held 1,059 cells in 200 by 121 um, 76 to 78% of the area, 400
 to 500 of them buffers. Each queue had been held in 480 um with its
-registers one width apart. They are now held in 720 um, two widths apart.
+registers one width apart. They are now held in 720 um, two widths apart
+(88c9498).
+
+Two trials on flow-P19's clock-tree views followed, both to global route
+and then into detailed route, which was stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Rows under partitions 1 to 3's pins
+     - Placed setup
+     - Detailed route markers, passes 0 and 1
+   * - flow-T19a, queues over 720 um
+     - 76 to 86% full (the repair's ``wire`` buffers 450 in one window,
+       against 181 on flow-T17b)
+     - -0.220 ns
+     - 36,561, then stopped
+   * - flow-T19b, the same and one free site beside each cell when
+       legalized
+     - 67 to 71%
+     - -0.566 ns (the matched filter's multiplier stages)
+     - 37,269 and 16,955 (flow-T18b: 38,201 and 21,618)
+
+8a004c5 adds the padding at the top. Its cost to the matched filter's
+stages was left to the later repairs.
 
 Partition control mutants
 -------------------------
