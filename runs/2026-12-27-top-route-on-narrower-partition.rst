@@ -53,11 +53,16 @@ The worst path runs from partition 0's decided-word register in the strip
 The first ECO round resized 116 cells, added 15 fanout buffers, 16 hold
 buffers, 10 clock buffers and 2 delay buffers at the free registers' root,
 and rerouted 419 nets. Its detailed route started from 13,028 markers,
-against 923 on flow-T17b's first round, and stood at 13,028, 3,274, 2,825,
-1,968, 1,503, 1,141, 1,054, 954, 887 and 688 after its first ten passes,
-which took 7 to 17 minutes each on two or three busy cores. It was still
-routing when this work landed, which stops it, so the ECO rounds, the
-final database, the views and the hand-off of this top were not reached.
+against 923 on flow-T17b's first round, and reached none after 23 passes
+in 2 hours 33 minutes (up to 19 minutes a pass, mostly on two or three
+busy cores)::
+
+    13028 3274 2825 1968 1503 1141 1054 954 887 688 384 198
+    101 21 15 11 11 11 5 3 2 2 0
+
+The round then found 3 antenna nets and was routing them again when this
+work landed, which stops it. So the second round, the final database, the
+views and the hand-off of this top were not reached.
 Most of the first pass's markers were shorts, 4,934 on Metal3, 2,364 on
 Metal5 and 1,941 on Metal2. Where they stood was not read.
 
@@ -70,8 +75,7 @@ built the top's final database from the antenna stage's
 hierarchy's checks on it. These figures are of a database that the ECO
 rounds still change, and are not the layout's hand-off figures.
 
-The whole run on that database, as far as it had come when this work
-landed (sign-off's DRC item was still running its last deck)::
+The whole run on that database::
 
     PASS  structure    6 of 6 items passed, 109 s
     PASS  routing      6 of 6 items passed, 395 s
@@ -86,20 +90,31 @@ landed (sign-off's DRC item was still running its last deck)::
     PASS  gatesim      24 of 24 items passed, 904 s
     PASS  ir           2 of 2 items passed, 976 s
     PASS  mutants      2 of 2 items passed, 1941 s
+    PASS  drc          3 of 3 items passed, 5313 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    FAIL  record       13 of 19 items passed, 0 s
+    SIGNOFF FAIL mlsd (not signed off): 26 passed; failed: slack, electrical, record; open: levels; not applicable: lock, frozen, rebuilt, faults
 
-Every other item that had ended passed (design, size, placement, grid,
-antenna, crossings, parasitics, corners, macros, constrained, sdc,
-exceptions, power, coverage, rtl). The worst static drop was 2.58 mV on
+Every other item passed (design, size, placement, grid, antenna,
+crossings, parasitics, corners, macros, constrained, sdc, exceptions,
+power, coverage, rtl, goals). The record item compares the figures with
+those of flow-T17b in ``runs/signoff.csv``, which this layout changes
+(die area, power 502.29 mW against 533.06, setup), and levels is open on
+the partition's verdict. The worst static drop was 2.58 mV on
 VDD and 2.26 mV on VSS (``ir/VDD.log`` and ``ir/VSS.log``). This clone had
 no lock folder beside it, so the lock item was not applicable there.
 
-Five of sign-off's six DRC decks had ended. One of them reported 8
-Metal4 minimum-area markers (M4.d, 0.144 um2), two in each partition at
-the same place: 0.2 by 0.57 um, 2.79 to 3.36 um above the partition's
-south edge, at 643.34 and 661.40 um from its west edge. The partition's
-own DRC is clean there, and flow-T17b's top had no such marker, so they
-come from how the top's layout meets the partition's at those two points.
-The shapes there were not read before this work landed.
+One of sign-off's six DRC decks wrote 8 Metal4 minimum-area markers
+(M4.d, 0.144 um2) into its report (``drc/extra5.lyrdb``), and the DRC item
+passed with them. They stand two in each partition at the same place,
+0.2 by 0.57 um, 2.79 um above the partition's south edge. In the
+partition's own GDS each is a Metal4 box of that size whose upper end is
+joined by the Metal4 pads of a Via3 and a Via4 cell, 0.1459 um2 when
+merged. Sign-off's DRC copy (``drc/checked.gds``) holds the box, flattened
+into the top cell, but not the two via cells, and a KLayout probe (not
+committed) found all eight shapes merged with their pads in the top's
+own GDS. Why the item passes with the markers in the deck's report was not
+read.
 
 The stricter copy of the kit's antenna deck from sign-off's tool notes,
 run with KLayout on the top's GDS before ECO (52 minutes), reported three
@@ -159,7 +174,8 @@ the limit after it was not measured, because the round did not finish.
 Not run, and open
 -----------------
 
-* The top's ECO rounds did not finish, so its final database, views,
+* The top's ECO rounds did not finish (the first was in its antenna
+  repair), so its final database, views,
   hand-off and whole sign-off run on the repaired layout, and the
   hierarchy's checks on it, were not run.
 * On the database before the ECO rounds: setup -0.511 ns, hierarchy skew
@@ -170,6 +186,5 @@ Not run, and open
   folder beside the clone, so their lock item was not applicable. The lock
   item passed in a run of ``--only lock`` on both levels in the same
   clone, and in the local CI.
-* Sign-off's DRC on the database before ECO had not ended its last deck,
-  and its 8 Metal4 minimum-area markers at the partitions' south edges are
-  not yet explained or mended.
+* The 8 Metal4 minimum-area markers in the report of sign-off's DRC deck,
+  with the DRC item passing, are explained only as far as above.

@@ -140,5 +140,5 @@ flow-T19,the same,mlsd,cts,21063,34598,-0.350,-1.586,0.035,not routed,not routed
 flow-T19,the same; detailed route still running at the landing (775 markers after nine passes),mlsd,grouted,21063,,-0.016,-0.018,-0.026,0,not routed,,2026-12-27-traceback-clock-and-narrower-partition.rst
 flow-T19,3cb27bf flow from flow-T19's saved global-routed database (detailed route restarted at 11 threads; 19 passes),mlsd,drouted,21063,,,,,0,0 markers,,2026-12-27-top-route-on-narrower-partition.rst
 flow-T19,the same: antenna stage (9 nets repaired); final database built from it (FINAL_FROM=routed) before the ECO rounds,mlsd,routed,21063,35983,-0.511,-11.065,0.029,0,0 markers,601064,2026-12-27-top-route-on-narrower-partition.rst
-flow-T19,whole signoff run on that database before the ECO rounds (slack and electrical fail; DRC's last deck not ended at the landing),mlsd,signoff,21063,35983,-0.511,-11.065,0.029,0,8 M4.d in five of six decks,601064,2026-12-27-top-route-on-narrower-partition.rst
-flow-T19,first ECO round; its detailed route was still running at the landing,mlsd,eco,21063,,,,,0,not ended,,2026-12-27-top-route-on-narrower-partition.rst
+flow-T19,whole signoff run on that database before the ECO rounds (SIGNOFF FAIL: slack, electrical, record),mlsd,signoff,21063,35983,-0.511,-11.065,0.029,0,0 (DRC clean),601064,2026-12-27-top-route-on-narrower-partition.rst
+flow-T19,first ECO round; routed to 0 markers after 23 passes and stopped by the landing in its antenna repair (3 nets),mlsd,eco,21063,,,,,0,0 markers before the antenna repair,,2026-12-27-top-route-on-narrower-partition.rst

@@ -32,8 +32,8 @@ database, the top's whole run before its ECO rounds, and the local CI on
 
 The partition meets every figure that it owns except its cell count and
 control mutants. The top on its views routed with no marker and no antenna
-net, but its first ECO round had not finished routing when this work
-landed. Its figures marked "before ECO" are from a final database built
+net. Its first ECO round routed to no marker after 23 passes and was
+repairing three antenna nets when this work landed, which stops it. Its figures marked "before ECO" are from a final database built
 from the antenna stage's (`make top-final FINAL_FROM=routed`), which the ECO
 rounds still change: setup -0.511 ns on the 4 mm path from partition 0's
 decided words to the merge, skew over every sink of the hierarchy 0.761 ns,
@@ -53,7 +53,7 @@ not.
 | Placed setup slack, slow corner | no worse than -0.36 ns | partition -0.104 ns; top **-0.418 ns** with the new padding: **missed** | flow-P19, flow-T19 |
 | Setup and hold after global route, estimated | met | partition **-0.197 ns**, hold +0.086 / **-0.017 ns**; top **-0.016 ns**, hold +0.074 / **-0.026 ns**: **missed** | flow-P19, flow-T19 |
 | Global route | no overflow | 0 at both levels | flow-P19, flow-T19 |
-| Detailed route | no markers and no antenna nets | partition 0 markers in 4,073 s (8 threads), 0 antenna nets after the antenna stage and both ECO rounds; top 0 markers after 19 passes in 8,616 s (11 threads), 9 antenna nets repaired and 0 left after the antenna stage; the top's first ECO round not ended (688 markers after ten passes) | flow-P19, flow-T19 |
+| Detailed route | no markers and no antenna nets | partition 0 markers in 4,073 s (8 threads), 0 antenna nets after the antenna stage and both ECO rounds; top 0 markers after 19 passes in 8,616 s (11 threads), 9 antenna nets repaired and 0 left after the antenna stage; the top's first ECO round routed to 0 markers after 23 passes, then stopped by the landing in its antenna repair (3 nets) | flow-P19, flow-T19 |
 | Routed levels, extracted | setup and hold met | partition: setup +0.029 ns, hold +0.043 ns (the flow's own report +0.033 ns, +0.190 / +0.038 ns); top before ECO: setup **-0.511 ns** (73 endpoints), hold +0.117 / +0.029 ns | whole `signoff run` of flow-P19 and of flow-T19 before ECO |
 | Slew at the pins | within each pin's limit | partition: every pin within its limit (closest the decision memory's B_ADDR[4], 0.5945 ns against 0.5952 ns); top before ECO: slew and capacitance within every limit, **4 pins over the fanout limit** of 8 (two nets of 48 and 46 loads that the global route's split left at 23 to 25 loads on each side) | whole `signoff run` of flow-P19 and of flow-T19 before ECO |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns from `clk`, 2.4 ns to the partition pins | partition 1.645 to 2.089 ns after its clock pin; top: partition clock pins 1.295 to 1.397 ns, the top's own sinks 2.625 to 3.246 ns, 3.386 ns at the latest through a partition (all extracted, top before ECO) | `scripts/clock_report.tcl` on flow-P19's final database and flow-T19's before ECO |
@@ -69,7 +69,7 @@ not.
 | Flat timing across the hierarchy | setup and hold met in both modes | before ECO: func slow setup **-0.511 ns**, hold +0.117 / +0.029 ns, shift met: **missed** | `make flat-timing`, flow-T19 before ECO |
 | Setup margin of each stage | every endpoint that meets a stage with its margin meets after extraction | partition: margins of 3.275, 1.299 and 0.677 ns at placement, clock tree and global route, with no endpoint that met a stage failing after extraction; top against its database before ECO: margins of 2.420, 1.177 and 0.525 ns, with 42, 66 and 73 endpoints that met a stage failing | `make margin-table`, flow-P19 and flow-T19 before ECO |
 | IR drop | 2.0% partition, 1.0% top | partition 0.16% (1.94 mV, worst rail) at 110.5 mW; top before ECO 0.22% (2.58 mV on VDD) | whole `signoff run` of flow-P19 and of flow-T19 before ECO |
-| DRC, LVS, antennas | clean | partition: DRC clean (3,804 s in the run), LVS and antennas clean, clock slew 44.5 ps (limit 150), port skew 0.365 ns; top before ECO: LVS, antennas and clock figures pass, **8 Metal4 minimum-area markers** at the partitions' south edges in five of six DRC decks, the sixth not ended | whole `signoff run` of flow-P19 and of flow-T19 before ECO |
+| DRC, LVS, antennas | clean | partition: DRC clean (3,804 s in the run), LVS and antennas clean, clock slew 44.5 ps (limit 150), port skew 0.365 ns; top before ECO: DRC clean (5,313 s in the run), LVS, antennas and clock figures pass | whole `signoff run` of flow-P19 and of flow-T19 before ECO |
 
 Open, in the order the design needs them: the top's ECO rounds, final
 database, views and hand-off on flow-P19's views, then its whole sign-off
