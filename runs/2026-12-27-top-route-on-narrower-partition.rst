@@ -123,6 +123,9 @@ with cumulative ratios of 218.3, 200.5 and 200.4 against 200 (the
 partition at local (311.7, 2025) um, (413.8, 1276) um and (941.9, 614) um).
 The tool notes let a ratio up to 220 stand, and all three are within it.
 
+.. image:: images/top_routed_narrower_partition.jpg
+   :alt: The top's final database built from its antenna stage: the four partitions in a row and the strip along the south edge
+
 The project's checks on that database:
 
 .. list-table::
