@@ -397,6 +397,7 @@ proc group_roots {net} {
 proc strengthen_sram_drivers {limit} {
   set block [ord::get_db_block]
   set strengthened 0
+  set ::strengthened_nets {}
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach inst [$block getInsts] {
@@ -409,6 +410,7 @@ proc strengthen_sram_drivers {limit} {
         set driver [tree_driver $net]
         if {$driver ne ""} {
           dict set drivers [$driver getInst] 1
+          dict set ::strengthened_nets $net 1
         }
       }
     }

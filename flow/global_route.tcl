@@ -157,9 +157,39 @@ puts "grouted: hold repaired in [stage_time]"
 # parasitics inconsistent for any later repair in the session (EST-0104).
 global_route -start_incremental
 set strengthened [strengthen_sram_drivers $sram_input_slew]
+
+# Put a delay cell in front of each SRAM input that a stronger driver took under the
+# hold margin, where setup has a nanosecond to spare. On flow-P19 a buf_4 in place
+# of a buf_2 left the covariance memory's B_ADDR[3] 0.017 ns short at the fast
+# corner. The cells are built in the database, since the resizer stops after the
+# swaps above.
+set delay_master [[ord::get_db] findMaster [lindex $hold_cells 0]]
+set delayed 0
+foreach net [dict keys $strengthened_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set pin [get_pins "[sta_name [$inst getName]]/[[$iterm getMTerm] getName]"]
+    set hold_slack [get_property $pin slack_min]
+    if {$hold_slack >= $hold_margin || [get_property $pin slack_max] < 1.0} continue
+    incr delayed
+    set output [odb::dbNet_create $block sram_hold_net_$delayed]
+    set cell [odb::dbInst_create $block $delay_master sram_hold_$delayed]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    [$cell findITerm VDD] connect [$block findNet VDD]
+    [$cell findITerm VSS] connect [$block findNet VSS]
+    $iterm disconnect
+    $iterm connect $output
+    lassign [$iterm getAvgXY] - x y
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    puts [format "grouted: delay cell before %s, hold slack %.3f ns" [get_full_name $pin] $hold_slack]
+  }
+}
 legalize
 global_route -end_incremental -congestion_report_file $report_dir/congestion_sram.rpt
-puts "grouted: $strengthened drivers of SRAM inputs strengthened"
+puts "grouted: $strengthened drivers of SRAM inputs strengthened, $delayed delay cells put before their pins"
 
 # Repair antennas with diodes.
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
