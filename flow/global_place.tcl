@@ -378,8 +378,13 @@ if {$design eq $partition} {
 
 # Place for timing and for routing. The lanes' buses fill most of Metal2 to Metal4
 # on average, so the placer spreads the cells close to the utilization and widens
-# the cells in crowded regions.
-global_placement -timing_driven -routability_driven -density $density
+# the cells in crowded regions. A level that is legalized with padding is placed
+# with it, so that legalizing moves its cells little.
+set padding {}
+if {$placement_padding($design)} {
+  set padding [list -pad_left $placement_padding($design) -pad_right $placement_padding($design)]
+}
+global_placement -timing_driven -routability_driven -density $density {*}$padding
 
 # Stitch the chains again on the flops' new places, since the placement above moves
 # them hundreds of um from where they were first ordered.

@@ -149,6 +149,15 @@ if {[catch {detailed_placement} message]} {
   puts "WARNING: detailed placement failed with the default reach, retrying with a wider one"
   detailed_placement -max_displacement {2000 400}
 }
+
+# Repair setup again on the legal places of a padded level, by sizing and swaps
+# alone, and legalize what it resized. On flow-P19's clock-tree views the top read
+# +0.003 ns after its repair and -0.566 ns once legalized with the padding.
+if {$placement_padding($design)} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -skip_buffering
+  legalize
+}
 optimize_mirroring
 utl::teeFileBegin $report_dir/check_placement.rpt
 set failed [catch {check_placement -verbose} message]
