@@ -195,8 +195,11 @@ puts "grouted: $strengthened drivers of SRAM inputs strengthened, $delayed delay
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 
 # Split the nets that the diodes took over the fanout limit, since timing counts a
-# diode as a load. A buffer takes the logic loads nearest the driver, and the
-# diodes stay on the long wire that they guard.
+# diode as a load. The loads nearest the driver stay on its net, and the rest, in
+# order along the longer side of their spread, form groups of at most the limit,
+# each behind a buffer at its centre. A diode is a load like any other, so it goes
+# with the gate beside it, and the antenna check below sees each new wire. The
+# history memories' bit-mask nets of 24 pins came to 48 loads with their diodes.
 set splits {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -209,25 +212,34 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  set excess [expr {[llength $loads] - $max_fanout}]
-  if {$driver eq "" || $excess <= 0} continue
+  if {$driver eq "" || [llength $loads] <= $max_fanout} continue
 
   lassign [$driver getAvgXY] - x y
-  set logic {}
+  set placed {}
   foreach iterm $loads {
-    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
     lassign [$iterm getAvgXY] - load_x load_y
-    lappend logic [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+    lappend placed [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y $iterm]
   }
-  set moved [lrange [lsort -real -index 0 $logic] 0 $excess]
-  set center_x 0
-  set center_y 0
-  foreach entry $moved {
-    lassign $entry - - load_x load_y
-    set center_x [expr {$center_x + $load_x / [llength $moved]}]
-    set center_y [expr {$center_y + $load_y / [llength $moved]}]
+  set placed [lsort -real -index 0 $placed]
+  for {set kept [expr {$max_fanout - 1}]} {$kept >= 0} {incr kept -1} {
+    set groups [expr {int(ceil(([llength $placed] - $kept) / double($max_fanout)))}]
+    if {$kept + $groups <= $max_fanout} break
   }
-  lappend splits [list $net [llength $loads] [lmap entry $moved {lindex $entry 1}] $center_x $center_y]
+  if {$kept < 0} {
+    stage_error "net [$net getName] has [llength $loads] loads, too many to split once"
+  }
+  set moved [lrange $placed $kept end]
+  set xs [lmap load $moved {lindex $load 1}]
+  set ys [lmap load $moved {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set moved [lsort -integer -index $axis $moved]
+  set size [expr {int(ceil([llength $moved] / double($groups)))}]
+  for {set first 0} {$first < [llength $moved]} {incr first $size} {
+    set group [lrange $moved $first [expr {$first + $size - 1}]]
+    set center_x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set center_y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    lappend splits [list $net [llength $loads] [lmap load $group {lindex $load 3}] $center_x $center_y]
+  }
 }
 
 # Build the buffers in the database, like the tree's own, and reroute what they change.
