@@ -108,17 +108,17 @@ proc add_clock_buffer {name master input output x y} {
   return $inst
 }
 
-if {[llength $partition_pins]} {
-  # Keep the buffers below out of the macros and their halos.
-  set macro_boxes {}
-  set halo [expr {round($macro_halo * $dbu)}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
+# Keep the buffers below out of the macros and their halos.
+set macro_boxes {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
 
+if {[llength $partition_pins]} {
   # Put a root buffer at the clock port, ahead of both the top's tree and the trunk.
   set port_box [[lindex [$trunk_port getBPins] 0] getBBox]
   set root_net [odb::dbNet_create $block clknet_trunk_root]
@@ -482,6 +482,47 @@ if {[llength $partition_pins]} {
     }
   }
   puts "cts: groups balanced with $delay_buffers delay buffers in [stage_time]"
+}
+
+# Split each clock net that drives more than the fanout limit. The tree builder
+# gave the register clock's root 16 loads at the top. The loads, in order along the
+# longer side of their spread, form equal groups of at most the limit, and each
+# group gets a buffer at its centre, so every load gains the same buffer.
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $max_fanout} continue
+  set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+  if {$groups > $max_fanout} {
+    stage_error "clock net [$net getName] has [llength $loads] loads, too many to split once"
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    incr split_buffers
+    set output [odb::dbNet_create $block clknet_split_$split_buffers]
+    $output setSigType CLOCK
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    add_clock_buffer clkbuf_split_$split_buffers $clock_split_buffer $net $output $x $y
+  }
+  puts "cts: [$net getName] split into $groups groups of its [llength $loads] loads"
 }
 
 # Legalize the tree's buffers.

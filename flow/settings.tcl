@@ -75,6 +75,10 @@ array set keep_placement_buffers {mlsd_partition 1 mlsd 0}
 # configuration wires' repeaters and the repair's buffers, and detailed route left
 # thousands of markers there. With it they held 67 to 71%.
 array set placement_padding {mlsd_partition 0 mlsd 1}
+
+# The gates that feed only these registers are moved next to them after global
+# placement, so that the words from the far partitions cross the strip on wires alone.
+array set pulled_registers {mlsd_partition {} mlsd {u_merge.merge_word u_register_file.readback_result}}
 set port_buffer sg13g2_buf_4
 set max_wire_length 400
 set repair_slew 0.5
@@ -98,6 +102,9 @@ set cts_cluster_diameter 100.0
 # no leaf net with room for, or that stands far from its driver, gets a buffer of
 # this cell.
 set eco_clock_buffer sg13g2_buf_8
+
+# A clock net over the fanout limit after the tree is split behind buffers of this cell.
+set clock_split_buffer sg13g2_buf_8
 
 # The partitions' clock trunk, at the top, runs this far south of their clock pins,
 # in um. It carries no sinks, so its repeaters stand up to 700 um apart rather than
