@@ -441,6 +441,59 @@ if {!$keep_placement_buffers($design)} {
   }
   puts "global: removed [llength $names] buffers of the timing-driven placement"
 }
+# Move each gate whose loads are all among the listed registers, or gates already
+# moved, to the middle of those loads, working back from the registers. The placer
+# left the merge's grant gates for partitions 0 and 1 at x = 1,840 um, between their
+# slices, so the grant ran 1.7 mm west to them and the word ran back east to the
+# merge (flow-T19: placed -0.418 ns, routed -0.511 ns on that path).
+set targets {}
+foreach inst [$block getInsts] {
+  foreach pattern $pulled_registers($design) {
+    if {[string match $pattern* [$inst getName]] && [[$inst getMaster] getName] in $scan_twins} {
+      dict set targets $inst 1
+    }
+  }
+}
+set pulled {}
+set frontier [dict keys $targets]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {[dict exists $targets $inst] && [[$iterm getMTerm] getName] ne "D"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set driver [tree_driver $net]
+      if {$driver eq ""} continue
+      set gate [$driver getInst]
+      set master [[$gate getMaster] getName]
+      if {[dict exists $targets $gate] || [dict exists $pulled $gate] || [[$gate getMaster] isBlock]
+          || $master in $scan_twins || [string match sg13g2_tie* $master] || [is_clock_gate $gate]
+          || [$gate getPlacementStatus] ne "PLACED"} continue
+      set xs {}
+      set ys {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {![dict exists $targets $load_inst] && ![dict exists $pulled $load_inst]} {
+          set xs {}
+          break
+        }
+        lassign [$load_inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {![llength $xs]} continue
+      $gate setLocation [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      dict set pulled $gate 1
+      lappend next $gate
+    }
+  }
+  set frontier $next
+}
+puts "global: [dict size $pulled] gates moved to the [dict size $targets] registers of [join $pulled_registers($design) {, }]"
+
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [join $chain_report \n]
 close $report
