@@ -438,6 +438,36 @@ puts "eco: $port_diodes diodes beside the gates of [llength $port_loads] input p
 # wires first.
 strengthen_sram_drivers $sram_input_slew
 repair_design
+
+# Strengthen the driver of each pin that the repair leaves over its slew limit. On
+# flow-P20 it left the scan enable's branch to the lane clock gates, a buf_1 at the
+# partition's south edge with loads up to 1 mm away, at 2.54 ns against 2.507 ns.
+for {set round 1} {$round <= 3} {incr round} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    if {![regexp {^(sg13g2_.*)_(\d+)$} [get_property [get_cells $name] ref_name] -> function drive]} continue
+    foreach stronger {2 4 8 16} {
+      if {$stronger > $drive && [[ord::get_db] findMaster ${function}_$stronger] ne "NULL"} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */${function}_$stronger] 0]
+        incr resized
+        break
+      }
+    }
+  }
+  puts "eco: $resized drivers of pins over their slew limit strengthened in round $round"
+  if {!$resized} break
+}
+
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
