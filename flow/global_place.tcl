@@ -119,6 +119,59 @@ if {$design ne $partition} {
     }
     puts [format "global: %d dispatch queue cells of %s held in %d rows under x %.1f um" \
       [llength $members] $name [expr {$row_index + 1}] [expr {double($centre) / $dbu}]]
+    set queue_bottom [[$row getBBox] yMin]
+
+    # Hold the partition's decided-word slice in the rows under its queue, centred on
+    # its decided-word pins. Left to the placer, partition 0's slice kept its
+    # accept gate at the partition and its out_valid register at the merge, 4 mm
+    # east, so the path between them crossed the strip twice (flow-T20, -0.193 ns
+    # at global route).
+    set pin_x {}
+    foreach iterm [$partition_inst getITerms] {
+      if {![string match dec_* [[$iterm getMTerm] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend pin_x $x }
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+    set prefix "g_decided\\\[$index\\\].u_slice."
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] == 0} { lappend members $inst }
+    }
+    if {![llength $members]} {
+      stage_error "no decided-word slice cells for $name"
+    }
+    set left [expr {max([$core xMin], $centre - $queue_width / 2)}]
+    set left [expr {min($left, [$core xMax] - $queue_width)}]
+    set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_dbu) * $site_dbu}]
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $left && [$box xMax] >= $left + $queue_width && [$box yMin] < $queue_bottom} {
+        lappend rows [list [$box yMin] $row]
+      }
+    }
+    set rows [lsort -integer -decreasing -index 0 $rows]
+    set row_index 0
+    set x $left
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $left + $queue_width} {
+        incr row_index
+        set x $left
+      }
+      set row [lindex $rows $row_index 1]
+      if {$row eq ""} {
+        stage_error "no row left for the decided-word slice of $name"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend queues $inst
+      set x [expr {$x + 3 * $width}]
+    }
+    puts [format "global: %d decided-word slice cells of %s held in %d rows under x %.1f um" \
+      [llength $members] $name [expr {$row_index + 1}] [expr {double($centre) / $dbu}]]
   }
 }
 
