@@ -13,6 +13,80 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 
+# Split the nets over the fanout limit, since timing counts a diode as a load. The
+# loads nearest the driver stay on its net, and the rest, in order along the longer
+# side of their spread, form groups of at most the limit, each behind a buffer at
+# its centre. A diode is a load like any other, so it goes with the gate beside it.
+# The history memories' bit-mask nets of 24 pins came to 48 loads with their
+# diodes. Returns the count of buffers.
+set split_count 0
+proc split_over_fanout {} {
+  global max_fanout split_buffer split_count
+  set block [ord::get_db_block]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $max_fanout} continue
+
+    lassign [$driver getAvgXY] - x y
+    set placed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - load_x load_y
+      lappend placed [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y $iterm]
+    }
+    set placed [lsort -real -index 0 $placed]
+    for {set kept [expr {$max_fanout - 1}]} {$kept >= 0} {incr kept -1} {
+      set groups [expr {int(ceil(([llength $placed] - $kept) / double($max_fanout)))}]
+      if {$kept + $groups <= $max_fanout} break
+    }
+    if {$kept < 0} {
+      stage_error "net [$net getName] has [llength $loads] loads, too many to split once"
+    }
+    set moved [lrange $placed $kept end]
+    set xs [lmap load $moved {lindex $load 1}]
+    set ys [lmap load $moved {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set moved [lsort -integer -index $axis $moved]
+    set size [expr {int(ceil([llength $moved] / double($groups)))}]
+    for {set first 0} {$first < [llength $moved]} {incr first $size} {
+      set group [lrange $moved $first [expr {$first + $size - 1}]]
+      set center_x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set center_y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      lappend splits [list $net [llength $loads] [lmap load $group {lindex $load 3}] $center_x $center_y]
+    }
+  }
+
+  # Build the buffers in the database, like the tree's own.
+  set buffer_master [[ord::get_db] findMaster $split_buffer]
+  foreach split $splits {
+    lassign $split net loads moved x y
+    incr split_count
+    set output [odb::dbNet_create $block fanout_split_net_$split_count]
+    set buffer [odb::dbInst_create $block $buffer_master fanout_split_$split_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($x - [$buffer_master getWidth] / 2)}] [expr {round($y - [$buffer_master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    puts "grouted: [$net getName] split, [llength $moved] of its $loads loads behind fanout_split_$split_count"
+  }
+  return [llength $splits]
+}
+
 # The partitions' abstracts carry no gate area of their own, so the router cannot
 # see the antenna on a wire into them. Put a diode beside every partition input
 # and beside every gate that a partition output drives.
@@ -72,6 +146,12 @@ if {$diodes || $sram_diodes} {
   global_connect
   legalize
   puts "grouted: $diodes diodes at the partitions' pins, $sram_diodes at the SRAMs' inputs"
+}
+
+# Split the nets that these diodes took over the fanout limit before the routes are
+# timed, so that the repairs below see the buffers.
+if {[split_over_fanout]} {
+  legalize
 }
 
 # Take the tree's non-default rules off. Under congestion the router drops them a
@@ -194,80 +274,13 @@ puts "grouted: $strengthened drivers of SRAM inputs strengthened, $delayed delay
 # Repair antennas with diodes.
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 
-# Split the nets that the diodes took over the fanout limit, since timing counts a
-# diode as a load. The loads nearest the driver stay on its net, and the rest, in
-# order along the longer side of their spread, form groups of at most the limit,
-# each behind a buffer at its centre. A diode is a load like any other, so it goes
-# with the gate beside it, and the antenna check below sees each new wire. The
-# history memories' bit-mask nets of 24 pins came to 48 loads with their diodes.
-set splits {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] <= $max_fanout} continue
-
-  lassign [$driver getAvgXY] - x y
-  set placed {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] - load_x load_y
-    lappend placed [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y $iterm]
-  }
-  set placed [lsort -real -index 0 $placed]
-  for {set kept [expr {$max_fanout - 1}]} {$kept >= 0} {incr kept -1} {
-    set groups [expr {int(ceil(([llength $placed] - $kept) / double($max_fanout)))}]
-    if {$kept + $groups <= $max_fanout} break
-  }
-  if {$kept < 0} {
-    stage_error "net [$net getName] has [llength $loads] loads, too many to split once"
-  }
-  set moved [lrange $placed $kept end]
-  set xs [lmap load $moved {lindex $load 1}]
-  set ys [lmap load $moved {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set moved [lsort -integer -index $axis $moved]
-  set size [expr {int(ceil([llength $moved] / double($groups)))}]
-  for {set first 0} {$first < [llength $moved]} {incr first $size} {
-    set group [lrange $moved $first [expr {$first + $size - 1}]]
-    set center_x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set center_y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    lappend splits [list $net [llength $loads] [lmap load $group {lindex $load 3}] $center_x $center_y]
-  }
-}
-
-# Build the buffers in the database, like the tree's own, and reroute what they change.
-if {[llength $splits]} {
-  global_route -start_incremental
-  set buffer_master [[ord::get_db] findMaster $split_buffer]
-  set count 0
-  foreach split $splits {
-    lassign $split net loads moved x y
-    incr count
-    set output [odb::dbNet_create $block fanout_split_net_$count]
-    set buffer [odb::dbInst_create $block $buffer_master fanout_split_$count]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $buffer setLocation [expr {round($x - [$buffer_master getWidth] / 2)}] [expr {round($y - [$buffer_master getHeight] / 2)}]
-    $buffer setPlacementStatus PLACED
-    puts "grouted: [$net getName] split, [llength $moved] of its $loads loads behind fanout_split_$count"
-  }
-  legalize
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_split.rpt
-
-  # Check the changed nets' antennas again.
+# Split the nets that the antenna repair took over the fanout limit, reroute them,
+# and check their antennas again.
+global_route -start_incremental
+set split [split_over_fanout]
+legalize
+global_route -end_incremental -congestion_report_file $report_dir/congestion_split.rpt
+if {$split} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 }
 
