@@ -240,7 +240,16 @@ lists the registers that the top's main paths pass.
 
 The flow holds each dispatch queue, with its broadcast register and its
 returned pop, in the rows under its partition's observation pins, and
-leaves the credits and space flags free to sit beside the history.
+leaves the credits and space flags free to sit beside the history. Each
+partition's decided-word slice is held in the rows under its queue, centred
+on the decided-word pins, so that only the words and the merge's ready
+cross the strip. After global placement the flow moves every gate that feeds only the merge's word
+registers, or only the register file's readback result, to the middle of
+its loads. The merge's grant then selects the words beside the merge, and
+partition 0's word crosses the strip once, on wire and repeaters alone.
+Every top-level cell keeps one free site on each side, and the global
+placement spreads the cells with that padding, so that legalizing moves
+them little.
 
 Sample decode
 ~~~~~~~~~~~~~
@@ -861,7 +870,8 @@ period. The traceback's 48 registers are held in the rows under the
 decision memory's output registers, so that its clock gate and its whole
 clock branch stay in the south band. The drivers of the decision memory's inputs, which come from the
 lane band round the SRAM stack, are strengthened on the global routes
-until their slew is under 0.4 ns. The two-port SRAM
+until their slew is under 0.4 ns, and an input that the stronger driver
+takes under the hold margin gets a delay cell in front of its pin. The two-port SRAM
 is 702.83 um wide and 136.97 um high, so the three of them take 411 um of
 the partition's height.
 

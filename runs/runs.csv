@@ -142,3 +142,25 @@ flow-T19,3cb27bf flow from flow-T19's saved global-routed database (detailed rou
 flow-T19,the same: antenna stage (9 nets repaired); final database built from it (FINAL_FROM=routed) before the ECO rounds,mlsd,routed,21063,35983,-0.511,-11.065,0.029,0,0 markers,601064,2026-12-27-top-route-on-narrower-partition.rst
 flow-T19,whole signoff run on that database before the ECO rounds (SIGNOFF FAIL: slack, electrical, record),mlsd,signoff,21063,35983,-0.511,-11.065,0.029,0,0 (DRC clean),601064,2026-12-27-top-route-on-narrower-partition.rst
 flow-T19,first ECO round; routed to 0 markers after 23 passes and stopped by the landing in its antenna repair (3 nets),mlsd,eco,21063,,,,,0,0 markers before the antenna repair,,2026-12-27-top-route-on-narrower-partition.rst
+flow-P20,a62b7bb global route (with 6ecd5be's delay cell before an SRAM input that a strengthened driver takes under the hold margin); the stages before it (0dec9fa) repeat flow-P19 exactly,mlsd_partition,grouted,65530,,-0.197,-0.583,0.050,0,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+flow-P20,the same: detailed route 0 markers in 2237 s at 10 threads; antenna stage; extracted,mlsd_partition,routed,65530,,-0.035,-0.084,-0.016,0,0,,2026-12-28-top-placement-and-partition-hold.rst
+flow-P20,first ECO pass on a62b7bb (273 and 17 nets rerouted) and final; its whole signoff run failed electrical (3 lane clock gate SCE pins at 2.54 ns against 2.507) and was stopped,mlsd_partition,final,65530,85630,0.050,0.000,0.040,0,0,1255195,2026-12-28-top-placement-and-partition-hold.rst
+flow-P20,c673046 ECO rounds from the antenna stage (1 slew driver strengthened; 275 and 17 nets rerouted) and final,mlsd_partition,final,65530,85630,0.050,0.000,0.040,0,0,1255196,2026-12-28-top-placement-and-partition-hold.rst
+trial-T20a,17d8b8d flow on flow-P20's clock-tree views (global placement with the padding; setup repair after legalizing),mlsd,placed,21063,,0.014,,,not routed,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+trial-T20a,the same,mlsd,grouted,21063,,-0.034,,0.051,0,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+trial-T20b,dd5cb28 flow on the same views (grant gates moved to the merge; fanout split in groups of eight; clock nets split at the tree),mlsd,placed,21063,,0.029,,,not routed,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+trial-T20b,the same; detailed route at 4 threads stopped after two passes (34982 then 13496 markers),mlsd,grouted,21063,,-0.029,,0.054,0,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+flow-T20,c673046 flow on flow-P20's final views,mlsd,placed,21063,33852,0.018,0.000,,not routed,not routed,570805,2026-12-28-top-placement-and-partition-hold.rst
+flow-T20,the same,mlsd,cts,21063,34727,-0.194,-0.457,0.043,not routed,not routed,607679,2026-12-28-top-placement-and-partition-hold.rst
+flow-T20,the same,mlsd,grouted,21063,,-0.193,-0.200,0.051,0,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+trial-T20c,003d024 flow on flow-P20's clock-tree views (decided-word slices held under the dispatch queues),mlsd,grouted,21063,,-0.119,-0.232,0.052,0,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+trial-T20d,1047888 flow on the same views (fanout split before the routes are timed),mlsd,grouted,21063,,0.001,0.000,0.050,0,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+flow-T21,1047888 flow on flow-P20's final views,mlsd,placed,21063,33529,0.018,0.000,,not routed,not routed,568433,2026-12-28-top-placement-and-partition-hold.rst
+flow-T21,the same,mlsd,cts,21063,34375,-0.109,-0.210,0.040,not routed,not routed,604602,2026-12-28-top-placement-and-partition-hold.rst
+flow-T21,the same,mlsd,grouted,21063,,0.002,0.000,0.052,0,not routed,,2026-12-28-top-placement-and-partition-hold.rst
+flow-T20,the same: detailed route 0 markers after 12 passes in 4786 s at 9 threads,mlsd,drouted,21063,,,,,0,0 markers,,2026-12-28-top-placement-and-partition-hold.rst
+flow-T20,the same: antenna stage (15 nets repaired; 0 antenna nets); extracted,mlsd,routed,21063,36160,-0.175,-0.885,0.016,0,0,616785,2026-12-28-top-placement-and-partition-hold.rst
+flow-T20,the same: ECO rounds (155 and 39 nets rerouted) and final,mlsd,final,21063,36288,-0.004,-0.004,0.050,0,0,617965,2026-12-28-top-placement-and-partition-hold.rst
+flow-T20,whole signoff run --record on the final database (SIGNOFF FAIL: slack on one endpoint; levels open),mlsd,signoff,21063,36288,-0.004,-0.004,0.050,0,0 (DRC clean),617965,2026-12-28-top-placement-and-partition-hold.rst
+flow-P20,whole signoff run --record on the final database (SIGNOFF OPEN: mutants and size),mlsd_partition,signoff,65530,85630,0.050,0.000,0.050,0,0 (DRC clean),1255196,2026-12-28-top-placement-and-partition-hold.rst
+flow-T21,the same: detailed route at 8 threads stopped for the landing after four passes (37361 14560 14518 1988 markers),mlsd,drouted,21063,,,,,0,1988 markers,,2026-12-28-top-placement-and-partition-hold.rst
