@@ -65,9 +65,9 @@
       "+test=reg_reset +seed=7",
       "+test=registers +seed=8",
       "+test=reset +seed=9",
-      "+test=registers +seed=10",
       "+test=metrics +seed=11",
-      "+test=reset_slow_reg +seed=12 +reg_period_ns=175"
+      "+test=reset_slow_reg +seed=12 +reg_period_ns=175",
+      "+test=restart_gap +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

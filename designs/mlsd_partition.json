@@ -55,7 +55,8 @@
       "+test=registers +seed=8",
       "+test=reset +seed=9",
       "+test=registers +seed=10",
-      "+test=metrics +seed=11"
+      "+test=metrics +seed=11",
+      "+test=restart_gap +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

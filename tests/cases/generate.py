@@ -71,6 +71,9 @@ SETTLE_CYCLES = 1000
 ENABLE_GAP = 64
 CHANNEL_SHAPES = list(test_signal.CHANNEL_MODELS.values())
 
+# Cycles without samples after which a partition has taken two symbols from an empty queue
+DRAIN_CYCLES = 120
+
 # Bench timing in ns
 # The bench takes the reg_clk period from +reg_period_ns, so SLOW_REG_PERIOD must match
 # the plusargs of reset_slow_reg in designs/mlsd.json.
@@ -1061,6 +1064,48 @@ def metrics():
     return case
 
 
+def restart_gap():
+    case = Case("restart_gap", watchdog=40000)
+    kept, restarted = 12, 40
+    traffic = Traffic([kept, restarted], 160, seed=1313)
+
+    # prime the kept channel
+    case.note("prime")
+    case.send(traffic.round_robin([kept], 40))
+    case.idle(SETTLE_CYCLES)
+    case.readback(kept, wait=True, exact=True)
+
+    # restart after an idle slot, then the kept channel
+    # Both channels belong to partition 0. After an idle slot the transfer buffer still
+    # holds the kept channel's last symbol until the restart's initial fill overwrites it,
+    # and the kept channel's next symbol must then load its state from the SRAMs. The slot
+    # phase cannot be seen at the ports, so the gap is swept over three slots in steps of
+    # 4 cycles, each time from an empty partition, to give no, one or two idle slots.
+    case.note("gap")
+    for gap in range(0, 100, 4):
+        traffic.restart_next.add(restarted)
+        case.send(traffic.symbol(kept))
+        case.idle(gap)
+        case.send(traffic.symbol(restarted) + traffic.symbol(kept))
+        case.idle(DRAIN_CYCLES)
+    case.idle(SETTLE_CYCLES)
+    case.readback(kept, wait=True, exact=True)
+    case.readback(restarted, wait=True, exact=True)
+
+    # the same after a long idle stretch
+    case.note("settled")
+    traffic.restart_next.add(restarted)
+    case.send(traffic.symbol(restarted) + traffic.symbol(kept))
+    case.idle(SETTLE_CYCLES)
+    case.readback(kept, wait=True, exact=True)
+
+    # release the words that follow the restarts
+    case.note("flush")
+    case.send(traffic.round_robin([kept], 32))
+    case.end()
+    return case
+
+
 def partition_readback():
     case = PartitionCase("partition_readback", watchdog=60000)
     channels = [0, 4, 8, 12]
@@ -1106,6 +1151,7 @@ RUNS = {
     "reg_reset": reg_reset,
     "registers": registers,
     "metrics": metrics,
+    "restart_gap": restart_gap,
 }
 
 
