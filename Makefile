@@ -427,15 +427,29 @@ flat-timing-bad: $(RC_SUMS)
 
 .PHONY: correlate-rc correlate-rc-bad margin-table flat-timing flat-timing-bad
 
+# Antennas on each level's stream, with the gates inside SRAMs and, at the top,
+# inside the partitions, which the router's check does not see.
+ANTENNA_DIR = $(BUILD)/antennas
+antenna-gds-$(PARTITION): $(P)/final.odb
+	THREADS=$(THREADS) scripts/check_antennas_gds.sh $(P)/final.gds $(PARTITION) $(ANTENNA_DIR)/$(PARTITION) $<
+
+antenna-gds-$(TOP): $(T)/final.odb
+	THREADS=$(THREADS) scripts/check_antennas_gds.sh $(T)/final.gds $(TOP) $(ANTENNA_DIR)/$(TOP) $<
+
+antenna-gds-cases:
+	THREADS=2 scripts/check_antennas_gds.sh --cases $(ANTENNA_DIR)/cases
+
+.PHONY: antenna-gds-$(PARTITION) antenna-gds-$(TOP) antenna-gds-cases
+
 # Whole sign-off: both levels to GDS and their hand-off, the signoff command on each,
 # then the project's own checks. Every step runs after a miss, and the target fails on
 # any miss or on a verdict other than SIGNOFF PASS.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
-signoff_step = started=$$SECONDS; if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then outcome=passed; else outcome=failed; fi; \
+signoff_step = started=$$SECONDS; if { $(2); } > $(SIGNOFF_OUT)/$(1).log 2>&1; then outcome=passed; else outcome=failed; fi; \
   echo "$$outcome $(1) $$((SECONDS - started)) s" | tee -a $(SIGNOFF_OUT)/outcomes
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) && \
-  tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -q 'SIGNOFF PASS'
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS); \
+  tail -n 1 $(SIGNOFF_OUT)/signoff-$(1).log | grep -q 'SIGNOFF PASS'
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: handoff
@@ -450,6 +464,8 @@ signoff: handoff
 	@$(call signoff_step,scan,tests/scan/run.sh partition top --partition-netlist=$(P)/final.v --top-netlist=$(T)/final.v)
 	@$(call signoff_step,xcheck,tests/xcheck/run.sh)
 	@$(call signoff_step,floorplan-targets,$(MAKE) check-layout)
+	@$(call signoff_step,antenna-gds-$(PARTITION),$(MAKE) antenna-gds-$(PARTITION))
+	@$(call signoff_step,antenna-gds-$(TOP),$(MAKE) antenna-gds-$(TOP))
 	@echo "$$(grep -c '^passed' $(SIGNOFF_OUT)/outcomes) passed, $$(grep -c '^failed' $(SIGNOFF_OUT)/outcomes) failed"
 	@! grep -q '^failed' $(SIGNOFF_OUT)/outcomes
 

@@ -13,6 +13,15 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 
+# Place a diode on a net at a point, for the legalizer to move to a site.
+proc place_diode {net name x y} {
+  global diode_master
+  set diode [odb::dbInst_create [ord::get_db_block] $diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {int($x)}] [expr {int($y)}]
+  $diode setPlacementStatus PLACED
+}
+
 # Split the nets over the fanout limit, since timing counts a diode as a load. The
 # loads nearest the driver stay on its net, and the rest, in order along the longer
 # side of their spread, form groups of at most the limit, each behind a buffer at
@@ -108,45 +117,53 @@ foreach inst [$block getInsts] {
     }
     foreach place $places {
       lassign $place x y
-      set diode [odb::dbInst_create $block $diode_master partition_diode_[incr diodes]]
-      [$diode findITerm A] connect $net
-      $diode setLocation [expr {int($x)}] [expr {int($y)}]
-      $diode setPlacementStatus PLACED
+      place_diode $net partition_diode_[incr diodes] $x $y
     }
   }
 }
 
-# Put a diode beside every top-level SRAM input that logic drives. The kit's deck
-# passed a gate under a history SRAM at a ratio of 245, because it counts a driver
-# that only a higher metal joins, and the router does not see the SRAM's gates.
+# Put a diode beside every SRAM input that logic drives, at both levels. The kit's
+# deck passed a gate under a history SRAM at a ratio of 245, because it counts a
+# driver that only a higher metal joins, and the router does not see the SRAM's
+# gates. The stricter deck read 220 on Metal3 at the partition's tap memory
+# A_DIN[1], where the SRAM's own wire takes up to 41% of the limit.
 set sram_diodes 0
-if {$design ne $partition} {
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[string match *CLK [[$iterm getMTerm] getName]]} continue
-      set tied 0
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-          set tied 1
-        }
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
       }
-      if {$tied} continue
-      lassign [$iterm getAvgXY] found x y
-      set diode [odb::dbInst_create $block $diode_master sram_diode_[incr sram_diodes]]
-      [$diode findITerm A] connect $net
-      $diode setLocation [expr {int($x)}] [expr {int($y)}]
-      $diode setPlacementStatus PLACED
     }
+    if {$tied} continue
+    lassign [$iterm getAvgXY] found x y
+    place_diode $net sram_diode_[incr sram_diodes] $x $y
   }
 }
-if {$diodes || $sram_diodes} {
-  global_connect
-  legalize
-  puts "grouted: $diodes diodes at the partitions' pins, $sram_diodes at the SRAMs' inputs"
+
+# Put a diode beside every gate that an input port drives, whether or not the net
+# has one already. The wire beyond the port belongs to the level above, and a diode
+# elsewhere on the net may join it only through a higher metal. The stricter deck
+# read 256 on Metal4 at a gate behind partition 2's obs_q[8] in the top.
+set port_diodes 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $antenna_diode} continue
+    lassign [$iterm getAvgXY] found x y
+    place_diode $net port_diode_[incr port_diodes] $x $y
+  }
 }
+global_connect
+legalize
+puts "grouted: $diodes diodes at the partitions' pins, $sram_diodes at the SRAMs' inputs, $port_diodes at the input ports' gates"
 
 # Split the nets that these diodes took over the fanout limit before the routes are
 # timed, so that the repairs below see the buffers.
@@ -253,6 +270,7 @@ foreach net [dict keys $strengthened_nets] {
     set hold_slack [get_property $pin slack_min]
     if {$hold_slack >= $hold_margin || [get_property $pin slack_max] < 1.0} continue
     incr delayed
+
     set output [odb::dbNet_create $block sram_hold_net_$delayed]
     set cell [odb::dbInst_create $block $delay_master sram_hold_$delayed]
     [$cell findITerm A] connect $net
@@ -264,6 +282,9 @@ foreach net [dict keys $strengthened_nets] {
     lassign [$iterm getAvgXY] - x y
     $cell setLocation [expr {int($x)}] [expr {int($y)}]
     $cell setPlacementStatus PLACED
+
+    # Give the SRAM pin its diode again, since the one beside it stays on the driver's net
+    place_diode $output sram_hold_diode_$delayed $x $y
     puts [format "grouted: delay cell before %s, hold slack %.3f ns" [get_full_name $pin] $hold_slack]
   }
 }

@@ -1,6 +1,6 @@
 include = ["signoff/mlsd_partition.limits.toml", "signoff/mlsd_partition.power.toml"]
 design = "designs/mlsd_partition.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/mlsd_partition/synth/mlsd_partition.v"
