@@ -94,6 +94,8 @@ mutants; `make signoff` as one target; and the RTL freeze.
 | `make handoff` | both levels' hand-off in `build/LEVEL/handoff/`: GDS, netlist, LEF, Liberty and SPEF of each corner, and an SDC of each mode with every value resolved, read again in a clean `sta` session (doc/integration.rst, Hand-off) |
 | `make clock-report`, `correlate-rc`, `margin-table`, `flat-timing`, `power-sources` | the project's own checks and the IR feed points on the final databases |
 | `make correlate-rc-bad`, `flat-timing-bad`, `check-layout-bad`, `clock-report-bad` | the same checks on bad inputs, which they must refuse |
+| `make antenna-gds-mlsd_partition`, `antenna-gds-mlsd` | the antenna check on each level's stream, with the kit's antenna deck changed so that a diode counts only from the metal that joins it to the gate; it reads the gates inside the SRAMs and, at the top, inside the partitions (`build/antennas/LEVEL/`) |
+| `make antenna-gds-cases` | the same check on three small layouts from `tests/cases/antenna/make_gds.py`: a gate on a long Metal2 wire alone and behind a diode joined on Metal3 must fail, and with a diode joined on Metal1 must pass |
 | `make refit-wire-rc` | fits each level's per-layer wire values (`flow/wire_rc_LEVEL.tcl`) to its extracted final layout |
 | `make ... FINAL_FROM=routed` | builds the final databases from the antenna stage's instead of the second ECO round's (`FINAL_FROM=eco` takes the first round's) |
 | `make signoff` | both levels to GDS and their hand-off, `signoff run` on each level, then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and every check passes (outcomes in `build/signoff/outcomes`) |
