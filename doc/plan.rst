@@ -881,6 +881,16 @@ the output buffer SRAM lies along the south edge at the east end under the
 merge. Samples enter on the west edge, bits leave on the east edge, and the
 register port, clocks, resets and test pins are on the south edge.
 
+The router's antenna check cannot see the gates inside an SRAM or behind a
+partition's pins, so diodes are placed before global routing. At both
+levels a diode stands beside every SRAM input that logic drives and beside
+every gate that an input port drives. At the top a diode also stands beside
+every partition input and beside every gate that a partition output
+drives. The streams are then checked with the kit's antenna deck changed so
+that a diode counts only from the metal layer at which it joins the gate
+(``make antenna-gds-mlsd_partition`` and ``antenna-gds-mlsd``), because the
+deck as issued counts a diode that only a higher metal joins.
+
 Clocks and test
 ---------------
 

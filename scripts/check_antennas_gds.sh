@@ -32,7 +32,11 @@ make_deck() {
 # Run the deck on one stream and list its markers. Returns 0 when clean, 1 on
 # markers, 2 when the check could not run.
 check_stream() {
-  local gds=$1 topcell=$2 out=$3 odb=${4:-}
+  local gds topcell=$2 out odb=${4:-}
+
+  # Give klayout whole paths, since it reads a relative report path from the deck's folder
+  gds=$(realpath -m "$1")
+  out=$(realpath -m "$3")
   [ -s "$gds" ] || { echo "check_antennas_gds: ERROR no stream at $gds"; return 2; }
   make_deck "$out" || return 2
   rm -f "$out/antenna.lyrdb"
