@@ -450,22 +450,72 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach line [split $text \n] {
     if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  set resized 0
-  foreach name [dict keys $drivers] {
-    if {![regexp {^(sg13g2_.*)_(\d+)$} [get_property [get_cells $name] ref_name] -> function drive]} continue
-    foreach stronger {2 4 8 16} {
-      if {$stronger > $drive && [[ord::get_db] findMaster ${function}_$stronger] ne "NULL"} {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */${function}_$stronger] 0]
-        incr resized
-        break
+      if {[get_property [get_pins $name] direction] eq "input"} {
+        dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $name
+      } else {
+        dict lappend drivers [get_full_name [get_cells -of_objects $driver]]
       }
     }
   }
+  set resized 0
+  set weakest {}
+  foreach name [dict keys $drivers] {
+    set found 0
+    if {[regexp {^(sg13g2_.*)_(\d+)$} [get_property [get_cells $name] ref_name] -> function drive]} {
+      foreach stronger {2 4 8 16} {
+        if {$stronger > $drive && [[ord::get_db] findMaster ${function}_$stronger] ne "NULL"} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */${function}_$stronger] 0]
+          incr resized
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      dict set weakest $name [dict get $drivers $name]
+    }
+  }
   puts "eco: $resized drivers of pins over their slew limit strengthened in round $round"
-  if {!$resized} break
+
+  # Buffer the pins whose driver comes in no stronger drive, with the diodes of the
+  # net, which stand beside SRAM inputs. On flow-P21 an o21ai_1 drove the decision
+  # memory's B_ADDR[4] at 0.670 ns against 0.595 ns, once its diode was placed. The
+  # buffer is built in the database beside the driver, like the clock tree's.
+  set buffered 0
+  set block [ord::get_db_block]
+  dict for {name pins} $weakest {
+    set driver [sta::sta_to_db_inst [get_cells $name]]
+    set moved {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      if {[$iterm isInputSignal]} {
+        lappend moved $iterm
+      }
+    }
+    if {![llength $moved]} continue
+    set net [[lindex $moved 0] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+        lappend moved $iterm
+      }
+    }
+    incr buffered
+    set output [odb::dbNet_create $block eco_${eco_to}_slew_net_$buffered]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] eco_${eco_to}_slew_$buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "eco: $buffered pins over their slew limit buffered in round $round"
+  if {!$resized && !$buffered} break
 }
 
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
