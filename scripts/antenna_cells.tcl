@@ -9,7 +9,11 @@ set handle [open $::env(MARKERS)]
 gets $handle header
 set points {}
 while {[gets $handle line] >= 0} {
-  lassign [split $line ,] x y rule ratio
+  lassign [split $line ,] x y rule ratio rules cell
+  if {$cell ne [$block getName]} {
+    puts "antenna_cells: ($x, $y) $rule $ratio inside cell $cell, which this database does not hold"
+    continue
+  }
   lappend points [list $x $y $rule $ratio]
 }
 close $handle

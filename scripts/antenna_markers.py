@@ -1,7 +1,7 @@
 """Antenna markers
 
 Reads the report of the stricter antenna deck and lists each gate that breaks a
-rule, with the first layer at which it does and its cumulative ratio there.
+rule, in the coordinates of the cell that holds it, with the first layer at which it does and its cumulative ratio there.
 Writes OUT_DIR/antenna_markers.csv and exits 1 on any marker, 2 on a report
 that cannot be read.
 
@@ -64,24 +64,25 @@ def main():
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         step = rule.split("_", 1)[1] if "_" in rule else rule
-        gate = gates.setdefault((round(x, 3), round(y, 3)), {"rules": [], "ratios": ratios})
+        cell = item.findtext("cell", "").strip("'")
+        gate = gates.setdefault((cell, round(x, 3), round(y, 3)), {"rules": [], "ratios": ratios})
         gate["rules"].append((rule, step))
 
     # Report the first failing step of each gate
     os.makedirs(out_dir, exist_ok=True)
     rows = []
-    for (x, y), gate in sorted(gates.items()):
+    for (cell, x, y), gate in sorted(gates.items()):
         ranked = sorted(gate["rules"], key=lambda entry: STEPS.index(entry[1]) if entry[1] in STEPS else -1)
         rule, step = ranked[0]
         ratio = gate["ratios"].get(RATIO_OF_STEP.get(step, ""), float("nan"))
         rows.append({"x_um": x, "y_um": y, "rule": rule, "ratio": f"{ratio:.1f}",
-                     "rules": len(gate["rules"])})
+                     "rules": len(gate["rules"]), "cell": cell})
     with open(os.path.join(out_dir, "antenna_markers.csv"), "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=["x_um", "y_um", "rule", "ratio", "rules"])
+        writer = csv.DictWriter(handle, fieldnames=["x_um", "y_um", "rule", "ratio", "rules", "cell"])
         writer.writeheader()
         writer.writerows(rows)
     for row in rows:
-        print(f"antenna_markers: gate at ({row['x_um']}, {row['y_um']}) um breaks {row['rule']}, "
+        print(f"antenna_markers: gate at ({row['x_um']}, {row['y_um']}) um in {row['cell']} breaks {row['rule']}, "
               f"ratio {row['ratio']}, {row['rules']} rules in all")
     print(f"antenna_markers: {len(items)} markers on {len(rows)} gates in {report}")
     sys.exit(1 if rows else 0)
