@@ -164,3 +164,12 @@ flow-T20,the same: ECO rounds (155 and 39 nets rerouted) and final,mlsd,final,21
 flow-T20,whole signoff run --record on the final database (SIGNOFF FAIL: slack on one endpoint; levels open),mlsd,signoff,21063,36288,-0.004,-0.004,0.050,0,0 (DRC clean),617965,2026-12-28-top-placement-and-partition-hold.rst
 flow-P20,whole signoff run --record on the final database (SIGNOFF OPEN: mutants and size),mlsd_partition,signoff,65530,85630,0.050,0.000,0.050,0,0 (DRC clean),1255196,2026-12-28-top-placement-and-partition-hold.rst
 flow-T21,the same: detailed route at 8 threads stopped for the landing after four passes (37361 14560 14518 1988 markers),mlsd,drouted,21063,,,,,0,1988 markers,,2026-12-28-top-placement-and-partition-hold.rst
+flow-P21,64d7909 (RTL 313c612): SRAM and port-gate diodes at global route,mlsd_partition,grouted,65530,85379,-0.139,-0.316,0.049,0,not routed,,2026-12-28-stream-antennas-and-restart-run.rst
+flow-P21,the same: detailed route (10 threads) 1986 s and antenna stage (31 then 2 nets),mlsd_partition,routed,65530,,0.022,0.000,-0.018,0,0,,2026-12-28-stream-antennas-and-restart-run.rst
+flow-P21,the same: ECO rounds (214 and 37 nets) and final,mlsd_partition,final,65530,85839,0.053,0.000,0.040,0,0,1256646,2026-12-28-stream-antennas-and-restart-run.rst
+flow-P21,whole signoff run --record on the final database (SIGNOFF FAIL: slew on u_decision_memory B_ADDR[4] 0.6695 ns; size open),mlsd_partition,signoff,65530,85839,0.053,0.000,0.040,0,0 (DRC clean),1256646,2026-12-28-stream-antennas-and-restart-run.rst
+flow-P21b,b500480 ECO rounds (216 and 35 nets; 1 pin buffered) and final on flow-P21's routed database (6 threads),mlsd_partition,final,65530,85839,0.053,0.000,0.040,0,0,1256644,2026-12-28-stream-antennas-and-restart-run.rst
+flow-T22,64d7909 on flow-P21's final views: placed,mlsd,placed,21063,33693,0.039,0.000,,not routed,not routed,570484,2026-12-28-stream-antennas-and-restart-run.rst
+flow-T22,the same: clock tree and global route (1026 partition 256 SRAM and 100 port-gate diodes),mlsd,grouted,21063,,-0.032,-0.032,0.051,0,not routed,,2026-12-28-stream-antennas-and-restart-run.rst
+flow-T22,the same: detailed route (9 threads) 0 markers after 14 passes in 3187 s; antenna stage 18 then 1 net,mlsd,routed,21063,36047,-0.248,-1.252,0.033,0,0,,2026-12-28-stream-antennas-and-restart-run.rst
+flow-T22,the same: ECO rounds (77 and 24 nets) and final,mlsd,final,21063,36084,-0.061,-0.061,0.057,0,0,616520,2026-12-28-stream-antennas-and-restart-run.rst
