@@ -19,9 +19,10 @@ read two faults on the streams of ab06c65::
     mlsd            u_partition_2/obs_q[8] (obs_q[40])  256 on Metal4, against 200
 
 Those streams were not kept, so this record did not run the check on them.
-Neither fault can show in the flow's ``check_antennas`` or in ``signoff``:
-the first gate is inside an SRAM and the second inside a partition, and the
-abstracts of both carry no gate of their own. The kit's deck as issued
+Neither fault can show in the flow's ``check_antennas``, which reads the
+SRAMs and the partitions as abstracts, and ``signoff``'s own help says that
+its antenna check does not see such gates. The first gate, with part of
+its wire, lies inside an SRAM and the second inside a partition. The kit's deck as issued
 passes both, because it counts a diode on the net even where only a higher
 metal joins it.
 
