@@ -105,7 +105,7 @@ exactly only at the same thread count, so the partition's flow runs at
 `PARTITION_THREADS` (5) and the top's at `TOP_THREADS` (4), the counts of the
 recorded runs. The same partition placed at 2 threads read -0.066 ns and at 4
 threads -0.312 ns. Detailed routing and the ECO rounds run at
-`ROUTE_THREADS` (10; flow-P20 routed at 10 and ran its ECO rounds at 12, flow-T20 and flow-T21 routed at 9 and 6). Synthesis and the project's checks run at `THREADS` (4).
+`ROUTE_THREADS` (10; flow-P21 routed and ran its ECO rounds at 10, flow-P21b ran its ECO rounds at 6, and flow-T22 routed and ran its ECO rounds at 9). Synthesis and the project's checks run at `THREADS` (4).
 Synthesis and placement did not repeat on one other machine of the same
 kind, where the partition synthesized to 65,831 cells against 65,728 and
 placed at -0.990 ns against -0.497 ns. On another they repeated exactly
