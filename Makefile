@@ -113,7 +113,14 @@ PARTITION_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTI
 TOP_ENV = $(call stage_env,$(TOP)) THREADS=$(TOP_THREADS) SDC=constraints/$(TOP)_func.sdc \
   PARTITION_LEF=$(P)/$(PARTITION_VIEW_DIR)/$(PARTITION).lef PARTITION_LIB=$(P)/$(PARTITION_VIEW_DIR)/$(PARTITION)_slow.lib
 
-$(T)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(T)/synth/$(TOP).v $(P)/synth/$(PARTITION).v $(PARTITION_VIEWS) constraints/$(TOP)_func.sdc
+# Checksums of the partition's views that the top is built on, which partition-match
+# holds to the partition's own
+$(T)/partition_views.sha256: $(PARTITION_VIEWS)
+	@mkdir -p $(@D)
+	sha256sum $^ > $@
+
+$(T)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(T)/synth/$(TOP).v $(P)/synth/$(PARTITION).v $(PARTITION_VIEWS) \
+  $(T)/partition_views.sha256 constraints/$(TOP)_func.sdc
 	$(TOP_ENV) NETLIST=$(T)/synth/$(TOP).v $(OPENROAD) flow/floorplan.tcl -log $(T)/floorplan.log
 
 $(T)/global.odb: flow/global_place.tcl $(FLOW_COMMON) $(T)/floorplan.odb
@@ -441,6 +448,40 @@ antenna-gds-cases:
 
 .PHONY: antenna-gds-$(PARTITION) antenna-gds-$(TOP) antenna-gds-cases
 
+# The partition inside the top's stream must equal the partition's own final stream,
+# the views that the top was built on must equal the partition's final views, and
+# each SRAM inside either stream must equal the kit's.
+SRAM_STREAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+sram_reference = $(1)=$(SRAM_STREAMS)/$(1).gds
+partition-match: $(P)/final.odb $(T)/final.odb
+	python3 scripts/check_partition_match.py --stream $(T)/final.gds \
+	  --reference $(PARTITION)=$(P)/final.gds $(call sram_reference,RM_IHPSG13_1P_256x48_c2_bm_bist) \
+	  $(call sram_reference,RM_IHPSG13_2P_256x32_c2_bm_bist) \
+	  --manifest $(T)/partition_views.sha256 --views $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typ.lib $(PARTITION)_fast.lib,$(P)/views/$(view))
+	python3 scripts/check_partition_match.py --stream $(P)/final.gds \
+	  --reference $(call sram_reference,RM_IHPSG13_2P_256x32_c2_bm_bist)
+
+# The check must pass a top that holds the block and macro as streamed, and refuse
+# one whose block differs by a wire, one whose macro leaf took another macro's
+# shapes, and views that differ from the recorded ones, naming each.
+MATCH_CASES = $(BUILD)/partition_match
+match_case = python3 scripts/check_partition_match.py --stream $(MATCH_CASES)/$(1).gds \
+  --reference block=$(MATCH_CASES)/block.gds macro_a=$(MATCH_CASES)/macro_a.gds \
+  --manifest $(MATCH_CASES)/$(2).sha256 --views $(MATCH_CASES)/block.lef $(MATCH_CASES)/block_slow.lib
+partition-match-cases:
+	rm -rf $(MATCH_CASES)
+	python3 tests/cases/partition_match/make_cases.py $(MATCH_CASES)
+	$(call match_case,top_good,views_good)
+	! $(call match_case,top_changed_block,views_good) > $(MATCH_CASES)/changed_block.txt
+	grep -q '^FAIL block in .* differs .*boxes only in the stream' $(MATCH_CASES)/changed_block.txt
+	! $(call match_case,top_merged_leaf,views_good) > $(MATCH_CASES)/merged_leaf.txt
+	grep -q '^FAIL macro_a in .* differs' $(MATCH_CASES)/merged_leaf.txt
+	! $(call match_case,top_good,views_stale) > $(MATCH_CASES)/stale_views.txt
+	grep -q '^FAIL .*block_slow.lib differs from the view that' $(MATCH_CASES)/stale_views.txt
+	@echo "partition-match-cases: the good top passed and each bad case was refused as it should be"
+
+.PHONY: partition-match partition-match-cases
+
 # Whole sign-off: both levels to GDS and their hand-off, the signoff command on each,
 # then the project's own checks. Every step runs after a miss, and the target fails on
 # any miss or on a verdict other than SIGNOFF PASS.
@@ -466,6 +507,7 @@ signoff: handoff
 	@$(call signoff_step,floorplan-targets,$(MAKE) check-layout)
 	@$(call signoff_step,antenna-gds-$(PARTITION),$(MAKE) antenna-gds-$(PARTITION))
 	@$(call signoff_step,antenna-gds-$(TOP),$(MAKE) antenna-gds-$(TOP))
+	@$(call signoff_step,partition-match,$(MAKE) partition-match)
 	@echo "$$(grep -c '^passed' $(SIGNOFF_OUT)/outcomes) passed, $$(grep -c '^failed' $(SIGNOFF_OUT)/outcomes) failed"
 	@! grep -q '^failed' $(SIGNOFF_OUT)/outcomes
 

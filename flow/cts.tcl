@@ -377,13 +377,12 @@ foreach inst $sram_insts {
   sta::worst_slack_cmd max
   set target_arrival [tcl::mathfunc::max {*}[lmap pin $sram_pins {late_arrival $pin}]]
 
-  # Delay an SRAM on a buffer of its own towards its registers, one delay buffer at a
-  # time, while it stays the margin ahead of the first. The top's output buffer
-  # landed 0.40 ns ahead of its registers, which took the skew over the hierarchy's
-  # sinks to 0.99 ns.
-  set driver [[tree_driver $target] getInst]
-  while {[string match clkbuf_sram_* [$driver getName]]} {
-    lassign [add_sram_buffer $clock_delay_buffer $target {*}[$driver getLocation]] delay delayed
+  # Delay the SRAM towards its registers, one buffer beside its pins at a time, while
+  # it stays the margin ahead of the first. An SRAM clocked well ahead of its
+  # registers widens the skew over every sink of the hierarchy.
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  while 1 {
+    lassign [add_sram_buffer $clock_delay_buffer $target [expr {int($pin_x)}] [expr {int($pin_y)}]] delay delayed
     foreach pin $pins {
       $pin disconnect
       $pin connect $delayed
@@ -402,7 +401,6 @@ foreach inst $sram_insts {
     }
     set target $delayed
     set target_arrival $delayed_arrival
-    set driver $delay
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -484,10 +482,10 @@ if {[llength $partition_pins]} {
   puts "cts: groups balanced with $delay_buffers delay buffers in [stage_time]"
 }
 
-# Split each clock net that drives more than the fanout limit. The tree builder
-# gave the register clock's root 16 loads at the top. The loads, in order along the
-# longer side of their spread, form equal groups of at most the limit, and each
-# group gets a buffer at its centre, so every load gains the same buffer.
+# Split each clock net that drives more than the fanout limit, such as the register
+# clock's root at the top. The loads, in order along the longer side of their
+# spread, form equal groups of at most the limit, and each group gets a buffer at
+# its centre, so every load gains the same buffer.
 set split_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue

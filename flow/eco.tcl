@@ -50,9 +50,9 @@ set before [violation_count]
 puts "eco: $before slew, capacitance or fanout misses and failing checks on the $eco_from database"
 
 # Register clock pins that the tree builder left on a net that also drives its
-# buffers. Such a net spans its children's clusters, up to 670 um in the partition
-# of 9720f58, so its edge is slow at the pin, and the pin is clocked a buffer ahead
-# of its neighbours. The buffers that an earlier round added below do not count.
+# buffers. Such a net spans its children's clusters, so its edge is slow at the pin,
+# and the pin is clocked a buffer ahead of its neighbours. The buffers that an
+# earlier round added below do not count.
 proc tree_node {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[regexp {^sg13g2_buf_\d+$} $master] || $master in {sg13g2_slgcp_1 sg13g2_lgcp_1}}]
@@ -84,9 +84,7 @@ proc upper_clock_pins {} {
 }
 
 # Register clock pins farther from their net's driver than the tree's repeater
-# spacing. Lane 3's transfer_tap[43] of 9720f58 stood 680 um from its leaf
-# buffer, beside the tap memory that it stores to, and read 245 ps of slew at the
-# typical corner.
+# spacing
 proc far_clock_pins {} {
   global cts_buffer_distance
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -114,10 +112,9 @@ proc far_clock_pins {} {
 }
 
 # Centre the top's groups of sinks on the partitions' window again, on the extracted
-# wires, by whole delay buffers at each group's roots, as the tree stage did on its
-# estimate. Routed, the top of 3a77aa3 clocked its own registers 0.15 to 0.2 ns
-# earlier against the partitions' clock pins than that estimate, and the skew over
-# the hierarchy's sinks came to 0.795 ns. A group that is late loses only delay
+# wires, by whole delay buffers at each group's roots, as the tree stage does on its
+# estimate. The routed wires clock the top's own registers earlier against the
+# partitions' clock pins than that estimate. A group that is late loses only delay
 # buffers that sit right at its roots.
 set shifts {}
 set trunk_root [$block findNet clknet_trunk_root]
@@ -149,8 +146,7 @@ if {[info exists ::env(PARTITION_LIB)] && $trunk_root ne "NULL"} {
 }
 
 # Gates that an input port drives, on nets without a diode. Neither level's router
-# sees the wire beyond the port. The stricter antenna deck read a ratio of 278 on a
-# gate of partition 1 in the top of 3a77aa3, whose diode in the strip joined the net
+# sees the wire beyond the port, and a diode at the level above may join the net
 # only through a higher metal, so each such gate gets a diode beside it.
 set port_loads {}
 foreach port [$block getBTerms] {
@@ -174,15 +170,13 @@ foreach port [$block getBTerms] {
 
 # Registers that stay within the repair's margin on the extracted wires in a later
 # round, where every path that they launch has room to spare. Each gets its clock
-# one buffer later. Lane 2's gain_overflow[7] of this record missed by 0.008 ns
-# after two rounds of repair, behind gates that come in one drive only, while its
-# own paths kept 0.7 ns. With only the missing registers moved, the repair's pin
-# swaps on their shared logic took gain_overflow[9] from +0.010 to -0.035 ns.
+# one buffer later, which helps where the path runs through gates that come in one
+# drive only. Every register within the margin is taken, not only those that miss,
+# because the repair's pin swaps on their shared logic can push a neighbour over.
 set late_registers {}
 if {$eco_from ne "routed"} {
   # Find the latest clock arrival at a register, since a later clock may not widen
-  # the level's clock window. The partition's second round of 659e68f clocked 15
-  # registers past it, and the hierarchy's skew rose from 0.547 to 0.904 ns.
+  # the level's clock window and with it the skew over the hierarchy's sinks.
   set latest_clock 0.0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_twins} continue
@@ -304,10 +298,10 @@ puts "eco: $moved register clock pins moved to leaf nets, $added clock buffers a
 # Give each far pin a buffer of its own beside it, so that the long wire ends on one
 # buffer's input rather than on a register. Where the pin's driver is a tree buffer
 # whose own driver stands within three repeater spacings, the new buffer is fed
-# from that buffer's input and takes its place in the tree. Fed from the pin's own
-# net, one level lower, lane 3's transfer_tap[43] of e53632d came 0.12 ns after
-# the partition's next register. Other pins get buffers spread evenly from their
-# driver, one for each spacing after the first.
+# from that buffer's input and takes its place in the tree, because fed from the
+# pin's own net, one level lower, the pin is clocked late against its neighbours.
+# Other pins get buffers spread evenly from their driver, one for each spacing
+# after the first.
 set far_buffers 0
 set far_pins [far_clock_pins]
 foreach entry $far_pins {
@@ -378,10 +372,10 @@ foreach inst $late_registers {
 }
 puts "eco: $late_buffers registers clocked a buffer later"
 
-# Split each clock net that drives more than the fanout limit. The tree builder gave
-# the register clock's root sixteen buffers at the top of 99cf051. The loads, in
-# order along the longer side of their spread, form equal groups of at most eight,
-# and each group gets a buffer at its centre, so every load gains the same buffer.
+# Split each clock net that drives more than the fanout limit, such as the register
+# clock's root at the top. The loads, in order along the longer side of their
+# spread, form equal groups of at most eight, and each group gets a buffer at its
+# centre, so every load gains the same buffer.
 set split_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue
@@ -439,9 +433,9 @@ puts "eco: $port_diodes diodes beside the gates of [llength $port_loads] input p
 strengthen_sram_drivers $sram_input_slew
 repair_design
 
-# Strengthen the driver of each pin that the repair leaves over its slew limit. On
-# flow-P20 it left the scan enable's branch to the lane clock gates, a buf_1 at the
-# partition's south edge with loads up to 1 mm away, at 2.54 ns against 2.507 ns.
+# Strengthen the driver of each pin that the repair leaves over its slew limit. The
+# repair can leave a weak buffer on a long branch, such as the scan enable's to the
+# lane clock gates.
 for {set round 1} {$round <= 3} {incr round} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -478,9 +472,8 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: $resized drivers of pins over their slew limit strengthened in round $round"
 
   # Buffer the pins whose driver comes in no stronger drive, with the diodes of the
-  # net, which stand beside SRAM inputs. On flow-P21 an o21ai_1 drove the decision
-  # memory's B_ADDR[4] at 0.670 ns against 0.595 ns, once its diode was placed. The
-  # buffer is built in the database beside the driver, like the clock tree's.
+  # net, which stand beside SRAM inputs and add to the load. The buffer is built in
+  # the database beside the driver, like the clock tree's.
   set buffered 0
   set block [ord::get_db_block]
   dict for {name pins} $weakest {
@@ -522,8 +515,7 @@ unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 # Let setup repair size a scan flop up to its stronger twin, which synthesis and
-# placement never use. Lane 2's covariance[62] of 9720f58 drove 0.125 pF at drive 1,
-# with 0.88 ns from clock to output.
+# placement never use, for flops that drive a heavy load.
 unset_dont_use [get_lib_cells -quiet {*/sg13g2_sdfrbp_2 */sg13g2_sdfrbpq_2}]
 set setup_margin [expr {$eco_from eq "routed" ? 0.0 : $eco_setup_margin}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal

@@ -87,7 +87,9 @@ save_image -width 2000 $build_dir/final.png
 # top each partition's own stream. The LEF paths are given whole, because the
 # kit's technology file would look for them beside the DEF.
 set lefs [list $tech_lef $stdcell_lef]
-set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+set cell_stream $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_streams {}
+set sram_names {}
 set block_streams {}
 foreach macro $level_macros($design) {
   if {$macro eq $partition} {
@@ -95,10 +97,11 @@ foreach macro $level_macros($design) {
     lappend block_streams [file normalize [file join [file dirname [file dirname $::env(PARTITION_LEF)]] final.gds]]
   } else {
     lappend lefs $sram_lef($macro)
-    lappend streams $kit/sg13g2_sram/gds/$macro.gds
+    lappend sram_streams $kit/sg13g2_sram/gds/$macro.gds
+    lappend sram_names $macro
   }
 }
-foreach stream [concat $streams $block_streams] {
+foreach stream [concat [list $cell_stream] $sram_streams $block_streams] {
   if {![file exists $stream]} {
     stage_error "no stream $stream"
   }
@@ -128,9 +131,21 @@ for cell in layout.each_cell():
         if cell.name in names.split():
             cell.name = cell.name + "_abstract"
 
-# fill the cells from the kit's streams
-for stream in streams.split():
-    layout.read(stream)
+# fill the standard cells from the kit's stream
+layout.read(cell_stream)
+
+# Copy each SRAM in from a layout of its own. The SRAM streams give their leaf cells
+# the same names with different contents, which a plain read would merge into one
+# cell for every SRAM. The DEF's placeholder would also take a block's copy of the
+# SRAM on top of this one, unless it is marked as a real cell.
+for stream, name in zip(sram_streams.split(), sram_names.split()):
+    source = pya.Layout()
+    source.read(stream)
+    if layout.cell(name) is None or source.cell(name) is None:
+        print("ERROR: no cell %s to copy from %s" % (name, stream))
+        raise SystemExit(1)
+    layout.cell(name).copy_tree(source.cell(name))
+    layout.cell(name).ghost_cell = False
 
 # Read each block's stream without its copies of the kit's cells, then point
 # the instances at it.
@@ -172,7 +187,8 @@ close $file
 set block_names [lmap stream $block_streams {set partition}]
 exec klayout -b -zz -r $merge_script -rd technology=$klayout_tech/sg13g2.lyt \
   -rd layer_map=$klayout_tech/sg13g2.map -rd lefs=[join $lefs] -rd def_file=$build_dir/final.def \
-  -rd design=$design -rd streams=[join $streams] -rd blocks=[join $block_streams] \
+  -rd design=$design -rd cell_stream=$cell_stream -rd sram_streams=[join $sram_streams] \
+  -rd sram_names=[join $sram_names] -rd blocks=[join $block_streams] \
   -rd names=[join $block_names] -rd out_file=$build_dir/final.gds >@ stdout 2>@ stderr
 puts "final: stream written in [stage_time]"
 puts "final: done in [stage_time]"

@@ -58,8 +58,7 @@ if {$design eq $partition} {
 # queue's head drives the pins, and the broadcast into the queues has a whole
 # cycle from its register to cross the strip. The registers stand two widths
 # apart, so that the queue's multiplexers and the repair's buffers find room
-# between them. One width apart in 480 um, the rows under the pins were 77% full,
-# and detailed route left 3,992 markers there after five passes.
+# between them and the rows under the pins stay routable.
 set queue_width [expr {round(720.0 * $dbu)}]
 set queues {}
 if {$design ne $partition} {
@@ -122,10 +121,9 @@ if {$design ne $partition} {
     set queue_bottom [[$row getBBox] yMin]
 
     # Hold the partition's decided-word slice in the rows under its queue, centred on
-    # its decided-word pins. Left to the placer, partition 0's slice kept its
-    # accept gate at the partition and its out_valid register at the merge, 4 mm
-    # east, so the path between them crossed the strip twice (flow-T20, -0.193 ns
-    # at global route).
+    # its decided-word pins. Left to the placer, the slice can split between the
+    # partition and the merge, and the path between its halves then crosses the
+    # strip twice.
     set pin_x {}
     foreach iterm [$partition_inst getITerms] {
       if {![string match dec_* [[$iterm getMTerm] getName]]} continue
@@ -346,8 +344,8 @@ puts "global: [llength $held] SRAM output registers held at their pins"
 
 # Hold the partition's configuration registers in the rows above the covariance
 # memory's output registers, one width apart, since every lane reads them. Left to
-# the placer, they stayed beside their pins in the south band and drew lane 0's
-# noise adder there, so that its covariance path crossed the SRAM stack twice.
+# the placer, they stay beside their pins in the south band and draw a lane's noise
+# adder there, whose covariance path then crosses the SRAM stack twice.
 if {$design eq $partition} {
   set configuration {}
   foreach inst [$block getInsts] {
@@ -385,10 +383,9 @@ if {$design eq $partition} {
 }
 
 # Hold the traceback's registers in the rows under the decision memory's output
-# registers, which its walk reads every cycle. Left to the placer, its two state
-# registers stood in the lane band beside the path metrics, and the clock tree
-# builder then put the traceback's clock gate between the bands, so the clock of
-# every traceback register ran round the SRAM stack.
+# registers, which its walk reads every cycle. Left to the placer, its state
+# registers go to the lane band, and the traceback's clock gate then lands between
+# the bands, so its clock runs round the SRAM stack.
 if {$design eq $partition} {
   set traceback {}
   foreach inst [$block getInsts] {
@@ -439,6 +436,65 @@ if {$placement_padding($design)} {
 }
 global_placement -timing_driven -routability_driven -density $density {*}$padding
 
+# Move each listed register to the middle of the registers and pins that start its
+# input paths. The placer puts such a register beside its one far load, so the long
+# wire then follows its decode logic in the same cycle, where after the move it
+# follows the register and has the whole cycle.
+proc input_startpoints {register} {
+  global scan_twins
+  set points {}
+  set seen [dict create $register 1]
+  set frontier [list $register]
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        if {$inst eq $register && [[$iterm getMTerm] getName] ne "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] found x y
+          if {$found} { lappend points [list $x $y] }
+        }
+        set driver [tree_driver $net]
+        if {$driver eq ""} continue
+        set gate [$driver getInst]
+        if {[dict exists $seen $gate]} continue
+        dict set seen $gate 1
+        set master [$gate getMaster]
+        if {[$master isBlock] || [$master getName] in $scan_twins} {
+          lassign [$driver getAvgXY] found x y
+          if {$found} { lappend points [list $x $y] }
+        } elseif {![string match sg13g2_tie* [$master getName]]} {
+          lappend next $gate
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $points
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_twins} continue
+  foreach pattern $input_side_registers($design) {
+    if {![string match $pattern* [$inst getName]]} continue
+    set points [input_startpoints $inst]
+    if {![llength $points]} continue
+    set x [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    puts [format "global: %s moved from (%.0f, %.0f) to (%.0f, %.0f) um, the middle of its %d startpoints" \
+      [$inst getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+      [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $points]]
+    incr moved
+  }
+}
+puts "global: $moved registers moved to their input side"
+
 # Stitch the chains again on the flops' new places, since the placement above moves
 # them hundreds of um from where they were first ordered.
 set chain_report [stitch_scan_chains]
@@ -473,15 +529,14 @@ while 1 {
 puts "global: removed $removed buffers that the new chain order left driving nothing"
 
 # Rename a net that kept a port's name after the port moved to another chain end.
-# When the placer buffered the first chain end, the buffered side kept the port's
-# name, and on flow-P19 that net (scan_out[1]) also fed five gates of lane 2, so the
-# written netlist joined them to the port.
+# Where the placer buffered the first chain end, the buffered side keeps the port's
+# name and can feed other gates, which a written netlist would join to the port.
 puts "global: [rename_stray_port_nets] nets renamed off port names"
 
 # Take out the buffers that the timing-driven placement kept, where the level's
-# placement repairs on the final places instead. Placed while the cells were still
-# spread, they stood on the top's compact paths, a buffer after almost every gate of
-# the matched filter's multiplier stage, which then missed by 1.04 ns at placement.
+# placement repairs on the final places instead. Placed while the cells are still
+# spread, they sit on the top's compact paths, a buffer after almost every gate of
+# the matched filter's multiplier stage.
 if {!$keep_placement_buffers($design)} {
   set names {}
   foreach inst [$block getInsts] {
@@ -496,12 +551,11 @@ if {!$keep_placement_buffers($design)} {
 }
 # Move each gate whose loads are all among the listed registers, or gates already
 # moved, to the middle of those loads, working back from the registers. The placer
-# left the merge's grant gates for partitions 0 and 1 at x = 1,840 um, between their
-# slices, so the grant ran 1.7 mm west to them and the word ran back east to the
-# merge (flow-T19: placed -0.418 ns, routed -0.511 ns on that path).
+# leaves such gates, like the merge's grant gates, between the far partitions'
+# slices, so the path runs out to them and back again.
 set targets {}
 foreach inst [$block getInsts] {
-  foreach pattern $pulled_registers($design) {
+  foreach pattern [concat $pulled_registers($design) $input_side_registers($design)] {
     if {[string match $pattern* [$inst getName]] && [[$inst getMaster] getName] in $scan_twins} {
       dict set targets $inst 1
     }
@@ -545,7 +599,7 @@ while {[llength $frontier]} {
   }
   set frontier $next
 }
-puts "global: [dict size $pulled] gates moved to the [dict size $targets] registers of [join $pulled_registers($design) {, }]"
+puts "global: [dict size $pulled] gates moved to the [dict size $targets] registers of [join [concat $pulled_registers($design) $input_side_registers($design)] {, }]"
 
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [join $chain_report \n]

@@ -25,8 +25,8 @@ proc place_diode {net name x y} {
 # Split the nets over the fanout limit, since timing counts a diode as a load. The
 # loads nearest the driver stay on its net, and the rest, in order along the longer
 # side of their spread, form groups of at most the limit, each behind a buffer at
-# its centre. A diode is a load like any other, so it goes with the gate beside it.
-# The history memories' bit-mask nets of 24 pins came to 48 loads with their
+# its centre. A diode is a load like any other, so it goes with the gate beside it,
+# and the history memories' bit-mask nets of 24 pins carry 48 loads with their
 # diodes. Returns the count of buffers.
 set split_count 0
 proc split_over_fanout {} {
@@ -122,11 +122,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Put a diode beside every SRAM input that logic drives, at both levels. The kit's
-# deck passed a gate under a history SRAM at a ratio of 245, because it counts a
-# driver that only a higher metal joins, and the router does not see the SRAM's
-# gates. The stricter deck read 220 on Metal3 at the partition's tap memory
-# A_DIN[1], where the SRAM's own wire takes up to 41% of the limit.
+# Put a diode beside every SRAM input that logic drives, at both levels. The router
+# does not see the SRAM's gates, and the SRAM's own wire takes up to 41% of the
+# antenna limit. The kit's deck misses these, because it counts a driver that only
+# a higher metal joins.
 set sram_diodes 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -148,8 +147,7 @@ foreach inst [$block getInsts] {
 
 # Put a diode beside every gate that an input port drives, whether or not the net
 # has one already. The wire beyond the port belongs to the level above, and a diode
-# elsewhere on the net may join it only through a higher metal. The stricter deck
-# read 256 on Metal4 at a gate behind partition 2's obs_q[8] in the top.
+# elsewhere on the net may join it only through a higher metal.
 set port_diodes 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -208,7 +206,7 @@ if {$overflow} {
 
 # Time the routes with the per-layer wire values fitted to extraction. The
 # database keeps the technology LEF's, which give about half the capacitance of
-# the extracted routes, so that this stage read 2.2 ns too well.
+# the extracted routes and so time them optimistically.
 set_wire_values $flow_dir/wire_rc_$design.tcl
 estimate_parasitics -global_routing
 report_corners grouted_before_repair
@@ -217,7 +215,7 @@ report_corners grouted_before_repair
 # Repair setup on the routed wires, and reroute only the nets that the repair
 # changed. The repair times its new nets on the Steiner estimate, and a rerouted
 # net can take a detour, so it runs again on a fresh estimate while setup misses.
-set setup_options {-setup -skip_last_gasp -skip_buffer_removal}
+set setup_options [list -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffer_removal]
 if {!$route_setup_buffering($design)} {
   lappend setup_options -skip_buffering
 }
@@ -229,7 +227,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set slack [expr {1e9 * [sta::worst_slack_cmd max]}]
   puts [format "grouted: setup round %d, worst setup slack %.3f ns" $round $slack]
-  if {$slack >= 0} break
+  if {$slack >= $route_setup_margin} break
 }
 puts "grouted: setup repaired in [stage_time]"
 
@@ -256,10 +254,8 @@ global_route -start_incremental
 set strengthened [strengthen_sram_drivers $sram_input_slew]
 
 # Put a delay cell in front of each SRAM input that a stronger driver took under the
-# hold margin, where setup has a nanosecond to spare. On flow-P19 a buf_4 in place
-# of a buf_2 left the covariance memory's B_ADDR[3] 0.017 ns short at the fast
-# corner. The cells are built in the database, since the resizer stops after the
-# swaps above.
+# hold margin, where setup has a nanosecond to spare. The cells are built in the
+# database, since the resizer stops after the swaps above.
 set delay_master [[ord::get_db] findMaster [lindex $hold_cells 0]]
 set delayed 0
 foreach net [dict keys $strengthened_nets] {

@@ -32,13 +32,13 @@ proc split_groups {entries limit span} {
 
 # Give each group of up to eight tied pins within tie_span of each other a tie
 # cell of its own, placed among them. Pins are grouped by their own position,
-# since all pins of an SRAM share its origin. Cells and nets get different names, since a Verilog netlist may
-# not use one name for both. The kit's flops all have a reset pin, so every flop without reset
-# ties it high.
+# since all pins of an SRAM share its origin. Cells and nets get different names,
+# since a Verilog netlist may not use one name for both. The kit's flops all have a
+# reset pin, so every flop without reset ties it high.
 #
-# Each tied SRAM pin gets a tie of its own. A shared tie net along an SRAM's pin row was
-# routed with Metal2 jogs that end on the middle of another pin's wire, and extraction
-# then left one pin on a piece of its own, although the layout connects it.
+# Each tied SRAM pin gets a tie of its own. A tie net shared along an SRAM's pin row
+# is routed with Metal2 jogs that end on the middle of another pin's wire, and
+# extraction then splits a pin off, although the layout connects it.
 set ties 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -101,9 +101,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Repair wires and drivers, then setup. Repair works to a slew limit of its own,
-# tighter than the kit's, because single-drive gates left on long wires were the
+# tighter than the kit's, because single-drive gates left on long wires make the
 # slowest stages. Timing repair only sizes, swaps and clones, because its buffering
-# strung dozens of single buffers in series on side paths here.
+# strings dozens of single buffers in series on side paths here.
 estimate_parasitics -placement
 set_max_transition $repair_slew [current_design]
 repair_design -match_cell_footprint -max_wire_length $max_wire_length
@@ -151,8 +151,8 @@ if {[catch {detailed_placement} message]} {
 }
 
 # Repair setup again on the legal places of a padded level, by sizing and swaps
-# alone, and legalize what it resized. On flow-P19's clock-tree views the top read
-# +0.003 ns after its repair and -0.566 ns once legalized with the padding.
+# alone, and legalize what it resized. Legalizing with the padding moves cells far
+# enough to undo the first repair.
 if {$placement_padding($design)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -skip_buffering

@@ -7,11 +7,10 @@ set utilization 0.52
 
 # Cell area grows from synthesis to the routed database by scan, repair, the clock
 # tree, hold buffers and diodes, so the cores are sized for the grown area. The
-# partition's final database of flow-P18 holds 1.42 times its synthesized area
-# (884,683 to 1,256,262 um2), which its core, sized at 1.54, left 47.9% full. The
-# top's factor is its growth to the clock tree (1.95 at e1b47fc) with a little room
-# for routing's repairs. It grows more, because its repair buffers about 5,000 nets
-# of its 5.3 mm strip for wire length and fanout.
+# partition's routed cells take 1.42 times its synthesized area. The top's factor
+# is its growth of 1.95 to the clock tree with a little room for routing's repairs.
+# It grows more, because its repair buffers about 5,000 nets of its 5.3 mm strip
+# for wire length and fanout.
 array set area_growth {mlsd_partition 1.42 mlsd 2.0}
 
 # A partition and its channel span this many TopMetal1 strap pitches (1296 um).
@@ -60,25 +59,27 @@ set configuration_registers {noise_variance noise_floor process_noise initial_va
 set configuration_register_count 95
 
 # The top's placer aims at this density at least. At the rows' own fill (0.41)
-# it spread every unit along the whole 5.3 mm strip (the matched filter from 519
-# to 5,077 um), and 1,332 nets crossed the strip's busiest column, where global
-# route overflowed by 342.
+# it spreads every unit along the whole 5.3 mm strip, and global route overflows
+# at the strip's busiest column.
 array set least_density {mlsd_partition 0.0 mlsd 0.6}
-# The partition keeps the buffers of its timing-driven placement, with which it met
-# setup at global route in the run of 19c28e5. The top takes them out, and its
-# placement repair buffers on the final places (placed -1.040 ns with them and
-# -0.266 ns without, on the partition's clock-tree views).
+# The partition keeps the buffers of its timing-driven placement. The top takes
+# them out, because they sit on its compact paths, and its placement repair
+# buffers on the final places.
 array set keep_placement_buffers {mlsd_partition 1 mlsd 0}
 
-# The top's cells keep one site free on each side when legalized. Without it the
-# rows under the partitions' input pins filled to 76 to 86% with the queues, the
-# configuration wires' repeaters and the repair's buffers, and detailed route left
-# thousands of markers there. With it they held 67 to 71%.
+# The top's cells keep one site free on each side when legalized, so that the rows
+# under the partitions' input pins, which take the queues, the configuration wires'
+# repeaters and the repair's buffers, stay routable.
 array set placement_padding {mlsd_partition 0 mlsd 1}
 
 # The gates that feed only these registers are moved next to them after global
 # placement, so that the words from the far partitions cross the strip on wires alone.
 array set pulled_registers {mlsd_partition {} mlsd {u_merge.merge_word u_register_file.readback_result}}
+
+# These registers are placed at the middle of their input paths' startpoints after
+# global placement, and the gates that feed only them follow. The register file's
+# readback request bits each drive one far partition pin.
+array set input_side_registers {mlsd_partition {} mlsd {u_register_file.readback_valid}}
 set port_buffer sg13g2_buf_4
 set max_wire_length 400
 set repair_slew 0.5
@@ -93,8 +94,8 @@ set tie_span 40.0
 # The tree uses buffers only, so every net on it carries the clock upright.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-# Repeaters every 400 um: the tree's wires add little delay over that span, and at
-# 200 um half of a lane's ten levels were repeaters.
+# Repeaters every 400 um, since the tree's wires add little delay over that span,
+# and at 200 um half of a lane's ten levels are repeaters.
 set cts_buffer_distance 400.0
 set cts_cluster_diameter 100.0
 
@@ -119,8 +120,8 @@ set clock_delay_step 0.1
 
 # An SRAM's clock pins hang on the tree at least this far ahead of its first output
 # register, in ns, and a buffer added for them counts as the second figure. The
-# top's output buffer was 0.080 ns ahead on the tree's estimate of flow-T17b and
-# 0.027 ns behind once extracted, so the top keeps more.
+# top keeps more, because its output buffer's lead shrinks by about 0.1 ns from
+# the tree's estimate to the extracted wires.
 array set sram_clock_lead {mlsd_partition 0.05 mlsd 0.15}
 set sram_buffer_delay 0.15
 
@@ -135,9 +136,8 @@ set hold_buffer_percent 20
 set setup_repair_tns 20
 set setup_repair_passes 4
 
-# The second ECO round repairs setup to this margin, in ns. The partition's first
-# round of this record estimated +0.028 ns after its repair and read -0.036 ns
-# once its touched nets were routed and extracted.
+# The second ECO round repairs setup to this margin, in ns, because the touched
+# nets time worse once routed and extracted than on the repair's estimate.
 set eco_setup_margin 0.05
 
 # A register within that margin in the second ECO round is clocked a buffer later
@@ -150,26 +150,28 @@ set late_buffer_delay 0.15
 # In the partition, 0.3 on Metal2 moves a sixth of its wiring to Metal4 and cuts
 # the detailed router's first-pass markers by 22%, and 0.5 overflows Metal4. Its
 # Metal3 keeps only 0.05, because every connection between the lanes and the south
-# band turns east-west at the side channels' mouths, where 0.15 overflowed. The
+# band turns east-west at the side channels' mouths, where 0.15 overflows. The
 # top's strip carries its east-west buses over the history memories on Metal3
 # and Metal5, so those keep nothing in reserve there. Its vertical wiring keeps
-# to Metal2 unless pushed: 0.5 there moves some of it to Metal4 and cuts the
-# router's markers after its first two passes from 42,825 and 22,691 to 38,008
-# and 17,626, while 0.2 on Metal3 overflows.
+# to Metal2 unless pushed, and 0.5 there moves some of it to Metal4 and cuts the
+# detailed router's markers, while 0.2 on Metal3 overflows.
 array set layer_adjustments {
   mlsd_partition {Metal2 0.3 Metal3 0.05 Metal4 0.0 Metal5 0.0}
   mlsd {Metal2 0.5 Metal3 0.0 Metal4 0.1 Metal5 0.0}
 }
 set congestion_iterations 30
 
-# Buffering in the setup rounds at global route. In the partition of de19f0f it strung
-# up to 54 rebuffer cells in series on survivor-exchange paths, which the repair read at
-# -0.195 ns and the rerouted estimate at -2.490 ns. Sizing, pin swaps and cloning alone
-# reached -0.239 ns there.
+# Buffering in the setup rounds at global route. The partition goes without it,
+# because it strings long chains of rebuffer cells on survivor-exchange paths,
+# which time far worse once rerouted than on the repair's estimate.
 array set route_setup_buffering {
   mlsd_partition 0
   mlsd 1
 }
+# The setup rounds at global route repair to this margin, in ns, so that the hold
+# cells, stronger SRAM drivers, delay cells and diodes placed after them leave
+# setup met.
+set route_setup_margin 0.05
 # A driver of an SRAM input gets a stronger drive where the routed slew at the pin
 # exceeds this, in ns, two thirds of the macro's limit of 0.595 ns at the slow corner.
 set sram_input_slew 0.4

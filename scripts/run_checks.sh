@@ -48,6 +48,7 @@ flow_checks() {
   check scan-partition tests/scan/run.sh partition
   check scan-partition-bad bash -c 'tests/scan/run.sh partition --bad; test $? -eq 1'
   check antenna-gds-cases make antenna-gds-cases
+  check partition-match-cases make partition-match-cases
   check top-synth make top-synth
   check top-early signoff_check build/checks/early_top signoff/mlsd.toml --early build/mlsd/synth/mlsd.v
   check xcheck tests/xcheck/run.sh
