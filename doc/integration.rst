@@ -109,6 +109,11 @@ and parasitics stop at the four ``mlsd_partition`` instances.
    * - ``SHA256SUMS``
      - checksums of the files above
 
+Every SRAM in either stream is the kit's own layout, and each partition in
+the block's stream is the partition's own stream. ``make partition-match``
+compares them cell by cell, and compares the partition's timing views and
+abstract that the block was built on with the partition's hand-off.
+
 The timing models carry no derate, so you derate each as a whole, and no
 driver on the clock ports, so your timer counts your own clock buffers. Each
 corner's model comes from a session of its own, so that no corner borrows
