@@ -1,3 +1,4 @@
+name,figure,value
 mlsd,bench_cycles,42889
 mlsd,bench_msym_per_s,17.502
 mlsd,bench_msym_per_s_frame,17.502
