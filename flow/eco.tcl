@@ -431,6 +431,11 @@ puts "eco: $port_diodes diodes beside the gates of [llength $port_loads] input p
 # SRAM input round the stack, so those drivers are strengthened on the extracted
 # wires first.
 strengthen_sram_drivers $sram_input_slew
+
+# Keep the weakest buffer out of the repairs. A buffer added here is timed on the
+# estimate until its net is routed, and on a long or crowded route a buf_1 slows
+# the path by far more than the estimate shows.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design
 
 # Strengthen the driver of each pin that the repair leaves over its slew limit. The
