@@ -247,6 +247,10 @@ cross the strip. After global placement the flow moves every gate that feeds onl
 registers, or only the register file's readback result, to the middle of
 its loads. The merge's grant then selects the words beside the merge, and
 partition 0's word crosses the strip once, on wire and repeaters alone.
+Each of the register file's four readback request registers drives one
+partition pin, up to 2 mm away. The flow moves each to the middle of the
+registers and pins that start its input paths, beside the address decode,
+so that the long wire follows the register and has the whole cycle.
 Every top-level cell keeps one free site on each side, and the global
 placement spreads the cells with that padding, so that legalizing moves
 them little.
@@ -902,7 +906,10 @@ the partitions' registers. The clock-tree stage matches them on estimated
 wires, and the first ECO round matches them again on the extracted ones,
 with whole delay buffers of about 0.1 ns at the root of each group of
 sinks. Each SRAM clock pin is driven from the same
-branch as its DOUT registers and never arrives after them. The tree uses
+branch as its DOUT registers and never arrives after them. It is then
+delayed by buffers beside its pins while it stays 0.05 ns (partition) or
+0.15 ns (top) ahead of its first register on the tree's estimate, because
+an SRAM clocked far ahead sets the earliest sink of the hierarchy. The tree uses
 only the kit's clock buffers and inverters above the weakest drive, with at
 most 8 loads a driver.
 
