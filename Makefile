@@ -165,13 +165,16 @@ $(P)/eco.spef: flow/extract.tcl $(FLOW_COMMON) $(P)/eco.odb
 $(P)/eco2.odb: flow/eco.tcl flow/wire_rc_$(PARTITION).tcl $(FLOW_COMMON) $(P)/eco.odb $(P)/eco.spef
 	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(OPENROAD) flow/eco.tcl -log $(P)/eco2.log
 
-# The final database comes from the second ECO round, which repairs on the first
-# round's extracted wires. FINAL_FROM=routed builds it from the antenna stage's
-# database instead, for a sign-off run ahead of the ECO.
-FINAL_FROM ?= eco2
+# The partition's final database comes from the second ECO round, which repairs on
+# the first round's extracted wires, and the top's from a third round on the second
+# round's, because the top's second round adds buffers whose routes time worse than
+# its estimate. FINAL_FROM=routed builds both from the antenna stage's database
+# instead, for a sign-off run ahead of the ECO.
+PARTITION_FINAL_FROM := $(or $(FINAL_FROM),eco2)
+TOP_FINAL_FROM := $(or $(FINAL_FROM),eco3)
 
-$(P)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(P)/$(FINAL_FROM).odb
-	$(PARTITION_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/finish.tcl -log $(P)/final.log
+$(P)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(P)/$(PARTITION_FINAL_FROM).odb
+	$(PARTITION_ENV) FINAL_FROM=$(PARTITION_FINAL_FROM) $(OPENROAD) flow/finish.tcl -log $(P)/final.log
 
 $(T)/cts.odb: flow/cts.tcl $(FLOW_COMMON) $(T)/placed.odb $(PARTITION_VIEWS)
 	$(TOP_ENV) $(OPENROAD) flow/cts.tcl -log $(T)/cts.log
@@ -197,11 +200,19 @@ $(T)/eco.spef: flow/extract.tcl $(FLOW_COMMON) $(T)/eco.odb
 $(T)/eco2.odb: flow/eco.tcl flow/wire_rc_$(TOP).tcl $(FLOW_COMMON) $(T)/eco.odb $(T)/eco.spef
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ECO_FROM=eco ECO_TO=eco2 $(OPENROAD) flow/eco.tcl -log $(T)/eco2.log
 
-$(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/$(FINAL_FROM).odb $(P)/final.odb
-	$(TOP_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/finish.tcl -log $(T)/final.log
+$(T)/eco2.spef: flow/extract.tcl $(FLOW_COMMON) $(T)/eco2.odb
+	$(TOP_ENV) EXTRACT_FROM=eco2 $(OPENROAD) flow/extract.tcl -log $(T)/extract_eco2.log
+
+$(T)/eco3.odb: flow/eco.tcl flow/wire_rc_$(TOP).tcl $(FLOW_COMMON) $(T)/eco2.odb $(T)/eco2.spef
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ECO_FROM=eco2 ECO_TO=eco3 $(OPENROAD) flow/eco.tcl -log $(T)/eco3.log
+
+$(T)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(T)/$(TOP_FINAL_FROM).odb $(P)/final.odb
+	$(TOP_ENV) FINAL_FROM=$(TOP_FINAL_FROM) $(OPENROAD) flow/finish.tcl -log $(T)/final.log
 
 $(foreach stage,$(BACKEND_STAGES),$(eval partition-$(stage): $(P)/$(stage).odb))
 $(foreach stage,$(BACKEND_STAGES),$(eval top-$(stage): $(T)/$(stage).odb))
+.PHONY: top-eco3
+top-eco3: $(T)/eco3.odb
 
 # The top's views, one session for each corner like the partition's, on the
 # partition's views of the same corner.
