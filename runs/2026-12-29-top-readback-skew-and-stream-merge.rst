@@ -102,3 +102,144 @@ flow-T22 recorded no checksums, so its record was written afterwards from
 flow-P21's views, which it was built on. flow-T23's was written by the
 checksum rule's own command after its floorplan stage had run, from the same
 files, which no stage changed.
+
+flow-T23
+--------
+
+The top ran at 4 threads to the global route and at 9 threads in detailed
+route and the ECO rounds. The readback registers moved as planned, the
+output buffer's clock hung on ``clknet_5_23_0_clk_regs`` 0.278 ns ahead of
+its first register on the tree's estimate (0.46 ns on flow-T22), and the
+setup rounds at global route ended at +0.043 ns::
+
+    grouted: setup round 3, worst setup slack 0.043 ns
+    grouted: 6 drivers of SRAM inputs strengthened, 0 delay cells put before their pins
+
+Detailed route ended with 0 markers in 3,437 s, and the antenna stage
+repaired 12 nets. Extracted, the routed database read -0.187 ns on the
+matched filter's paths into partition 2's dispatch queue. The first ECO
+round took it to +0.015 ns. The second round split a net over the fanout
+limit (``fanout13124``, 10 loads against 8) with a buf_1,
+and clocked 11 registers a buffer later. Its estimate passed, and extracted
+it read -0.611 ns::
+
+    fanout13124/X (sg13g2_buf_4)    2  0.129  0.219  0.304  7.096
+    fanout23449/X (sg13g2_buf_1)    8  0.144  0.912  0.794  7.911
+    u_dispatch.g_partition[2].u_queue.head_data[32]$_DFFE_PP_/D   slack -0.611
+
+734dd9e keeps buf_1 out of the ECO repairs. Both rounds ran again on the
+routed database, and the second round's buffer became a buf_2, which still
+read 0.465 ns on its 0.134 pF and left -0.258 ns. 1329ba1 adds a third
+round on the second round's extracted wires, from which the top's final
+database now comes. It clocked 6 registers a buffer later, resized the
+buffers and routed 13 nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - flow-T22
+     - flow-T23
+   * - placed setup
+     - +0.039 ns
+     - +0.036 ns
+   * - after the tree
+     - -0.000 ns
+     - -0.106 ns
+   * - global route setup, hold slow / fast
+     - -0.032, +0.202 / +0.051 ns
+     - +0.043, +0.221 / +0.053 ns
+   * - detailed route
+     - 0 markers, 3,187 s
+     - 0 markers, 3,437 s
+   * - routed, extracted setup
+     - -0.248 ns
+     - -0.187 ns
+   * - final setup, hold slow / fast
+     - -0.061, +0.171 / +0.057 ns
+     - +0.052, +0.184 / +0.051 ns (second round alone: -0.258 ns)
+   * - cells
+     - 36,084
+     - 35,956
+
+Checks on the pair
+------------------
+
+These ran on flow-P21b and flow-T23 in the same build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - flow-T22 with flow-P21
+     - flow-T23 with flow-P21b
+   * - ``make clock-report``, skew over every sink
+     - 0.756 ns, FAIL
+     - 0.604 ns (2.810 to 3.414 ns), pass
+   * - SRAMs ahead of their registers, top
+     - 0.298 to 0.508 ns
+     - 0.302 to 0.331 ns
+   * - ``make correlate-rc``
+     - 4.2% / 8.0%
+     - 4.2% / 8.6%, pass
+   * - ``make flat-timing``, func setup
+     - -0.0608 ns, FAIL
+     - +0.0210 ns, pass (hold +0.184 / +0.051 ns, shift setup +2.813 ns)
+   * - ``make margin-table``, top margins
+     - 2.505 / 0.928 / 0.919 ns, one miss
+     - 2.347 / 0.781 / 0.726 ns, no miss
+   * - ``make partition-match``
+     - FAIL
+     - pass
+   * - ``make check-layout``
+     - pass
+     - pass
+   * - ``tests/scan/run.sh``, all 20 chains
+     - pass
+     - pass
+   * - ``make antenna-gds-mlsd_partition``
+     - 3 gates (218.4, 214.4, 200.3)
+     - the same 3 gates, 1,466 s at 3 threads
+   * - ``make antenna-gds-mlsd``, the top's own nets
+     - none
+     - one gate, **missed**: the input of ``fanout13591`` (buf_1, net13594) at 200.2 on Metal4, 1,824 s at 3 threads
+
+Sign-off
+--------
+
+The partition's whole run on flow-P21b ran twice in this folder. The first
+ended SIGNOFF FAIL on its record check alone, because the last record had
+dropped the header line of ``runs/signoff.csv`` (restored in a1ac843). The
+second, with ``--record`` at 3 jobs, ended::
+
+    SIGNOFF OPEN mlsd_partition (not signed off): 27 passed; open: size
+
+The top's whole run with ``--record`` at 6 jobs ended::
+
+    FAIL  slack        39 of 40 items passed, 240 s
+            fail pending/*: nothing fails under the pending row mlsd:slack: remove the row
+    SIGNOFF FAIL mlsd (not signed off): 28 passed; failed: slack; open: levels
+
+Setup met at +0.052 ns and hold at +0.051 ns, so the one failure is the
+stale pending row of flow-T22's miss, which this record removes. ``signoff
+run --only slack`` with the row removed passed 39 of 39 items. The whole
+run was not repeated. Its other figures: electrical 19 of 19, DRC clean in
+3,338 s, IR drop 0.23% (2.72 mV) at 503.0 mW, clock slew 71.6 ps, port skew
+0.201 ns, mutants 30 of 30 and 19 of 20, coverage 100% and 99.8%.
+
+Not done or missed
+------------------
+
+- The antenna gate at ``fanout13591`` is new on flow-T23 and was not
+  repaired. flow-T22 had no fault at the top's own nets.
+- The top's wire values are within 8.6% of its extraction, inside the limit
+  of 10% but above flow-T22's 8.0%. They were not refitted.
+- The tree stage's setup read -0.106 ns, against -0.000 ns on flow-T22.
+  Global route recovered it.
+- ``make check-layout``, run by the checks above, rebuilt the partition's
+  floorplan, global placement and placement, because the flow files that
+  they depend on are newer. They repeated flow-P21's figures (83,669 cells,
+  1,187,855 um2), and the partition's final database, stream, views and
+  hand-off kept their checksums.
+- The flow changes of this record were not run on the partition, and
+  ``make signoff`` was not run as one target.

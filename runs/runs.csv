@@ -173,3 +173,10 @@ flow-T22,64d7909 on flow-P21's final views: placed,mlsd,placed,21063,33693,0.039
 flow-T22,the same: clock tree and global route (1026 partition 256 SRAM and 100 port-gate diodes),mlsd,grouted,21063,,-0.032,-0.032,0.051,0,not routed,,2026-12-28-stream-antennas-and-restart-run.rst
 flow-T22,the same: detailed route (9 threads) 0 markers after 14 passes in 3187 s; antenna stage 18 then 1 net,mlsd,routed,21063,36047,-0.248,-1.252,0.033,0,0,,2026-12-28-stream-antennas-and-restart-run.rst
 flow-T22,the same: ECO rounds (77 and 24 nets) and final,mlsd,final,21063,36084,-0.061,-0.061,0.057,0,0,616520,2026-12-28-stream-antennas-and-restart-run.rst
+flow-P21b,whole signoff run --record again on the same final database in this record's folder (SIGNOFF OPEN: size),mlsd_partition,signoff,65530,85839,0.063,0.000,0.050,0,0 (DRC clean),1256640,2026-12-29-top-readback-skew-and-stream-merge.rst
+flow-T23,1329ba1 (code of 07efb48 for these stages) on flow-P21b's final views: placed,mlsd,placed,21063,33579,0.036,0.000,,not routed,not routed,569442,2026-12-29-top-readback-skew-and-stream-merge.rst
+flow-T23,the same: clock tree and global route,mlsd,grouted,21063,,0.043,0.000,0.053,0,not routed,,2026-12-29-top-readback-skew-and-stream-merge.rst
+flow-T23,the same: detailed route (9 threads) 0 markers in 3437 s; antenna stage 12 nets,mlsd,routed,21063,,-0.187,-0.739,0.009,0,0,614604,2026-12-29-top-readback-skew-and-stream-merge.rst
+flow-T23,07efb48 ECO rounds 1 and 2 (buf_1 allowed) and final,mlsd,final,21063,35951,-0.611,-3.170,0.051,0,0,,2026-12-29-top-readback-skew-and-stream-merge.rst
+flow-T23,734dd9e ECO rounds 1 and 2 (buf_1 barred) and final,mlsd,final,21063,35950,-0.258,-0.558,0.051,0,0,,2026-12-29-top-readback-skew-and-stream-merge.rst
+flow-T23,1329ba1 third ECO round and final; whole signoff run --record: SIGNOFF FAIL on the stale pending row of slack only (setup met),mlsd,signoff,21063,35956,0.052,0.000,0.051,0,0 (DRC clean),615401,2026-12-29-top-readback-skew-and-stream-merge.rst

@@ -3,19 +3,19 @@ mlsd,bench_cycles,42889
 mlsd,bench_msym_per_s,17.502
 mlsd,bench_msym_per_s_frame,17.502
 mlsd,bench_ready_low_max,19
-mlsd,cell_area_um2,616520
+mlsd,cell_area_um2,615401
 mlsd,core_area_um2,1.26858e+07
 mlsd,die_area_um2,1.28528e+07
 mlsd,excepted_endpoints,2364
 mlsd,exceptions,24
-mlsd,hold_slack_ns,0.051908
+mlsd,hold_slack_ns,0.051288
 mlsd,max_delays_ns,17.142
 mlsd,period_ns,7.142
-mlsd,power_mw,502.617
-mlsd,setup_slack_ns,-0.060844
+mlsd,power_mw,502.951
+mlsd,setup_slack_ns,0.051598
 mlsd,synth_cells,21063
 mlsd,timed_endpoints,20218
-mlsd,wire_length_um,3.52474e+06
+mlsd,wire_length_um,3.52124e+06
 mlsd_partition,bench_cycles,42889
 mlsd_partition,bench_msym_per_s,17.502
 mlsd_partition,bench_msym_per_s_frame,17.502
